@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan added cases 12 to 17. Each row gives
+the failing case, its severity, the fix (or the reason for none) and the
+test or run that covers it. "Open" in the last column means that the test
+or run does not exist yet or has not passed; the run records say which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A flat cell of 1,000 rectangles over 10 frames, or 900 sorted
+       one-record root placements, costs the expander 225 to 1,000 cycles a
+       frame against a budget of 64, because its work follows the library
+       and not the frame.
+     - high
+     - Stripe rules (bounding box in every header, non-root cells within
+       4W x 4W, root sorted by left edge with a cursor, array ranges
+       stepped, a cache for repeated elements); a stripe that breaks them
+       is rasterized exactly at a lower rate and sets SLOW.
+     - Top bench: workload (``rate_pct``) with a library near 1,024
+       records and sixteen wide root arrays; corners run with the
+       nonconforming and unsorted cases (exact pixels, SLOW set).
+   * - 2
+     - With 100 rectangles a frame the design runs at 67% of the target,
+       yet frames within a pair leave 2W apart, so a figure taken at the
+       last beats reads 100.6.
+     - high
+     - The rate is measured between the first beats of pair-opening
+       frames, which lie apart by the rasterizing time of the frames that
+       close the pairs between them.
+     - Top bench: workload prints ``rate_pct``; throttled run must read
+       below 100.
+   * - 3
+     - ``rst_core_n`` rises just after a clock edge while ``ras_regs``,
+       never reset, answers a command write OKAY; its one-cycle pulse is
+       gone before the core leaves reset. The other way, ``rst_cfg_n``
+       clears parameter flops that the core samples untimed.
+     - high
+     - Each domain sees the other's reset through a synchronizer; a
+       core-bound access during core reset gets SLVERR with no effect; the
+       core ignores commands during the configuration reset; stripe
+       parameters are copied at stripe start.
+     - Top bench: reset_core and reset_cfg runs, each with an access in
+       the first cycle after the reset ends.
+   * - 4
+     - A 140 x 690 um center square holds about 784 scan flops at 56%,
+       against 1,536 to 1,792 carry flops, and 512 carry wires from the
+       north tiles take 88% of its north face's tracks.
+     - high
+     - Vertical bar about 300 um wide; each tile's carry input register in
+       the top area facing that tile; only the prefix adders and register
+       in the center square.
+     - Top placement and global route (congestion map of the center,
+       overflow 0); flat timing of the carry path. Open.
+   * - 5
+     - At W = 36 four frames need 288 beats, but a pair of 256 addresses
+       holds three.
+     - medium
+     - W is set at or below 32 (see the specification, Size and frame
+       width), so one beat an address keeps four frames a pair.
+     - Specification states W; the stripes run crosses pair swaps.
+   * - 6
+     - Per-bank column totals need a 256-bit multiplexer before ``tot_``,
+       against registered ports; a copy register makes the carry five
+       cycles.
+     - medium
+     - One running total a column, driving ``tot_`` directly and captured
+       by the center on the edge after the boundary.
+     - Tile RTL assertion that the carry applied follows the column total
+       by four edges; tile bench carry run; flat timing of the carry path
+       (open).
+   * - 7
+     - ``mbist_en`` rises while a frame drains; the tiles still write and
+       the drain still reads around the change, and pixels carry March
+       data.
+     - medium
+     - ``mbist_en`` synchronized and changed only in core reset;
+       ``A_BIST_EN`` from a flop; every memory enable low around its
+       change; BIST left through a core reset.
+     - Assertion in the SRAM wrapper on the enables around each
+       ``A_BIST_EN`` change; top bench bist_pass and bist_fail runs.
+   * - 8
+     - A depth error raised on a ``clk_core`` edge that is also a
+       ``clk_cfg`` edge is gone before the next ``clk_cfg`` edge and can
+       be missed in every frame.
+     - medium
+     - Sticky ``clk_core`` flags cleared by a ``clk_cfg`` command; counters
+       kept in ``clk_core``; set wins over clear in the same cycle.
+     - Top bench errors run raises each flag on both clock phases.
+   * - 9
+     - A stripe of one frame leaves 64 beats in the filling pair, and
+       ``pix_valid`` never rises for them.
+     - medium
+     - A pair is released after its fourth frame or after the stripe's
+       last frame, with its beat count.
+     - Top bench stripes run (1, 2, 5 and 9 frames).
+   * - 10
+     - Four stacked SRAMs and two 90 um channels take 655 um of a 690 um
+       bar, leaving 35 um for every halo; the top starts near 60% with 10
+       um halos and 73% with 30 um.
+     - medium
+     - 10 um halos around SRAMs and tiles, a bar of about 700 um, and the
+       cross sized from the free area after halos.
+     - Floorplan check in CI (utilization, halos, channel widths).
+   * - 11
+     - The size check allows 1.5 times ``cells``, so a ceiling at twice the
+       estimate lets a tile reach 75,000 synthesized cells.
+     - medium
+     - No change: synthesis settings alone move the count by half. Sizing
+       follows the estimates, and the README gives the counts against them.
+     - Cell counts in the run records.
+   * - 12
+     - Frame f has one rectangle in tiles 0 and 1; frame f+1 has one only
+       in rows 16 to 19. Totals restarted only by a deposit still hold
+       frame f's values at the next boundary, so tile 1 drains gray 16 in
+       columns 4 to 7 where it should drain 0.
+     - high
+     - The totals load that cycle's deposit, or zero in every column
+       without one, on the edge after every boundary.
+     - Tile bench empty_band run; top bench corners run with the
+       stale_totals case.
+   * - 13
+     - ``pix_ready`` stays low until both pairs are full while the clipper,
+       counting 2W cycles, sends the next boundary; the tiles swap banks
+       and frame f+2's deposits land on unread columns of frame f.
+     - high
+     - A boundary waits for 2W unheld read cycles of the previous drain;
+       a hold stops the reads, and columns already read finish with their
+       own carry into the skid buffer.
+     - Tile RTL assertion against a boundary during an unfinished drain;
+       top bench backpressure run; tile bench hold run.
+   * - 14
+     - A root array spanning 100 frames, followed by 800 single placements
+       sorted by left edge, pins a cursor that can't pass it: frame 90
+       steps over about 710 finished placements, 178 cycles against 64.
+     - high
+     - Up to 16 wide root arrays move into an active list so the cursor
+       passes them (stripe rule 3); more flag SLOW and take the slow path.
+     - Top bench corners run with the cursor case. Rate on that case is
+       open.
+   * - 15
+     - Port delays measured from the clock port assume outside clocks as
+       late as our 4.2 ns tree; an SDC that assumes matched latency signs
+       off a 3.0 ns tree, and pixels then miss hold against a driver
+       clocked at 4.6 ns.
+     - medium
+     - Port budgets count from the mean clock arrival at the port
+       registers, the integration notes give that arrival and its spread
+       as the neighbours' latency, and port registers are held near the
+       mean (minimum as well as maximum).
+     - Sign-off clocks check (port registers near the mean) and the
+       insertion-delay script after the clock tree. Open.
+   * - 16
+     - ``clk_cfg`` arrives 150 ps after its ``clk_core`` edge; a status path
+       that meets hold with zero slack at the fast corner then misses by
+       100 ps, since the SDC creates both clocks exactly in phase.
+     - medium
+     - The integration notes bound the skew between the two clock ports
+       (100 ps at every corner), and the constraints add it to setup and
+       hold uncertainty between the clocks in both directions.
+     - Sign-off timing in every mode at the fast corner. Open.
+   * - 17
+     - ``rst_cfg_n`` falls during a write, just before a ``clk_cfg`` edge;
+       the address and valid flops clear asynchronously at slightly
+       different times and a synchronously reset crossing register can
+       take a false command that the core then acts on.
+     - medium
+     - ``ras_regs`` and the ``clk_core`` registers that feed it are reset
+       synchronously from their synchronizers, so nothing reaches a
+       crossing register between clock edges.
+     - Top bench reset_cfg run in mid-write; sign-off crossings check.
