@@ -1,0 +1,771 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPO / "model"))
+
+import ras_model as model  # noqa: E402
+
+CASES_DIR = REPO / "tests" / "cases"
+
+
+# LAYOUT BUILDER
+
+class Cell:
+    def __init__(self, box=None):
+        self.body = []          # ("rect", box) or ("place", Use)
+        self.fixed_box = box
+        self.computed_box = None
+
+    def rect(self, x0, y0, x1, y1):
+        self.body.append(("rect", (x0, y0, x1, y1)))
+        self.computed_box = None
+        return self
+
+    def place(self, child, orient=0, dx=0, dy=0, cols=1, rows=1, pitch_x=0, pitch_y=0, array=None):
+        use = Use(child, orient, dx, dy, cols, rows, pitch_x, pitch_y,
+                  array if array is not None else (cols, rows) != (1, 1))
+        self.body.append(("place", use))
+        self.computed_box = None
+        return use
+
+    def uses(self):
+        return [item for kind, item in self.body if kind == "place"]
+
+    @property
+    def box(self):
+        if self.fixed_box is not None:
+            return self.fixed_box
+        if self.computed_box is None:
+            boxes = [box for kind, box in self.body if kind == "rect" and box[0] < box[2] and box[1] < box[3]]
+            boxes += [use.box() for use in self.uses()]
+            if not boxes:
+                raise ValueError("cell has no contents")
+            self.computed_box = union(boxes)
+        return self.computed_box
+
+    def flat_count(self):
+        own = sum(1 for kind, box in self.body if kind == "rect" and box[0] < box[2] and box[1] < box[3])
+        return own + sum(use.cols * use.rows * use.child.flat_count() for use in self.uses())
+
+    def depth(self):
+        return 1 + max((use.child.depth() for use in self.uses()), default=0)
+
+    def size(self):
+        return self.box[2] - self.box[0], self.box[3] - self.box[1]
+
+
+class Use:
+    def __init__(self, child, orient, dx, dy, cols, rows, pitch_x, pitch_y, array):
+        self.child, self.orient, self.dx, self.dy = child, orient, dx, dy
+        self.cols, self.rows, self.pitch_x, self.pitch_y, self.array = cols, rows, pitch_x, pitch_y, array
+
+    def element_box(self, col, row):
+        transform = model.Transform(self.orient, self.dx + col * self.pitch_x, self.dy + row * self.pitch_y)
+        return model.map_box(transform, self.child.box)
+
+    def box(self):
+        return union([self.element_box(col, row) for col in (0, self.cols - 1) for row in (0, self.rows - 1)])
+
+    def left(self):
+        return self.box()[0]
+
+
+def union(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def offset_for(child, orient, x, y):
+    """Offset that puts the placed box of child at left x and top y."""
+    x0, y0, _, _ = model.map_box(model.Transform(orient, 0, 0), child.box)
+    return x - x0, y - y0
+
+
+def oriented_size(child, orient):
+    x0, y0, x1, y1 = model.map_box(model.Transform(orient, 0, 0), child.box)
+    return x1 - x0, y1 - y0
+
+
+class Layout:
+    """Cells in library order; the root is written last."""
+
+    def __init__(self):
+        self.cells = []
+        self.root = Cell()
+
+    def cell(self, box=None):
+        cell = Cell(box)
+        self.cells.append(cell)
+        return cell
+
+    def leaf(self, rng, rects, width, height):
+        cell = self.cell()
+        for _ in range(rects):
+            x0 = rng.randrange(0, width)
+            y0 = rng.randrange(0, height)
+            cell.rect(x0, y0, rng.randrange(x0 + 1, width + 1), rng.randrange(y0 + 1, height + 1))
+        return cell
+
+    def records(self, sort_root=True):
+        addresses = {}
+        address = 0
+        for cell in self.cells:
+            addresses[id(cell)] = address
+            address += 1 + sum(2 if kind == "place" and item.array else 1 for kind, item in cell.body)
+
+        records = []
+        for cell in self.cells:
+            records += cell_records(cell.body, cell.box, addresses)
+        root_body = list(self.root.body)
+        if sort_root:
+            root_body.sort(key=lambda entry: entry[1].left())
+
+        # The root's box is not used and can't hold a stripe, so it is written as zero
+        records += cell_records(root_body, (0, 0, 0, 0), addresses)
+        return records
+
+
+def cell_records(body, box, addresses):
+    records = []
+    for kind, item in body:
+        if kind == "rect":
+            records.append(model.encode_rect(item))
+        else:
+            child = addresses[id(item.child)]
+            records.append(model.encode_ref(item.orient, child, item.dx, item.dy, item.array))
+            if item.array:
+                records.append(model.encode_array(item.cols, item.rows, item.pitch_x, item.pitch_y))
+    return [model.encode_header(len(records), box)] + records
+
+
+# RANDOM CONFORMING STRIPES
+
+def random_composite(layout, rng, children, orients, limit, rects):
+    """Cell that places each of children (with an orientation from orients) inside limit x limit."""
+    cell = layout.cell()
+    for child in children:
+        orient = next(orients)
+        width, height = oriented_size(child, orient)
+        if rng.random() < 0.3 and width * 2 < limit and height * 2 < limit:
+            cols, rows = rng.randint(1, 2), rng.randint(1, 2)
+            pitch_x = rng.randint(0, (limit - width) // max(cols - 1, 1)) if cols > 1 else 0
+            pitch_y = rng.randint(0, (limit - height) // max(rows - 1, 1)) if rows > 1 else 0
+            width += (cols - 1) * pitch_x
+            height += (rows - 1) * pitch_y
+            dx, dy = offset_for(child, orient, rng.randint(0, limit - width), rng.randint(0, limit - height))
+            cell.place(child, orient, dx, dy, cols, rows, pitch_x, pitch_y, array=True)
+        else:
+            dx, dy = offset_for(child, orient, rng.randint(0, limit - width), rng.randint(0, limit - height))
+            cell.place(child, orient, dx, dy)
+    for _ in range(rects):
+        x0, y0 = rng.randrange(limit), rng.randrange(limit)
+        cell.rect(x0, y0, rng.randint(x0 + 1, min(limit, x0 + limit // 2)),
+                  rng.randint(y0 + 1, min(limit, y0 + limit // 2)))
+    rng.shuffle(cell.body)
+    return cell
+
+
+def orient_cycle(rng):
+    while True:
+        codes = list(range(8))
+        rng.shuffle(codes)
+        yield from codes
+
+
+def random_stripe(rng, frames, width, depth, placements, arrays=2):
+    """Small conforming stripe with a hierarchy depth levels deep, all orientations."""
+    frame_qp = 4 * width
+    layout = Layout()
+    orients = orient_cycle(rng)
+
+    leaves = [layout.leaf(rng, rng.randint(1, 4), rng.randint(2, frame_qp // 4),
+                          rng.randint(2, frame_qp // 4)) for _ in range(3)]
+    cells = list(leaves)
+    chain = rng.choice(leaves)
+    for level in range(2, depth + 1):
+        limit = min(frame_qp, frame_qp // 4 + level * frame_qp // 10)
+        extra = [rng.choice(leaves)] if rng.random() < 0.5 else []
+        chain = random_composite(layout, rng, [chain] + extra, orients, limit, rng.randint(0, 2))
+        cells.append(chain)
+
+    stripe_qp = frames * frame_qp
+    for index in range(placements + arrays):
+        child = chain if index == 0 else rng.choice(cells)
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(child, orient)
+        x = rng.randint(-width_placed // 2, stripe_qp - width_placed // 2)
+        y = rng.randint(-height_placed // 3, model.FRAME_HEIGHT - 2 * height_placed // 3)
+        if index < arrays:
+            pitch_x = rng.randint(width_placed // 2, frame_qp)
+            cols = rng.randint(2, max(2, (stripe_qp - x) // pitch_x))
+            rows = rng.randint(1, 3)
+            room = model.FRAME_HEIGHT // rows
+            pitch_y = rng.randint(min(height_placed // 2 + 1, room), room)
+            dx, dy = offset_for(child, orient, x, y - height_placed // 2)
+            layout.root.place(child, orient, dx, dy, cols, rows, pitch_x, pitch_y, array=True)
+        else:
+            dx, dy = offset_for(child, orient, x, y)
+            layout.root.place(child, orient, dx, dy)
+    return layout
+
+
+# CASES
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.stripes = []       # (records, FRAMES value, expected flags)
+        self.rules = {}         # stripe number: stripe rules it is meant to break
+
+    def add(self, records, frames, flags=0, rules=()):
+        if rules:
+            self.rules[len(self.stripes)] = list(rules)
+        self.stripes.append((records, frames, flags))
+
+
+def case_workload(width):
+    rng = random.Random(7101)
+    frame_qp = 4 * width
+    frames = 48
+    stripe_qp = frames * frame_qp
+    target_records = 1010
+    layout = Layout()
+    orients = orient_cycle(rng)
+
+    # Wide root arrays
+    ticks = [layout.leaf(rng, 1, rng.randint(4, frame_qp // 8), rng.randint(6, frame_qp // 4))
+             for _ in range(8)]
+    pitches = [frame_qp, 3 * frame_qp // 2, 2 * frame_qp, 3 * frame_qp]
+    for index in range(16):
+        tick, orient = ticks[index % 8], index % 8
+        tick_width, tick_height = oriented_size(tick, orient)
+        if index < 8:
+            start, end = rng.randrange(frame_qp // 2), stripe_qp
+        else:
+            start = rng.randrange(2, frames // 2) * frame_qp + rng.randrange(frame_qp)
+            end = min(stripe_qp, start + rng.randrange(16, frames // 2) * frame_qp)
+        pitch_x = pitches[rng.randrange(len(pitches))]
+        cols = (end - start - tick_width) // pitch_x + 1
+        rows = rng.randint(1, 2)
+        pitch_y = rng.randint(tick_height, (model.FRAME_HEIGHT - tick_height) // 2) if rows > 1 else 0
+        top = rng.randint(0, model.FRAME_HEIGHT - tick_height - (rows - 1) * pitch_y)
+        dx, dy = offset_for(tick, orient, start, top)
+        layout.root.place(tick, orient, dx, dy, cols, rows, pitch_x, pitch_y, array=True)
+
+    # Eight-level chain, one orientation a level
+    step = max(2, frame_qp // 20)
+    chain = layout.leaf(rng, 2, frame_qp // 6, frame_qp // 6)
+    for orient in (1, 2, 3, 4, 5, 6, 7):
+        width_placed, height_placed = oriented_size(chain, orient)
+        cell = layout.cell()
+        dx, dy = offset_for(chain, orient, step, step)
+        cell.place(chain, orient, dx, dy)
+        cell.rect(0, 0, width_placed + 2 * step, step + 1)
+        cell.rect(0, step, step + 1, height_placed + 2 * step)
+        chain = cell
+    assert chain.depth() == 8 and max(chain.size()) <= frame_qp
+
+    # Frame plan: rectangle-bound and column-bound frames
+    targets = [rng.randint(3 * width // 2, 5 * width // 2) if rng.random() < 0.25
+               else rng.randint(width // 3, 3 * width // 4) for _ in range(frames)]
+    baseline = [frame.rects for frame in model.run_stripe(layout.records(), frames, width).frames]
+    chain_frames = range(3, frames, 8)
+    for frame in chain_frames:
+        baseline[frame] += chain.flat_count()
+
+    def place_in(frame, cell, straddle=False):
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(cell, orient)
+        if straddle:
+            x = (frame + 1) * frame_qp - width_placed // 2
+        else:
+            x = frame * frame_qp + rng.randint(0, frame_qp - width_placed)
+        y = rng.randint(-height_placed // 4, model.FRAME_HEIGHT - 3 * height_placed // 4)
+        dx, dy = offset_for(cell, orient, max(0, x), y)
+        layout.root.place(cell, orient, dx, dy)
+
+    for frame in chain_frames:
+        place_in(frame, chain)
+
+    # Fill the frames, reusing cells once the library nears its target size
+    pool = []
+    needs = [max(0, target - base) for target, base in zip(targets, baseline)]
+    for frame in range(frames):
+        need = needs[frame]
+        while need >= 3:
+            remaining_budget = target_records - len(layout.records())
+            remaining_need = need + sum(needs[frame + 1:])
+            reuse = [cell for cell in pool if cell.flat_count() <= need]
+            new_share = remaining_budget / max(remaining_need, 1) - 0.1
+            if reuse and rng.random() > new_share:
+                cell = rng.choice(reuse)
+            else:
+                count = min(need, rng.randint(4, 24))
+                small = [cell for cell in pool
+                         if max(cell.size()) <= frame_qp // 2 and cell.flat_count() < count]
+                if small and rng.random() < 0.3:
+                    children = [rng.choice(small) for _ in range(2)]
+                    own = max(1, count - sum(child.flat_count() for child in children))
+                    cell = random_composite(layout, rng, children, orients, frame_qp, own)
+                else:
+                    size = rng.randint(frame_qp // 4, frame_qp)
+                    cell = layout.leaf(rng, count, size, rng.randint(frame_qp // 4, frame_qp))
+                pool.append(cell)
+            place_in(frame, cell, straddle=rng.random() < 0.2)
+            need -= cell.flat_count()
+
+    # Top up the library in the lightest frames
+    while len(layout.records()) < 1000:
+        count = min(16, 1004 - len(layout.records()) - 2)
+        counts = [frame.rects for frame in model.run_stripe(layout.records(), frames, width).frames]
+        frame = counts.index(min(counts))
+        cell = layout.leaf(rng, count, frame_qp // 2, frame_qp // 2)
+        place_in(frame, cell)
+
+    # Properties the throughput run relies on
+    records = layout.records()
+    counts = [frame.rects for frame in model.run_stripe(records, frames, width).frames]
+    orients = {use.orient for cell in layout.cells + [layout.root] for use in cell.uses()}
+    assert 1000 <= len(records) <= model.LIB_RECORDS, len(records)
+    assert sum(use.array for use in layout.root.uses()) == 16 and orients == set(range(8))
+    assert min(counts) <= width < max(counts) <= 3 * width, counts
+    case = Case("workload", "One conforming stripe of {} frames with {} records, sixteen wide root arrays, "
+                "an eight-level chain with a new orientation at each level and overlapping shapes, "
+                "mixing frames bound by rectangles with frames bound by columns.".format(frames, len(records)))
+    case.add(records, frames)
+    return case
+
+
+def case_stripes(width):
+    rng = random.Random(7202)
+    case = Case("stripes", "Four random conforming stripes of 1, 2, 5 and 9 frames sent one after the other.")
+    for frames in (1, 2, 5, 9):
+        layout = random_stripe(rng, frames, width, depth=rng.randint(3, 8), placements=2 * frames + 2)
+        case.add(layout.records(), frames)
+    return case
+
+
+def case_wrap(width):
+    frame_qp = 4 * width
+    layout = Layout()
+    pad = layout.cell().rect(0, 0, 4, 4)
+    partial = layout.cell().rect(0, 0, 5, 6)
+
+    # Stacks of 1 to 20 whole pixels, as arrays with zero pitch
+    for count in range(1, 21):
+        x = 4 * (count % width) + (frame_qp if count >= width else 0)
+        layout.root.place(pad, 0, x, 4, count, 1, 0, 0, array=True)
+
+    # 15 or 16 whole pixels under one to four partial shapes
+    for index in range(10):
+        x = frame_qp + (8 + 12 * index) % (frame_qp - 8)
+        layout.root.place(pad, 0, x, 16, 15 + index % 2, 1, 0, 0, array=True)
+        orient = index % 8
+        dx, dy = offset_for(partial, orient, x - 1 - index % 3, 15 - index % 2)
+        layout.root.place(partial, orient, dx, dy, 1, 1 + index % 4, 0, 0, array=True)
+
+    # Twenty different shapes over a few pixels, and 17 single references to one pixel
+    star = layout.cell()
+    for index in range(20):
+        star.rect(10 - index % 10, 10 - index * 7 % 11, 13 + index * 3 % 9, 12 + index % 6)
+    spacing = max(star.size()[0] + 1, frame_qp // 4)
+    for orient in range(8):
+        dx, dy = offset_for(star, orient, frame_qp + spacing * (orient % 4) + 1, 48 + 32 * (orient // 4))
+        layout.root.place(star, orient, dx, dy)
+    stack = layout.cell()
+    for _ in range(17):
+        stack.place(pad, 0, 0, 0)
+    layout.root.place(stack, 0, 8, 100)
+    layout.root.place(stack, 5, frame_qp + 9, 101)
+
+    case = Case("wrap", "Stacks of 1 to 20 overlapping shapes, whole and partial pixels, so that coverage "
+                "wraps modulo 256 and clamps to 16.")
+    case.add(layout.records(), 2)
+    return case
+
+
+def case_stale_totals(width):
+    frame_qp = 4 * width
+    layout = Layout()
+    upper = layout.cell().rect(16, 16, 32, 48)
+    lower = layout.cell().rect(16, 64, 32, 80)
+    layout.root.place(upper, 0, 0, 0)
+    layout.root.place(lower, 0, frame_qp, 0)
+    case = Case("stale_totals", "Frame 0 holds one rectangle on columns 4 to 7 and rows 4 to 11, frame 1 one "
+                "on rows 16 to 19 only and frame 2 nothing, so the column totals of the bands without "
+                "deposits must restart.")
+    case.add(layout.records(), 3)
+    return case
+
+
+def case_cursor(width):
+    rng = random.Random(7505)
+    frame_qp = 4 * width
+    frames = 44
+    layout = Layout()
+    orients = orient_cycle(rng)
+
+    rail = layout.cell().rect(0, 60, frame_qp // 2, 64)
+    layout.root.place(rail, 0, 0, 0, 2 * frames, 1, frame_qp // 2, 0, array=True)
+
+    cells = [layout.leaf(rng, rng.randint(1, 3), rng.randint(4, frame_qp // 3), rng.randint(4, frame_qp // 2))
+             for _ in range(12)]
+    singles = []
+    for _ in range(frames * width // 4):
+        cell, orient = rng.choice(cells), next(orients)
+        width_placed, height_placed = oriented_size(cell, orient)
+        x = rng.randint(0, frames * frame_qp - width_placed)
+        y = rng.randint(-4, model.FRAME_HEIGHT - height_placed + 4)
+        singles.append((x, cell, orient, y))
+    for x, cell, orient, y in sorted(singles, key=lambda single: single[0]):
+        dx, dy = offset_for(cell, orient, x, y)
+        layout.root.place(cell, orient, dx, dy)
+
+    records = layout.records(sort_root=False)
+    case = Case("cursor", "A root array across all {} frames followed by {} single placements sorted by left "
+                "edge, about W/4 a frame.".format(frames, len(singles)))
+    case.add(records, frames)
+    return case
+
+
+def case_nonconforming(width):
+    rng = random.Random(7606)
+    frame_qp = 4 * width
+    layout = Layout()
+    flat = layout.cell().rect(0, 0, 6, 5).rect(505, 122, 511, 127)
+    for _ in range(998):
+        x0, y0 = rng.randrange(511), rng.randrange(127)
+        flat.rect(x0, y0, min(511, x0 + rng.randint(1, 60)), min(127, y0 + rng.randint(1, 40)))
+    assert flat.box[2] - flat.box[0] > frame_qp
+
+    # A cell can't be wider than 512 qp, so three copies cover the stripe
+    pitch = 3 * frame_qp
+    layout.root.place(flat, 0, 0, 0, 3, 1, pitch, 0, array=True)
+    frames = -(-(2 * pitch + flat.box[2]) // frame_qp)
+    case = Case("nonconforming", "One flat cell of 1,000 rectangles, 511 qp wide, placed three times across "
+                "{} frames. It breaks rule 1 and sets SLOW.".format(frames))
+    case.add(layout.records(), frames, model.SLOW, rules=[1])
+    return case
+
+
+def case_unsorted(width):
+    rng = random.Random(7707)
+    frames = 4
+    layout = random_stripe(rng, frames, width, depth=4, placements=10, arrays=1)
+    body = layout.root.body
+    body.sort(key=lambda entry: entry[1].left())
+    body[2], body[7] = body[7], body[2]
+    case = Case("unsorted", "A random stripe of {} frames whose root placements are out of order. It breaks "
+                "rule 2 and sets SLOW.".format(frames))
+    case.add(layout.records(sort_root=False), frames, model.SLOW, rules=[2])
+    return case
+
+
+def case_throttled(width):
+    frame_qp = 4 * width
+    frames = 8
+    layout = Layout()
+    dot = layout.cell().rect(0, 0, 2, 2)
+    blank = layout.cell(box=(0, 0, 4, 4)).rect(0, 0, 0, 4).rect(0, 0, 4, 0)
+
+    # Rows above and below the frame are expanded but never seen
+    rows = 24
+    layout.root.place(dot, 0, 1, 60 - model.FRAME_HEIGHT * (rows // 2),
+                      frames * 4, rows, frame_qp // 4, model.FRAME_HEIGHT, array=True)
+    layout.root.place(dot, 0, frame_qp // 8 + 1, 100,
+                      frames * 4, rows, frame_qp // 4, model.FRAME_HEIGHT, array=True)
+    layout.root.place(blank, 0, 0, 20, frames * frame_qp // 4, 2, 4, 40, array=True)
+
+    case = Case("throttled", "A conforming stripe of {} frames whose arrays make the expander walk hundreds "
+                "of instances a frame (rows outside the frame, cells with empty rectangles) for 8 visible "
+                "rectangles.".format(frames))
+    case.add(layout.records(), frames)
+    return case
+
+
+def good_stripe(rng, width):
+    frames = rng.randint(1, 2)
+    return random_stripe(rng, frames, width, depth=3, placements=3, arrays=1).records(), frames
+
+
+def case_errors(width):
+    rng = random.Random(7808)
+    frame_qp = 4 * width
+    case = Case("errors", "Error stripes, each followed by a small good stripe: overflow at 1,025 records, "
+                "a reference at level 9, FRAMES = 0, a REF to a RECT in the root and in a cell, no HEADER, "
+                "a root LENGTH past the end, a RECT in the root's body and an ARRAY after a REF without it.")
+
+    def good():
+        records, frames = good_stripe(rng, width)
+        case.add(records, frames)
+
+    # 1,025 records
+    layout = Layout()
+    big = layout.leaf(rng, 600, frame_qp, 100)
+    small = layout.leaf(rng, 420, frame_qp, 100)
+    layout.root.place(big, 0, 0, 0)
+    layout.root.place(small, 0, frame_qp, 0)
+    records = layout.records()
+    assert len(records) == 1025
+    case.add(records, 2, model.OVERFLOW)
+    good()
+
+    # Nine levels, the last one skipped, and the same chain from level 2 drawn to its end
+    layout = Layout()
+    chain = layout.cell().rect(0, 0, 6, 6)
+    levels = [chain]
+    for level in range(8):
+        chain = layout.cell()
+        chain.place(levels[-1], (level + 1) % 8, *offset_for(levels[-1], (level + 1) % 8, 3, 3))
+        chain.rect(0, 0, 3, 2 + 2 * level)
+        levels.append(chain)
+    layout.root.place(levels[8], 0, 10, 20)
+    layout.root.place(levels[7], 6, *offset_for(levels[7], 6, frame_qp + 10, 20))
+    case.add(layout.records(), 2, model.DEPTH)
+    good()
+
+    # FRAMES = 0
+    records, _ = good_stripe(rng, width)
+    case.add(records, 0, model.FORMAT)
+    good()
+
+    # REF to a RECT in the root's body, with its ARRAY record
+    layout = Layout()
+    cell = layout.leaf(rng, 3, 20, 20)
+    layout.root.place(cell, 1, 30, 30)
+    layout.root.place(cell, 2, 60, 60, 3, 1, 40, 0, array=True)
+    layout.root.place(cell, 3, 170, 40)
+    records = layout.records()
+    bad = [address for address, record in enumerate(records) if record >> 62 == model.REF][1]
+    records[bad] = (records[bad] & ~(0x3FF << 49)) | (1 << 49)
+    case.add(records, 2, model.FORMAT)
+    good()
+
+    # REF to a RECT inside a cell
+    layout = Layout()
+    leaf = layout.leaf(rng, 2, 16, 16)
+    holder = layout.cell().rect(0, 0, 8, 8)
+    holder.place(leaf, 4, *offset_for(leaf, 4, 20, 20))
+    holder.place(leaf, 0, 40, 40)
+    layout.root.place(holder, 0, 5, 5)
+    layout.root.place(holder, 7, *offset_for(holder, 7, frame_qp - 10, 50))
+    records = layout.records()
+    holder_address = 1 + len(leaf.body)
+    bad = holder_address + 3
+    assert records[bad] >> 62 == model.REF
+    records[bad] = (records[bad] & ~(0x3FF << 49)) | (holder_address + 1) << 49
+    case.add(records, 2, model.FORMAT)
+    good()
+
+    # No HEADER in the packet
+    case.add([model.encode_rect((0, 0, 4 * index + 4, 8)) for index in range(5)], 1, model.FORMAT)
+    good()
+
+    # Root LENGTH past the end of the packet
+    layout = Layout()
+    cell = layout.leaf(rng, 3, 20, 20)
+    layout.root.place(cell, 0, 10, 10)
+    layout.root.place(cell, 5, 50, 10)
+    records = layout.records()
+    root_length = (records[-3] >> 52) & 0x3FF
+    records[-3] += 1 << 52
+    assert root_length == 2
+    case.add(records, 1, model.FORMAT)
+    good()
+
+    # RECT in the root's body
+    layout = Layout()
+    cell = layout.leaf(rng, 3, 20, 20)
+    layout.root.place(cell, 0, 10, 10)
+    layout.root.place(cell, 6, 50, 10)
+    records = layout.records()
+    records.insert(len(records) - 1, model.encode_rect((0, 0, 100, 100)))
+    records[-4] += 1 << 52
+    case.add(records, 1, model.FORMAT)
+    good()
+
+    # ARRAY after a REF without the ARRAY bit
+    layout = Layout()
+    cell = layout.leaf(rng, 3, 20, 20)
+    layout.root.place(cell, 0, 10, 10)
+    layout.root.place(cell, 3, 50, 30)
+    records = layout.records()
+    records.insert(len(records) - 1, model.encode_array(4, 1, 20, 0))
+    records[-4] += 1 << 52
+    case.add(records, 1, model.FORMAT)
+    good()
+    return case
+
+
+def case_random(width, number):
+    rng = random.Random(7900 + number)
+    frames = rng.randint(2, 6)
+    layout = random_stripe(rng, frames, width, depth=rng.randint(5, 8) if number < 3 else 8,
+                           placements=3 * frames, arrays=rng.randint(1, 4))
+    case = Case("random_{}".format(number), "A random conforming stripe of {} frames (seed {}).".format(
+        frames, 7900 + number))
+    case.add(layout.records(), frames)
+    return case
+
+
+def all_cases(width):
+    cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
+             case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
+             case_errors(width)]
+    cases += [case_random(width, number) for number in range(4)]
+    return cases
+
+
+# OUTPUT
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(case, folder, width):
+    beats = []
+    for records, _, _ in case.stripes:
+        beats += [(index == len(records) - 1, record) for index, record in enumerate(records)]
+    results = model.run_stream(beats, [frames for _, frames, _ in case.stripes], width)
+
+    for number, ((records, frames, expected), result) in enumerate(zip(case.stripes, results)):
+        if result.flags != expected:
+            raise AssertionError("{} stripe {}: flags {} instead of {}".format(
+                case.name, number, model.flag_names(result.flags), model.flag_names(expected)))
+        if expected & model.SLOW and model.broken_rules(records, frames, width) != case.rules[number]:
+            raise AssertionError("{} stripe {}: breaks rules {} instead of {}".format(
+                case.name, number, model.broken_rules(records, frames, width), case.rules[number]))
+
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "stream.hex", ["{:017x}".format(int(last) << 64 | record) for last, record in beats])
+    write_lines(folder / "stripes.hex", ["{:08x}".format(result.frames_value | result.flags << 16
+                                                         | len(result.frames) << 20) for result in results])
+    frames = [frame for result in results for frame in result.frames]
+    write_lines(folder / "pixels.hex", ["{:020x}".format(beat) for frame in frames for beat in frame.beats])
+    write_lines(folder / "rects.hex", ["{:08x}".format(frame.rects) for frame in frames])
+    counts = (len(beats), len(results), len(frames))
+    write_lines(folder / "counts.hex", ["{:08x}".format(count) for count in counts])
+    return beats, results, frames
+
+
+def readme(width, summaries):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "The files in this folder are generated by ``tests/gen_cases.py`` from the reference model",
+        "(``model/ras_model.py``) at ``W = {}``, the ``FRAME_COLS`` of ``ras_pkg``. Run".format(width),
+        "``python3 tests/gen_cases.py`` from the repository root to write them again, and",
+        "``python3 tests/gen_cases.py --check`` to compare them with a fresh run.",
+        "",
+        "Case files",
+        "----------",
+        "",
+        "Every file is read with ``$readmemh``, one value a line.",
+        "",
+        "===============  ==========================================================================",
+        "file             line",
+        "===============  ==========================================================================",
+        "``stream.hex``   one layout-stream beat: bit 64 ``layout_tlast``, bits 63:0 the record",
+        "``stripes.hex``  one stripe: ``[11:0]`` the value written to ``STRIPE.FRAMES`` before the",
+        "                 stripe, ``[19:16]`` the ``ERROR`` flags this stripe raises, ``[31:20]``",
+        "                 the frames it puts out (0 when dropped)",
+        "``pixels.hex``   one pixel beat (``pix_data``), all output frames in order, ``2W`` a frame",
+        "``rects.hex``    ``R_f`` of each output frame, the rectangles broadcast for it",
+        "``counts.hex``   stream beats, stripes and output frames",
+        "===============  ==========================================================================",
+        "",
+        "Cases",
+        "-----",
+        "",
+    ]
+    name_width = max(len(name) for name, _, _ in summaries) + 4
+    header = "{:<{w}}  {:>7}  {:>7}  {:>6}  {}".format("case", "beats", "stripes", "frames", "description",
+                                                       w=name_width)
+    rule = "{}  {}  {}  {}  {}".format("=" * name_width, "=" * 7, "=" * 7, "=" * 6, "=" * 60)
+    lines += [rule, header, rule]
+    for name, counts, description in summaries:
+        words, row = description.split(), ""
+        first = True
+        for word in words:
+            if len(row) + len(word) + 1 > 60:
+                lines.append(table_row(name if first else "", counts if first else None, row, name_width))
+                first, row = False, ""
+            row = (row + " " + word).strip()
+        lines.append(table_row(name if first else "", counts if first else None, row, name_width))
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
+def table_row(name, counts, text, name_width):
+    cells = ["", "", ""] if counts is None else [str(value) for value in counts]
+    label = "``{}``".format(name) if name else ""
+    return "{:<{w}}  {:>7}  {:>7}  {:>6}  {}".format(label, *cells, text, w=name_width)
+
+
+def generate(target, width):
+    summaries = []
+    for case in all_cases(width):
+        beats, results, frames = write_case(case, target / case.name, width)
+        summaries.append((case.name, (len(beats), len(results), len(frames)), case.description))
+        print("{:<14} {:5} beats {:3} stripes {:3} frames {:6} pixel beats  flags {}".format(
+            case.name, len(beats), len(results), len(frames), len(frames) * 2 * width,
+            " ".join("/".join(model.flag_names(result.flags)) for result in results)))
+        if case.name == "throttled":
+            print("throttled: {} to {} instances and {} to {} rectangles a frame".format(
+                min(frame.instances for frame in frames), max(frame.instances for frame in frames),
+                min(frame.rects for frame in frames), max(frame.rects for frame in frames)))
+        if case.name == "workload":
+            counts = [frame.rects for frame in frames]
+            ideal = sum(max(2 * count, 2 * width) for count in counts)
+            print("workload R_f: mean {:.1f}, min {}, max {}, {} of {} frames above W, "
+                  "ideal cycles {}".format(
+                sum(counts) / len(counts), min(counts), max(counts), sum(count > width for count in counts),
+                len(counts), ideal))
+    (target / "README.rst").write_text(readme(width, summaries))
+
+
+def compare(reference, fresh):
+    differences = []
+    names = sorted({path.relative_to(reference) for path in reference.rglob("*") if path.is_file()}
+                   | {path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file()})
+    for name in names:
+        if not (reference / name).is_file() or not (fresh / name).is_file() or \
+                not filecmp.cmp(reference / name, fresh / name, shallow=False):
+            differences.append(str(name))
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and fail if tests/cases differs")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder to write (default tests/cases)")
+    args = parser.parse_args()
+    width = model.frame_cols()
+
+    if not args.check:
+        generate(args.out, width)
+        return 0
+
+    if not args.out.is_dir():
+        print("missing folder {}".format(args.out))
+        return 1
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(Path(scratch), width)
+        differences = compare(args.out, Path(scratch))
+    for name in differences:
+        print("differs: {}".format(name))
+    print("check {}".format("failed" if differences else "passed"))
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
