@@ -209,7 +209,8 @@ module ras_tile_drain
         else $error("boundary before the drain of the previous frame finished its 2W read cycles");
       assert (!carry_load || !stage_valid[STAGES-1])
         else $error("carry-in register loads while a column takes its carry");
-      assert (!$past(boundary, 4) || $past(hold, 3) || (stage_valid[STAGES-1] && stage_first[STAGES-1]))
+      assert (!$past(boundary, 4) || $past(hold, 3) || !$past(rst_n, 4) || !$past(rst_n, 3) || !$past(rst_n, 2)
+              || !$past(rst_n, 1) || (stage_valid[STAGES-1] && stage_first[STAGES-1]))
         else $error("carry of column 0 not applied four edges after the column totals were final");
     end
   end
