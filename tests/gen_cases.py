@@ -470,7 +470,7 @@ def case_unsorted(width):
 
 def case_throttled(width):
     frame_qp = 4 * width
-    frames = 8
+    frames = 12
     layout = Layout()
     dot = layout.cell().rect(0, 0, 2, 2)
     blank = layout.cell(box=(0, 0, 4, 4)).rect(0, 0, 0, 4).rect(0, 0, 4, 0)

@@ -1,0 +1,24 @@
+{
+  "top": "teruel_ras",
+  "files": ["rtl/ras_pkg.sv", "rtl/ras_clock_gate.sv", "rtl/ras_reset_sync.sv", "rtl/ras_sync.sv", "rtl/ras_sram_256x64.sv",
+            "rtl/ras_tile_decode.sv", "rtl/ras_tile_band.sv", "rtl/ras_tile_totals.sv", "rtl/ras_tile_drain.sv", "rtl/ras_tile.sv",
+            "rtl/ras_layout_in.sv", "rtl/ras_cell_lib.sv", "rtl/ras_expander_search.sv", "rtl/ras_expander_root.sv",
+            "rtl/ras_expander_cache.sv", "rtl/ras_expander_walk.sv", "rtl/ras_expander.sv", "rtl/ras_clipper.sv", "rtl/ras_carry.sv",
+            "rtl/ras_gather.sv", "rtl/ras_status.sv", "rtl/ras_regs.sv", "rtl/ras_mbist.sv", "rtl/teruel_ras.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 6.45, "target_ns": 6.45},
+             {"port": "clk_cfg", "period_ns": 12.9, "target_ns": 12.9}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {"top": "teruel_ras_tb", "files": ["tb/teruel_ras_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=stripes", "+test=backpressure", "+test=reset_core", "+test=reset_cfg",
+                         "+test=errors", "+test=corners", "+test=throttled", "+test=bist_pass", "+test=bist_fail",
+                         "+test=random +seed=1", "+test=random +seed=2"]},
+  "spec": "doc/specification.rst",
+  "model": "model/ras_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/teruel_ras/config.mk", "sdc": ["flow/teruel_ras/func.sdc"]},
+  "goal": {"figure": "bench_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
