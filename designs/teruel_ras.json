@@ -16,7 +16,7 @@
                          "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/specification.rst",
   "model": "model/ras_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "ras_tile"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/teruel_ras/config.mk", "sdc": ["flow/teruel_ras/func.sdc"]},
   "goal": {"figure": "bench_rate_pct", "claimed": null},

@@ -91,6 +91,7 @@ module ras_expander
     .inst_y        (root_inst_y),
     .inst_inside   (root_inst_inside),
     .inst_ready    (root_inst_ready),
+
     .event_format  (root_event_format),
     .event_slow    (root_event_slow)
   );
@@ -163,6 +164,10 @@ module ras_expander
     .inst_y        (queue_head[1 +: 24]),
     .inst_inside   (queue_head[0]),
     .inst_pop      (queue_pop),
+    .coming_valid  (root_inst_valid && !root_inst_end),
+    .coming_child  (root_inst_child),
+    .coming_body_end (root_inst_body_end),
+
     .req_valid     (walk_req_valid),
     .req_group     (walk_req_group),
     .req_grant     (walk_req_valid),

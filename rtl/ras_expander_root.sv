@@ -34,6 +34,7 @@ module ras_expander_root
 
   localparam int LIST = ACTIVE_ARRAYS;
   localparam int SLOTS = 4;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int ASKS = 4;
 
   // ORIENTATION OF A CORNER
@@ -64,7 +65,6 @@ module ras_expander_root
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
-    PHASE_ROOT,
     PHASE_PREPASS,
     PHASE_FRAME,
     PHASE_END,
@@ -79,9 +79,7 @@ module ras_expander_root
     STEP_NEXT
   } step_t;
 
-  // =========================================================================
   // SHARED STATE
-  // =========================================================================
   phase_t             phase;
   step_t              step;
   front_t             front;
@@ -100,16 +98,13 @@ module ras_expander_root
   logic [LIST-1:0]    list_valid;
   logic [LIST-1:0]    list_dead;                    // finished in this frame, still matched
   logic [10:0]        list_ptr [LIST];
-  logic [9:0]         list_child [LIST];
-  logic [9:0]         list_body_end [LIST];
+  logic [9:0]         list_length [LIST];           // the child's LENGTH
   logic signed [9:0]  list_rel_x0 [LIST];
   logic signed [9:0]  list_rel_x1 [LIST];
   logic [11:0]        list_col [LIST];              // first column of the next frame
   logic signed [23:0] list_x [LIST];                // its offset
 
-  // =========================================================================
   // FRONT: ROOT WINDOW, READS AND DESCRIPTOR SLOTS
-  // =========================================================================
   // Root placements are decoded in order into a queue of slots, from a window
   // of two root groups (walk and pre-pass) or from the active list, whose
   // records are read back to back. Each slot waits for its reads.
@@ -123,7 +118,6 @@ module ras_expander_root
   logic [7:0]         win_group [2];
   logic [255:0]       win_data [2];
 
-  logic [SLOTS-1:0]   slot_used;
   logic [1:0]         slot_pending [SLOTS];
   logic [SLOTS-1:0]   slot_end;                     // past the root's body
   logic [SLOTS-1:0]   slot_bad;                     // CHILD is not a HEADER
@@ -142,18 +136,18 @@ module ras_expander_root
   logic [9:0]         slot_body_end [SLOTS];
   logic signed [9:0]  slot_rel_x0 [SLOTS];          // child box after orientation
   logic signed [9:0]  slot_rel_x1 [SLOTS];
-  logic [1:0]         slot_head;
-  logic [1:0]         slot_tail;
-  logic [2:0]         slot_count;
+  logic [SLOT_BITS-1:0] slot_head;
+  logic [SLOT_BITS-1:0] slot_tail;
+  logic [SLOT_BITS:0] slot_count;
 
   // READ REQUESTS, IN ISSUE ORDER, AND READS IN FLIGHT
   logic [7:0]         ask_group [ASKS];
   ask_t               ask_kind [ASKS];
-  logic [1:0]         ask_slot [ASKS];
+  logic [SLOT_BITS-1:0] ask_slot [ASKS];
   logic [2:0]         ask_count;
   logic [7:0]         fly_group [ASKS];
   ask_t               fly_kind [ASKS];
-  logic [1:0]         fly_slot [ASKS];
+  logic [SLOT_BITS-1:0] fly_slot [ASKS];
   logic [ASKS-1:0]    fly_epoch;
   logic [2:0]         fly_count;
 
@@ -179,7 +173,7 @@ module ras_expander_root
   assign walk_rec0 = win_data[0][64*walk_slot +: 64];
   assign walk_rec1 = (walk_slot == 2'd3) ? win_data[1][63:0] : win_data[0][64*2'(walk_slot + 2'd1) +: 64];
   assign walk_rec1_ready = (walk_slot == 2'd3) ? win_valid[1] : win_valid[0];
-  assign slot_free = slot_count != 3'(SLOTS);
+  assign slot_free = slot_count != (SLOT_BITS + 1)'(SLOTS);
   assign ask_room1 = ask_count < 3'(ASKS);
   assign ask_room2 = ask_count < 3'(ASKS - 1);
 
@@ -244,8 +238,7 @@ module ras_expander_root
   assign list_issue_now = front == FRONT_LIST && list_more && slot_free && ask_room2;
 
   // RESPONSES
-  logic               rsp_front;
-  logic [1:0]         rsp_slot;
+  logic [SLOT_BITS-1:0] rsp_slot;
   logic [10:0]        rsp_ptr;
   logic [63:0]        rsp_ref;
   logic [63:0]        rsp_array;
@@ -254,7 +247,6 @@ module ras_expander_root
   logic signed [9:0]  rsp_bx;
   logic               rsp_live;
 
-  assign rsp_front = rsp_valid;
   assign rsp_slot = fly_slot[0];
   assign rsp_ptr = slot_ptr[rsp_slot];
   assign rsp_ref = rsp_data[64*rsp_ptr[1:0] +: 64];
@@ -264,7 +256,7 @@ module ras_expander_root
   assign rsp_bx = corner_x(slot_orient[rsp_slot], rsp_header[17:9], rsp_header[8:0]);
   assign rsp_live = fly_epoch[0] == epoch && !flush;
 
-  // Back side signals used by the front
+  // BACK SIGNALS FOR THE FRONT
   logic               take_slot;                    // the back is done with the head slot
   logic               start_walk;
   logic [10:0]        start_ptr;
@@ -288,7 +280,7 @@ module ras_expander_root
   logic [1:0]         ask_new;
   logic [7:0]         ask_new_group [2];
   ask_t               ask_new_kind [2];
-  logic [1:0]         ask_new_slot [2];
+  logic [SLOT_BITS-1:0] ask_new_slot [2];
 
   always_comb begin
     ask_new = '0;
@@ -330,7 +322,6 @@ module ras_expander_root
       root_end <= '0;
       win_tagged <= '0;
       win_valid <= '0;
-      slot_used <= '0;
       slot_end <= '0;
       slot_bad <= '0;
       slot_listed <= '0;
@@ -376,7 +367,6 @@ module ras_expander_root
       epoch <= !epoch;
       win_tagged <= '0;
       win_valid <= '0;
-      slot_used <= '0;
       slot_head <= '0;
       slot_tail <= '0;
       slot_count <= '0;
@@ -482,13 +472,11 @@ module ras_expander_root
       // SLOTS
       // A slot is taken at the tail and given up at the head, in order.
       if (flush) begin
-        slot_used <= '0;
         slot_head <= '0;
         slot_tail <= '0;
         slot_count <= '0;
       end else begin
         if ((decode_ready && (decode_end || decode_place)) || list_issue_now) begin
-          slot_used[slot_tail] <= 1'b1;
           slot_end[slot_tail] <= decode_end;
           slot_bad[slot_tail] <= 1'b0;
           slot_listed[slot_tail] <= list_issue_now;
@@ -496,7 +484,7 @@ module ras_expander_root
           slot_ptr[slot_tail] <= list_issue_now ? list_ptr[list_next] : walk_ptr;
           slot_pending[slot_tail] <= list_issue_now ? (list_two_groups ? 2'd2 : 2'd1) : (decode_end ? 2'd0 : 2'd1);
           slot_orient[slot_tail] <= walk_rec0[61:59];
-          slot_child[slot_tail] <= list_issue_now ? list_child[list_next] : walk_rec0[58:49];
+          slot_child[slot_tail] <= walk_rec0[58:49];
           slot_dx[slot_tail] <= walk_rec0[48:25];
           slot_dy[slot_tail] <= walk_rec0[24:1];
           slot_array[slot_tail] <= list_issue_now || decode_array;
@@ -504,17 +492,16 @@ module ras_expander_root
           slot_rows[slot_tail] <= decode_array ? walk_rec1[49:38] : 12'd0;
           slot_pitch_x[slot_tail] <= decode_array ? walk_rec1[37:22] : 16'd0;
           slot_pitch_y[slot_tail] <= decode_array ? walk_rec1[21:6] : 16'd0;
-          slot_body_end[slot_tail] <= list_body_end[list_next];
+          slot_body_end[slot_tail] <= list_length[list_next];
           slot_rel_x0[slot_tail] <= list_rel_x0[list_next];
           slot_rel_x1[slot_tail] <= list_rel_x1[list_next];
-          slot_tail <= slot_tail + 2'd1;
+          slot_tail <= slot_tail + 1'b1;
         end
         if (take_slot) begin
-          slot_used[slot_head] <= 1'b0;
-          slot_head <= slot_head + 2'd1;
+          slot_head <= slot_head + 1'b1;
         end
-        slot_count <= slot_count + 3'((decode_ready && (decode_end || decode_place)) || list_issue_now)
-                      - 3'(take_slot);
+        slot_count <= slot_count + (SLOT_BITS + 1)'((decode_ready && (decode_end || decode_place)) || list_issue_now)
+                      - (SLOT_BITS + 1)'(take_slot);
         if (list_issue_now) begin
           list_issue <= {1'b0, list_next} + 5'd1;
         end
@@ -522,10 +509,13 @@ module ras_expander_root
         // Reads land in their slot.
         if (rsp_valid && rsp_live && fly_kind[0] != ASK_WINDOW) begin
           slot_pending[rsp_slot] <= slot_pending[rsp_slot] - 2'd1;
+          // A list entry holds its child's LENGTH, which the child address completes.
           if (fly_kind[0] == ASK_REF) begin
             slot_orient[rsp_slot] <= rsp_ref[61:59];
+            slot_child[rsp_slot] <= rsp_ref[58:49];
             slot_dx[rsp_slot] <= rsp_ref[48:25];
             slot_dy[rsp_slot] <= rsp_ref[24:1];
+            slot_body_end[rsp_slot] <= rsp_ref[58:49] + slot_body_end[rsp_slot];
           end
           if (fly_kind[0] == ASK_ARRAY || (fly_kind[0] == ASK_REF && rsp_ptr[1:0] != 2'd3)) begin
             slot_cols[rsp_slot] <= rsp_array[61:50];
@@ -544,18 +534,16 @@ module ras_expander_root
     end
   end
 
-  // =========================================================================
   // BACK: PLACEMENTS AND ELEMENTS
-  // =========================================================================
   logic               head_ready;
-  logic [1:0]         head;
+  logic [SLOT_BITS-1:0] head;
   logic               head_listed;
   logic [3:0]         head_entry;
   logic signed [23:0] head_left;                    // left edge of element 0
   logic signed [23:0] head_right;
 
   assign head = slot_head;
-  assign head_ready = slot_count != 3'd0 && slot_pending[head] == 2'd0;
+  assign head_ready = slot_count != '0 && slot_pending[head] == 2'd0;
   assign head_listed = slot_listed[head];
   assign head_entry = slot_entry[head];
   assign head_left = slot_dx[head] + 24'(slot_rel_x0[head]);
@@ -620,6 +608,40 @@ module ras_expander_root
   logic signed [23:0] listed_x;
   logic               bad_event;
 
+  // SEARCH
+  logic               search_start;
+  logic [11:0]        search_first;
+  logic signed [23:0] search_offset;
+  logic signed [23:0] search_threshold;
+  logic               search_busy;
+  logic               search_found;
+  logic [11:0]        search_index;
+  logic signed [23:0] search_result;
+
+  ras_expander_search u_search (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (search_start),
+    .first_index  (search_first),
+    .first_offset (search_offset),
+    .pitch        (slot_pitch_x[head]),
+    .last_index   (slot_cols[head]),
+    .threshold    (search_threshold),
+    .busy         (search_busy),
+    .found        (search_found),
+    .index        (search_index),
+    .offset       (search_result)
+  );
+
+  // Column searches run on offsets: a column meets an edge E when its offset
+  // plus the child's relative right edge passes E.
+  always_comb begin
+    search_start = !search_wait && (step == STEP_SEARCH || step == STEP_NEXT);
+    search_first = (step == STEP_NEXT) ? col : 12'd0;
+    search_offset = (step == STEP_NEXT) ? col_x : slot_dx[head];
+    search_threshold = ((step == STEP_NEXT) ? frame_right : frame_left) - 24'(slot_rel_x1[head]);
+  end
+
   assign out_free = !inst_valid || inst_ready;
   assign listed_x = list_x[head_entry];
   assign elements_end = slot_body_end[head] == slot_child[head] || columns_done || col_left >= frame_right
@@ -664,40 +686,6 @@ module ras_expander_root
     end
     need_search = finishing && step != STEP_NEXT && slot_array[head] && !final_found && !final_exhausted;
     retire = finishing && !need_search;
-  end
-
-  // SEARCH
-  logic               search_start;
-  logic [11:0]        search_first;
-  logic signed [23:0] search_offset;
-  logic signed [23:0] search_threshold;
-  logic               search_busy;
-  logic               search_found;
-  logic [11:0]        search_index;
-  logic signed [23:0] search_result;
-
-  ras_expander_search u_search (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (search_start),
-    .first_index  (search_first),
-    .first_offset (search_offset),
-    .pitch        (slot_pitch_x[head]),
-    .last_index   (slot_cols[head]),
-    .threshold    (search_threshold),
-    .busy         (search_busy),
-    .found        (search_found),
-    .index        (search_index),
-    .offset       (search_result)
-  );
-
-  // Column searches run on offsets: a column meets an edge E when its offset
-  // plus the child's relative right edge passes E.
-  always_comb begin
-    search_start = !search_wait && (step == STEP_SEARCH || step == STEP_NEXT);
-    search_first = (step == STEP_NEXT) ? col : 12'd0;
-    search_offset = (step == STEP_NEXT) ? col_x : slot_dx[head];
-    search_threshold = ((step == STEP_NEXT) ? frame_right : frame_left) - 24'(slot_rel_x1[head]);
   end
 
   // BACK CONTROL
@@ -745,8 +733,7 @@ module ras_expander_root
       list_dead <= '0;
       for (int entry = 0; entry < LIST; entry++) begin
         list_ptr[entry] <= '0;
-        list_child[entry] <= '0;
-        list_body_end[entry] <= '0;
+        list_length[entry] <= '0;
         list_rel_x0[entry] <= '0;
         list_rel_x1[entry] <= '0;
         list_col[entry] <= '0;
@@ -936,8 +923,7 @@ module ras_expander_root
               list_valid[list_free] <= 1'b1;
               list_dead[list_free] <= 1'b0;
               list_ptr[list_free] <= slot_ptr[head];
-              list_child[list_free] <= slot_child[head];
-              list_body_end[list_free] <= slot_body_end[head];
+              list_length[list_free] <= slot_body_end[head] - slot_child[head];
               list_rel_x0[list_free] <= slot_rel_x0[head];
               list_rel_x1[list_free] <= slot_rel_x1[head];
               list_col[list_free] <= final_col;

@@ -2,7 +2,7 @@
 module ras_expander_walk
   import ras_pkg::*;
 #(
-  parameter int WAYS = 8
+  parameter int WAYS = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,6 +20,9 @@ module ras_expander_walk
   input  logic signed [23:0] inst_y,
   input  logic               inst_inside,
   output logic               inst_pop,
+  input  logic               coming_valid,           // a root instance behind the queue
+  input  logic [9:0]         coming_child,
+  input  logic [9:0]         coming_body_end,
 
   // LIBRARY
   output logic               req_valid,
@@ -46,7 +49,7 @@ module ras_expander_walk
 
   localparam int SAVED = STACK_LEVELS - 1;     // level 8 is never saved
   localparam int INFLIGHT = 4;
-  localparam int PROBES = 5;
+  localparam int PROBES = 6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -101,7 +104,8 @@ module ras_expander_walk
   logic              top_child_bad;          // the open child lies past the root: no cell
 
   // SAVED LEVELS
-  logic [9:0]        saved_prev [8];   // record before the one to resume at
+  // Indexed by level; level 8 is never saved and entry 0 stays unused.
+  logic [9:0]        saved_prev [8];         // record before the one to resume at
   logic [9:0]        saved_end [8];
   logic [2:0]        saved_orient [8];
   logic signed [23:0] saved_x [8];
@@ -111,8 +115,8 @@ module ras_expander_walk
   logic [7:0]        array_more;             // array elements left after the child
   logic [11:0]       array_col [8];
   logic [11:0]       array_row [8];
-  logic [11:0]       array_cols [8];   // columns minus 1
-  logic [11:0]       array_rows [8];   // rows minus 1
+  logic [11:0]       array_cols [8];         // columns minus 1
+  logic [11:0]       array_rows [8];         // rows minus 1
   logic [15:0]       array_pitch_x [8];
   logic [15:0]       array_pitch_y [8];
   logic [9:0]        array_child [8];
@@ -128,7 +132,6 @@ module ras_expander_walk
   logic [255:0]      next_data;
 
   // FRAME
-  logic [11:0]       frame_index;
   logic signed [23:0] frame_left;
   logic signed [23:0] frame_right;
 
@@ -167,13 +170,9 @@ module ras_expander_walk
 
   logic              cur_arriving;
   logic              next_arriving;
-  logic              cur_ready;
-  logic              next_ready;
 
   assign cur_arriving = cur_tagged && !cur_valid && rsp_valid && rsp_group == cur_group;
   assign next_arriving = next_tagged && !next_valid && rsp_valid && rsp_group == next_group;
-  assign cur_ready = cur_valid;
-  assign next_ready = next_valid;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -186,8 +185,8 @@ module ras_expander_walk
   assign head_rec = window[head_slot];
   assign rec0 = window[head_slot + 3'd1];
   assign rec1 = window[head_slot + 3'd2];
-  assign rec0_ready = head_slot == 3'd3 ? next_ready : cur_ready;
-  assign rec1_ready = head_slot[1] ? next_ready : cur_ready;
+  assign rec0_ready = head_slot == 3'd3 ? next_valid : cur_valid;
+  assign rec1_ready = head_slot[1] ? next_valid : cur_valid;
 
   // FIELDS
   logic [1:0]        rec0_type;
@@ -326,7 +325,7 @@ module ras_expander_walk
       stall = inst_valid && inst_end && !can_emit;
       do_emit_end = inst_valid && inst_end;
       do_take = inst_valid && !inst_end;
-    end else if (mode == HEAD && !cur_ready) begin
+    end else if (mode == HEAD && !cur_valid) begin
       stall = 1'b1;
     end else if (mode == HEAD && dropping) begin
       do_pop = 1'b1;
@@ -567,9 +566,9 @@ module ras_expander_walk
 
   // PREFETCH
   // Groups the walk will want soon. The child of the record in hand is asked
-  // for at once; the group to resume at near the end of a body, the children
-  // of the next two records and of the next root instance one cycle later,
-  // through a register.
+  // for at once; the group to resume at near the end of a body, the child of
+  // the next record, and the groups of the next root instances one cycle
+  // later, through a register.
   logic [PROBES-1:0] probe_want;
   logic [PROBES-1:0] probe_new;
   logic              immediate_valid;
@@ -581,19 +580,22 @@ module ras_expander_walk
 
   always_comb begin
     probe_group[0] = rec0[58:51];
-    probe_want[0] = rec0_ready && rec0_type == REC_REF && ref_child <= root_addr;
+    probe_want[0] = mode != IDLE && rec0_ready && rec0_type == REC_REF && ref_child <= root_addr;
     probe_group[1] = pop_element ? array_child[pop_level][9:2] : saved_prev[pop_level][9:2];
     probe_want[1] = mode == BODY && (top_ptr == top_end || top_ptr + 10'd1 == top_end) && pop_found;
     probe_group[2] = rec1[58:51];
-    probe_want[2] = rec1_ready && rec1_type == REC_REF && rec1[58:49] <= root_addr;
-    probe_group[3] = window[head_slot + 3'd3][58:51];
-    probe_want[3] = (head_slot == 3'd0 ? cur_valid : next_valid)
-                    && window[head_slot + 3'd3][63:62] == REC_REF
-                    && window[head_slot + 3'd3][58:49] <= root_addr;
-    probe_group[4] = inst_child[9:2];
-    probe_want[4] = inst_valid && !inst_end;
+    probe_want[2] = mode != IDLE && rec1_ready && rec1_type == REC_REF && rec1[58:49] <= root_addr;
+    probe_group[3] = inst_child[9:2];
+    probe_want[3] = inst_valid && !inst_end;
+    probe_group[4] = coming_child[9:2];
+    probe_want[4] = coming_valid;
+    probe_group[5] = coming_child[9:2] + 8'd1;
+    probe_want[5] = coming_valid && coming_body_end[9:2] != coming_child[9:2];
+  end
+
+  always_comb begin
     for (int probe = 0; probe < PROBES; probe++) begin
-      probe_new[probe] = probe_want[probe] && mode != IDLE && !probe_hit[probe] && !probe_in_flight[probe]
+      probe_new[probe] = probe_want[probe] && !probe_hit[probe] && !probe_in_flight[probe]
                          && !(cur_tagged && probe_group[probe] == cur_group)
                          && !(next_tagged && probe_group[probe] == next_group);
     end
@@ -722,7 +724,6 @@ module ras_expander_walk
       top_x <= '0;
       top_y <= '0;
       top_inside <= 1'b0;
-      frame_index <= '0;
       frame_left <= '0;
       frame_right <= 24'sd128;
       cull_pending <= 1'b0;
@@ -741,7 +742,6 @@ module ras_expander_walk
       cull_open <= 1'b0;
       abort <= 1'b0;
       dropping <= 1'b0;
-      frame_index <= '0;
       frame_left <= '0;
       frame_right <= 24'sd128;
     end else begin
@@ -815,7 +815,6 @@ module ras_expander_walk
           top_inside <= inside_now;
         end
       if (do_emit_end) begin
-        frame_index <= frame_index + 12'd1;
         frame_left <= frame_left + 24'sd128;
         frame_right <= frame_right + 24'sd128;
       end

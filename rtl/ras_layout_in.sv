@@ -95,8 +95,12 @@ module ras_layout_in
       skid_count <= 2'd0;
     end else begin
       skid_count <= skid_count_next;
-      if (accept) begin
+      // The free slot takes the bus whenever the port is ready, so that tvalid
+      // only moves the pointers: it arrives late, from across the die.
+      if (layout_tready) begin
         slot[write_slot] <= {layout_tlast, layout_tdata};
+      end
+      if (accept) begin
         write_slot <= !write_slot;
       end
       if (pop) begin
