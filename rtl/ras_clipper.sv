@@ -344,7 +344,7 @@ module ras_clipper
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && boundary_d2) begin
+    if (rst_n && $past(rst_n) && boundary_d2) begin
       assert (reads_left == '0 || (reads_left == COUNT_BITS'(1) && !hold_seen))
         else $error("banks swap before the previous drain has finished");
     end

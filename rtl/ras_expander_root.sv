@@ -719,7 +719,7 @@ module ras_expander_root
       frame_count <= '0;
       frame_index <= '0;
       frame_left <= '0;
-      frame_right <= 24'sd128;
+      frame_right <= 24'(FRAME_QP);
       sorted <= 1'b1;
       prepass <= 1'b0;
       previous_left <= '0;
@@ -769,7 +769,7 @@ module ras_expander_root
       frame_count <= frames;
       frame_index <= '0;
       frame_left <= '0;
-      frame_right <= 24'sd128;
+      frame_right <= 24'(FRAME_QP);
       sorted <= 1'b1;
       prepass <= 1'b1;
       have_left <= 1'b0;
@@ -950,8 +950,8 @@ module ras_expander_root
             cursor <= pinned ? pin_ptr : stop_ptr;
             pinned <= 1'b0;
             frame_index <= frame_index + 12'd1;
-            frame_left <= frame_left + 24'sd128;
-            frame_right <= frame_right + 24'sd128;
+            frame_left <= frame_left + 24'(FRAME_QP);
+            frame_right <= frame_right + 24'(FRAME_QP);
             list_valid <= list_valid & ~list_dead;
             list_dead <= '0;
             step <= STEP_START;

@@ -724,8 +724,10 @@ module ras_expander_walk
       top_x <= '0;
       top_y <= '0;
       top_inside <= 1'b0;
+      top_child_bad <= 1'b0;
+      top_element <= 1'b0;
       frame_left <= '0;
-      frame_right <= 24'sd128;
+      frame_right <= 24'(FRAME_QP);
       cull_pending <= 1'b0;
       cull_open <= 1'b0;
       cull_level <= '0;
@@ -743,7 +745,7 @@ module ras_expander_walk
       abort <= 1'b0;
       dropping <= 1'b0;
       frame_left <= '0;
-      frame_right <= 24'sd128;
+      frame_right <= 24'(FRAME_QP);
     end else begin
       // A cull resolves in the cycle after its header, stalled or not.
       cull_pending <= do_cull;
@@ -815,8 +817,8 @@ module ras_expander_walk
           top_inside <= inside_now;
         end
       if (do_emit_end) begin
-        frame_left <= frame_left + 24'sd128;
-        frame_right <= frame_right + 24'sd128;
+        frame_left <= frame_left + 24'(FRAME_QP);
+        frame_right <= frame_right + 24'(FRAME_QP);
       end
       end
       // Placed x of the element's two box corners, from the header.

@@ -568,7 +568,7 @@ module ras_gather
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!(skid_push && !skid_pop && skid_count == SKID_COUNT_BITS'(SKID_DEPTH)))
         else $error("gather skid buffer overflow");
       assert (!(frame_sent && !queue_pop && queue_count == 3'(QUEUE_DEPTH)))

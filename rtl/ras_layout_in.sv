@@ -168,7 +168,7 @@ module ras_layout_in
   assign is_header = record[63:62] == REC_HEADER;
   assign header_width = $signed({1'b0, record[17:9]}) - $signed({1'b0, record[35:27]});
   assign header_height = $signed({1'b0, record[8:0]}) - $signed({1'b0, record[26:18]});
-  assign header_wide = (header_width > 10'sd128) || (header_height > 10'sd128);
+  assign header_wide = (header_width > 10'(FRAME_QP)) || (header_height > 10'(FRAME_QP));
 
   assign wr_en = pop && !overflowed && !record_index[10];
   assign wr_addr = record_index[9:0];

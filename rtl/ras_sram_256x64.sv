@@ -77,7 +77,7 @@ module ras_sram_256x64 (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && bist_en != bist_en_last) begin
+    if (rst_n && $past(rst_n) && bist_en != bist_en_last) begin
       assert (!enables_last && !men && !bist_men)
         else $error("memory enable active around an A_BIST_EN change");
     end

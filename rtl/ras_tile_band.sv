@@ -35,9 +35,12 @@ module ras_tile_band
     logic [FRAME_COLS-1:0][DELTA_BITS-1:0] draining_next;
     logic [FRAME_COLS-1:0][DELTA_BITS-1:0] draining_shifted;
 
+    // The gate is open in reset. A reset held low from power-up gives the
+    // flops no falling edge, so a two-state simulation clears the bank only
+    // on a clock edge.
     ras_clock_gate u_filling_gate (
       .clk       (clk),
-      .enable    (row_hit[r] | boundary[0]),
+      .enable    (row_hit[r] | boundary[0] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (filling_clock)
     );

@@ -204,7 +204,7 @@ module ras_tile_drain
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!boundary || !active || (last_step && !hold))
         else $error("boundary before the drain of the previous frame finished its 2W read cycles");
       assert (!carry_load || !stage_valid[STAGES-1])
