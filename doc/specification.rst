@@ -21,8 +21,8 @@ All coordinates are in quarter pixels (qp). Pixel column ``c`` covers
 - A stripe is ``F`` frames side by side (1 to 4095). Frame ``f`` covers
   ``[4Wf, 4W(f+1))`` in x and ``[0, 128)`` in y, so a frame is ``W`` columns
   by 32 rows of pixels.
-- ``W`` is the parameter ``FRAME_COLS`` of ``ras_pkg``. It is 32 (see Size
-  and frame width below).
+- ``W`` is the parameter ``FRAME_COLS`` of ``ras_pkg``. It is 17, set from
+  the first synthesis (see Size and frame width below).
 - Tile ``k`` owns pixel rows ``8k`` to ``8k+7``.
 
 Coverage of a pixel is the area of the layout inside it, in qp squares, so it
@@ -102,7 +102,9 @@ Transforms compose down the hierarchy: a placement at level ``n`` inside a
 cell placed by ``(O, D)`` maps to ``(O * o, R_O(d) + D)``. A rectangle maps to
 the bounding box of its mapped corners, which is exact for Manhattan
 transforms. Placed coordinates are computed modulo 2^24 and read as signed
-24-bit numbers, in the hardware and in the model.
+24-bit numbers, in the hardware and in the model, each mapped corner on its
+own. A stripe whose placed coordinates leave the signed 24-bit range is
+malformed, because the expander steps array columns without wrapping.
 
 Stripe
 ~~~~~~
@@ -128,9 +130,20 @@ otherwise well formed, a RECT or HEADER in the root's body, an ARRAY record
 that doesn't follow a REF with ARRAY set, and a REF whose CHILD is not a
 HEADER are skipped and flag ``FORMAT``.
 
+A HEADER inside any body is skipped and flags ``FORMAT`` too, and so is a REF
+with ARRAY set whose next record is not an ARRAY record inside the body. A
+REF at level 9 flags ``DEPTH`` whatever its CHILD holds.
+
+These flags are raised when a frame's walk meets the record. The walk visits
+every root placement and every array element whose placed box meets the
+frame in x, all rows of such an array, and every single REF inside a visited
+cell. A record that only invisible instances hold raises nothing.
+
 A cell's bounding box must hold all of its rectangles and the placed boxes of
 its children. This is not checked: a stripe with a wrong box is malformed,
-and the pixels of its frames are undefined.
+and the pixels of its frames are undefined. The root's own box is not used.
+A CHILD or a body that points past the packet reads whatever the library
+still holds, so such a stripe is malformed too.
 
 Stripe rules
 ~~~~~~~~~~~~
@@ -140,13 +153,15 @@ the frame can reach. A stripe that keeps these rules is rasterized at full
 rate (see Throughput). A stripe that breaks one is still rasterized exactly,
 at a lower rate, and sets ``SLOW``.
 
-1. Every cell other than the root has a bounding box no wider and no taller
-   than ``4W`` qp, so a placed instance of it spans at most two frames.
+1. Every HEADER of the packet other than the root's has a bounding box no
+   wider and no taller than ``4W`` qp, so a placed instance spans at most two
+   frames.
 2. The root's placements are in order of the left edge of their placed
    bounding box (non-decreasing). The box of an array placement is the union
    of its elements.
-3. In every frame ``f``, at most 16 root arrays start before the frame's
-   right edge and end after it (``left < 4W(f+1) < right``).
+3. At the right edge of every frame ``f`` from 0 to ``F-1``, at most 16 root
+   arrays start before the edge and end after it (``left < 4W(f+1) <
+   right``).
 
 The model computes ``SLOW`` from these three rules alone. With them, the
 expander keeps a cursor into the root that only moves forward, stops each
@@ -375,7 +390,10 @@ synchronizer.
 ``rst_core_n`` alone:
   Every ``clk_core`` flop clears, tiles included, so both banks hold zeros.
   The library and output buffers hold nothing valid. ``layout_tready`` and
-  ``pix_valid`` are low. Sticky flags and counters clear. ``ras_regs`` keeps
+  ``pix_valid`` are low. Sticky flags and counters clear. The one exception
+  is the ``mbist_en`` synchronizer, which is not reset: it keeps the mode
+  through the core reset that starts or ends BIST, so the functional ports
+  never open for a few cycles in BIST. ``ras_regs`` keeps
   its configuration, and answers an access to a core register with SLVERR,
   with no effect, until the core is out of reset.
 
@@ -415,11 +433,27 @@ Size and frame width
 --------------------
 
 The plan's estimates are 25,000 cells a tile and 30,000 in the top's own
-logic, about 130,000 in all as placed. ``W`` may lie between 16 and 36. It
-is set from the first synthesis to bring four tiles plus the top nearest
-130,000 placed cells while the outline stays within 7 mm2; the counts are
-in the run records. ``W`` at or below 32 keeps one beat an address in the
-output buffers, so four frames fit a pair of 256 addresses.
+logic, about 130,000 in all as placed. ``W`` may lie between 16 and 36. We
+set it from the synthesized counts (slow corner, registers kept, ``ras_tile``
+a black box at the top) to bring four tiles plus the top nearest 130,000
+cells while the outline stays within 7 mm2.
+
+====  ===========  ==========  ===========
+W     tile cells   top cells   four tiles
+                               plus top
+====  ===========  ==========  ===========
+16    15,318       66,651      127,923
+17    16,238       66,423      131,375
+18    17,098       66,787      135,179
+====  ===========  ==========  ===========
+
+``W = 17`` comes nearest (1,375 over, against 2,077 under at 16), so
+``FRAME_COLS`` is 17. The first synthesis at the plan's ``W = 32`` gave
+27,632 cells a tile and 75,176 in the top, 185,704 in all (run records,
+first synthesis). The expander holds about 50,000 of the top's cells against the plan's
+30,000 for all of the top, which is why ``W`` lies at the low end of its
+range. ``W`` at or below 32 keeps one beat an address in the output buffers,
+so four frames (``8W`` beats) fit a pair of 256 addresses.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@
 package ras_pkg;
 
   // FRAME AND BANDS
-  localparam int FRAME_COLS = 32;               // W, pixel columns a frame
+  localparam int FRAME_COLS = 17;               // W, pixel columns a frame
   localparam int FRAME_QP = 4 * FRAME_COLS;     // frame width in quarter pixels
   localparam int FRAME_ROWS = 32;
   localparam int TILES = 4;

@@ -112,6 +112,10 @@ class Layout:
             cell.rect(x0, y0, rng.randrange(x0 + 1, width + 1), rng.randrange(y0 + 1, height + 1))
         return cell
 
+    def record_count(self):
+        return sum(1 + sum(2 if kind == "place" and item.array else 1 for kind, item in cell.body)
+                   for cell in self.cells + [self.root])
+
     def records(self, sort_root=True):
         addresses = {}
         address = 0
@@ -142,6 +146,11 @@ def cell_records(body, box, addresses):
             if item.array:
                 records.append(model.encode_array(item.cols, item.rows, item.pitch_x, item.pitch_y))
     return [model.encode_header(len(records), box)] + records
+
+
+def frames_holding(layout, width):
+    """Frames up to the right edge of the root's last placement."""
+    return -(-max(use.box()[2] for use in layout.root.uses()) // (4 * width))
 
 
 # RANDOM CONFORMING STRIPES
@@ -230,19 +239,51 @@ class Case:
         self.stripes.append((records, frames, flags))
 
 
+def placed_rects(cell, transform):
+    """Every non-empty rectangle of an instance of cell, in the placing cell's coordinates."""
+    for kind, item in cell.body:
+        if kind == "rect":
+            if item[0] < item[2] and item[1] < item[3]:
+                yield model.map_box(transform, item)
+        else:
+            for col in range(item.cols):
+                for row in range(item.rows):
+                    yield from placed_rects(item.child, transform.then(
+                        item.orient, item.dx + col * item.pitch_x, item.dy + row * item.pitch_y))
+
+
+def frame_counts(use, frames, width):
+    """Rectangles that a root placement adds to R_f of each frame."""
+    counts = [0] * frames
+    frame_qp = 4 * width
+    for col in range(use.cols):
+        for row in range(use.rows):
+            transform = model.Transform(use.orient, use.dx + col * use.pitch_x, use.dy + row * use.pitch_y)
+            for box in placed_rects(use.child, transform):
+                first, last = max(0, box[0] // frame_qp), min(frames - 1, (box[2] - 1) // frame_qp)
+                for frame in range(first, last + 1):
+                    if model.clip(box, frame, width):
+                        counts[frame] += 1
+    return counts
+
+
 def case_workload(width):
     rng = random.Random(7101)
     frame_qp = 4 * width
-    frames = 48
+
+    # More frames at small W, so that the library's rectangles still average about W a frame. The
+    # pixel beats stay near 3,072.
+    frames = max(48, 1536 // width)
     stripe_qp = frames * frame_qp
     target_records = 1010
     layout = Layout()
     orients = orient_cycle(rng)
 
     # Wide root arrays
+    # The pitches are fixed in qp, so that the arrays put about W/3 rectangles into a frame at any W
     ticks = [layout.leaf(rng, 1, rng.randint(4, frame_qp // 8), rng.randint(6, frame_qp // 4))
              for _ in range(8)]
-    pitches = [frame_qp, 3 * frame_qp // 2, 2 * frame_qp, 3 * frame_qp]
+    pitches = [128, 192, 256, 384]
     for index in range(16):
         tick, orient = ticks[index % 8], index % 8
         tick_width, tick_height = oriented_size(tick, orient)
@@ -272,13 +313,10 @@ def case_workload(width):
         chain = cell
     assert chain.depth() == 8 and max(chain.size()) <= frame_qp
 
-    # Frame plan: rectangle-bound and column-bound frames
+    # Rectangle-bound and column-bound frames
     targets = [rng.randint(3 * width // 2, 5 * width // 2) if rng.random() < 0.25
-               else rng.randint(width // 3, 3 * width // 4) for _ in range(frames)]
-    baseline = [frame.rects for frame in model.run_stripe(layout.records(), frames, width).frames]
-    chain_frames = range(3, frames, 8)
-    for frame in chain_frames:
-        baseline[frame] += chain.flat_count()
+               else rng.randint(width // 4, 2 * width // 3) for _ in range(frames)]
+    limit = 3 * width
 
     def place_in(frame, cell, straddle=False):
         orient = next(orients)
@@ -288,29 +326,40 @@ def case_workload(width):
         else:
             x = frame * frame_qp + rng.randint(0, frame_qp - width_placed)
         y = rng.randint(-height_placed // 4, model.FRAME_HEIGHT - 3 * height_placed // 4)
-        dx, dy = offset_for(cell, orient, max(0, x), y)
-        layout.root.place(cell, orient, dx, dy)
+        dx, dy = offset_for(cell, orient, x, y)
+        return layout.root.place(cell, orient, dx, dy)
 
-    for frame in chain_frames:
+    for frame in range(3, frames, 8):
         place_in(frame, chain)
+    counts = [frame.rects for frame in model.run_stripe(layout.records(), frames, width).frames]
+
+    # A placement that would push a frame past the limit is taken back
+    def add(use):
+        added = frame_counts(use, frames, width)
+        if any(count + extra > limit for count, extra in zip(counts, added)):
+            layout.root.body.pop()
+            return False
+        for frame, extra in enumerate(added):
+            counts[frame] += extra
+        return True
 
     # Fill the frames, reusing cells once the library nears its target size
     pool = []
-    needs = [max(0, target - base) for target, base in zip(targets, baseline)]
     for frame in range(frames):
-        need = needs[frame]
-        while need >= 3:
-            remaining_budget = target_records - len(layout.records())
-            remaining_need = need + sum(needs[frame + 1:])
+        while targets[frame] - counts[frame] >= 3:
+            need = targets[frame] - counts[frame]
+            remaining_budget = target_records - layout.record_count()
+            remaining_need = sum(max(0, target - count)
+                                 for target, count in zip(targets[frame:], counts[frame:]))
             reuse = [cell for cell in pool if cell.flat_count() <= need]
             new_share = remaining_budget / max(remaining_need, 1) - 0.1
             if reuse and rng.random() > new_share:
                 cell = rng.choice(reuse)
             else:
-                count = min(need, rng.randint(4, 24))
+                count = min(need, rng.randint(max(2, width // 8), 3 * width // 4))
                 small = [cell for cell in pool
                          if max(cell.size()) <= frame_qp // 2 and cell.flat_count() < count]
-                if small and rng.random() < 0.3:
+                if small and rng.random() < 0.15:
                     children = [rng.choice(small) for _ in range(2)]
                     own = max(1, count - sum(child.flat_count() for child in children))
                     cell = random_composite(layout, rng, children, orients, frame_qp, own)
@@ -318,24 +367,27 @@ def case_workload(width):
                     size = rng.randint(frame_qp // 4, frame_qp)
                     cell = layout.leaf(rng, count, size, rng.randint(frame_qp // 4, frame_qp))
                 pool.append(cell)
-            place_in(frame, cell, straddle=rng.random() < 0.2)
-            need -= cell.flat_count()
+            straddle = frame + 1 < frames and rng.random() < 0.2
+            if not add(place_in(frame, cell, straddle)):
+                add(place_in(frame, cell))
 
     # Top up the library in the lightest frames
-    while len(layout.records()) < 1000:
-        count = min(16, 1004 - len(layout.records()) - 2)
-        counts = [frame.rects for frame in model.run_stripe(layout.records(), frames, width).frames]
+    while layout.record_count() < 1000:
         frame = counts.index(min(counts))
+        count = min(width // 2, 1004 - layout.record_count() - 2)
         cell = layout.leaf(rng, count, frame_qp // 2, frame_qp // 2)
-        place_in(frame, cell)
+        if not add(place_in(frame, cell)):
+            raise AssertionError("no room left for the library")
 
     # Properties the throughput run relies on
     records = layout.records()
     counts = [frame.rects for frame in model.run_stripe(records, frames, width).frames]
     orients = {use.orient for cell in layout.cells + [layout.root] for use in cell.uses()}
+    mean = sum(counts) / frames
     assert 1000 <= len(records) <= model.LIB_RECORDS, len(records)
     assert sum(use.array for use in layout.root.uses()) == 16 and orients == set(range(8))
-    assert min(counts) <= width < max(counts) <= 3 * width, counts
+    assert min(counts) <= width < max(counts) <= limit, counts
+    assert 0.8 * width <= mean <= 1.25 * width, mean
     case = Case("workload", "One conforming stripe of {} frames with {} records, sixteen wide root arrays, "
                 "an eight-level chain with a new orientation at each level and overlapping shapes, "
                 "mixing frames bound by rectangles with frames bound by columns.".format(frames, len(records)))
@@ -363,12 +415,14 @@ def case_wrap(width):
         x = 4 * (count % width) + (frame_qp if count >= width else 0)
         layout.root.place(pad, 0, x, 4, count, 1, 0, 0, array=True)
 
-    # 15 or 16 whole pixels under one to four partial shapes
+    # 15 or 16 whole pixels under one to four partial shapes, in two rows at small W
+    per_row = min(10, (frame_qp - 13) // 12 + 1)
     for index in range(10):
-        x = frame_qp + (8 + 12 * index) % (frame_qp - 8)
-        layout.root.place(pad, 0, x, 16, 15 + index % 2, 1, 0, 0, array=True)
+        x = frame_qp + 8 + 12 * (index % per_row)
+        y = 16 + 14 * (index // per_row)
+        layout.root.place(pad, 0, x, y, 15 + index % 2, 1, 0, 0, array=True)
         orient = index % 8
-        dx, dy = offset_for(partial, orient, x - 1 - index % 3, 15 - index % 2)
+        dx, dy = offset_for(partial, orient, x - 1 - index % 3, y - 1 - index % 2)
         layout.root.place(partial, orient, dx, dy, 1, 1 + index % 4, 0, 0, array=True)
 
     # Twenty different shapes over a few pixels, and 17 single references to one pixel
@@ -385,9 +439,11 @@ def case_wrap(width):
     layout.root.place(stack, 0, 8, 100)
     layout.root.place(stack, 5, frame_qp + 9, 101)
 
+    # The stars run into a third frame at small W
+    frames = frames_holding(layout, width)
     case = Case("wrap", "Stacks of 1 to 20 overlapping shapes, whole and partial pixels, so that coverage "
                 "wraps modulo 256 and clamps to 16.")
-    case.add(layout.records(), 2)
+    case.add(layout.records(), frames)
     return case
 
 
@@ -408,7 +464,7 @@ def case_stale_totals(width):
 def case_cursor(width):
     rng = random.Random(7505)
     frame_qp = 4 * width
-    frames = 44
+    frames = max(44, 1408 // width)             # about 350 single placements at any W
     layout = Layout()
     orients = orient_cycle(rng)
 
@@ -445,12 +501,15 @@ def case_nonconforming(width):
         flat.rect(x0, y0, min(511, x0 + rng.randint(1, 60)), min(127, y0 + rng.randint(1, 40)))
     assert flat.box[2] - flat.box[0] > frame_qp
 
-    # A cell can't be wider than 512 qp, so three copies cover the stripe
-    pitch = 3 * frame_qp
-    layout.root.place(flat, 0, 0, 0, 3, 1, pitch, 0, array=True)
-    frames = -(-(2 * pitch + flat.box[2]) // frame_qp)
-    case = Case("nonconforming", "One flat cell of 1,000 rectangles, 511 qp wide, placed three times across "
-                "{} frames. It breaks rule 1 and sets SLOW.".format(frames))
+    # A cell can't be wider than 512 qp, so copies of it cover the ten frames
+    frames = 10
+    extra = frames * frame_qp - flat.box[2]
+    copies = 1 + max(1, round(extra / (3 * frame_qp)))
+    pitch = extra // (copies - 1)
+    layout.root.place(flat, 0, 0, 0, copies, 1, pitch, 0, array=True)
+    assert -(-((copies - 1) * pitch + flat.box[2]) // frame_qp) == frames
+    case = Case("nonconforming", "One flat cell of 1,000 rectangles, 511 qp wide, placed {} across {} frames. "
+                "It breaks rule 1 and sets SLOW.".format({2: "twice", 3: "three times"}[copies], frames))
     case.add(layout.records(), frames, model.SLOW, rules=[1])
     return case
 
@@ -545,7 +604,7 @@ def case_errors(width):
     records = layout.records()
     bad = [address for address, record in enumerate(records) if record >> 62 == model.REF][1]
     records[bad] = (records[bad] & ~(0x3FF << 49)) | (1 << 49)
-    case.add(records, 2, model.FORMAT)
+    case.add(records, frames_holding(layout, width), model.FORMAT)
     good()
 
     # REF to a RECT inside a cell
@@ -656,14 +715,16 @@ def write_case(case, folder, width):
 
 
 def readme(width, summaries):
+    source = ", the ``FRAME_COLS`` of ``ras_pkg``" if width == model.frame_cols() else ""
     lines = [
         "Test cases",
         "==========",
         "",
         "The files in this folder are generated by ``tests/gen_cases.py`` from the reference model",
-        "(``model/ras_model.py``) at ``W = {}``, the ``FRAME_COLS`` of ``ras_pkg``. Run".format(width),
+        "(``model/ras_model.py``) at ``W = {}``{}. Run".format(width, source),
         "``python3 tests/gen_cases.py`` from the repository root to write them again, and",
-        "``python3 tests/gen_cases.py --check`` to compare them with a fresh run.",
+        "``python3 tests/gen_cases.py --check`` to compare them with a fresh run. With ``--width N --out",
+        "DIR`` the generator writes the cases for another ``W`` into ``DIR``.",
         "",
         "Case files",
         "----------",
@@ -748,8 +809,17 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail if tests/cases differs")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder to write (default tests/cases)")
+    parser.add_argument("--width", type=int,
+                        help="frame width W in pixel columns (default FRAME_COLS of ras_pkg); needs --out")
     args = parser.parse_args()
     width = model.frame_cols()
+    if args.width is not None:
+        if not 16 <= args.width <= 36:
+            parser.error("W must lie between 16 and 36")
+        if args.width != width and args.out.resolve() == CASES_DIR:
+            parser.error("tests/cases holds the cases at FRAME_COLS = {}; give --out for W = {}".format(
+                width, args.width))
+        width = args.width
 
     if not args.check:
         generate(args.out, width)

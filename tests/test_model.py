@@ -132,9 +132,10 @@ def check_orientations():
     check(model.Transform(2, -0x800000, 0).point(1, 5) == (0x7FFFFF, -5), "x doesn't wrap below -2^23")
     # Element 256 of a pitch-65535 array lands at -256 and its rectangle in frame 0
     records = cell((260, 0, 264, 4), [(260, 0, 264, 4)]) + root([(0, 0, 0, 0, (257, 1, 65535, 0))])
-    result = compare_stripe(records, 3, "wrapped array")
-    expected = [1, 0, 0]
-    expected[260 // FRAME_QP] += 1
+    frames = 260 // FRAME_QP + 1
+    result = compare_stripe(records, frames, "wrapped array")
+    expected = [1] + [0] * (frames - 1)
+    expected[-1] += 1
     check([frame.rects for frame in result.frames] == expected, "wrapped array element not in frame 0")
 
     record = model.encode_ref(3, 5, -2, 0x7FFFFF, True)
@@ -322,7 +323,12 @@ def main():
     parser.add_argument("--plant-fault", action="store_true",
                         help="swap two corner weights in the model first; the check must then fail")
     parser.add_argument("--cases", action="store_true", help="also compare every generated case (slower)")
+    parser.add_argument("--width", type=int,
+                        help="frame width W in pixel columns (default FRAME_COLS of ras_pkg)")
     args = parser.parse_args()
+    if args.width is not None:
+        global WIDTH, FRAME_QP
+        WIDTH, FRAME_QP = args.width, 4 * args.width
 
     # A broken model can place runaway arrays; fail on memory instead of taking the machine's
     _, hard = resource.getrlimit(resource.RLIMIT_AS)
