@@ -1,0 +1,78 @@
+include = "signoff/teruel_ras.limits.toml"
+design = "designs/teruel_ras.json"
+related_clocks = [["clk_core", "clk_cfg"]]   # clk_cfg is clk_core divided by two outside, in phase
+
+[files]
+synth = "build/teruel_ras/synth.v"
+def = "build/teruel_ras/placed.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/teruel_ras/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/teruel_ras/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/teruel_ras/mbist.sdc"]
+
+# PORT BUDGETS
+# The specification's ports are locked; these add the pins that it gives no
+# delay in the functional and BIST modes.
+[[timing.port]]
+name = "mbist_*"               # BIST result, read by the host of the layout stream across the die
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"              # idle test pins, held to the layout stream's budget
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ras_tile"
+lef = "build/ras_tile/views/ras_tile.lef"
+lib = { slow = "build/ras_tile/views/ras_tile_slow.lib", typical = "build/ras_tile/views/ras_tile_typ.lib", fast = "build/ras_tile/views/ras_tile_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan, so the tester drives every flop's reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "asserted asynchronously and released through a synchronizer of their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+modes = ["shift"]
+reason = "a static pin that changes only while rst_core_n is low, taken through a two-flop synchronizer; the other modes hold it by case analysis"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
