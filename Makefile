@@ -1,0 +1,171 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# SETTINGS
+# Eight threads for every run, so that results repeat exactly.
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+BUILD := build
+export THREADS FLOW_HOME SIGNOFF_HOME BUILD
+
+include tools/flow.mk
+
+# KIT
+# The kit's views as the flow's platform holds them, which sign-off reads too.
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEF := $(KIT)/lef/$(SRAM).lef
+SRAM_LIB_slow := $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
+DONT_USE := $(shell cat flow/common/dont_use.txt)
+CORNERS := slow typ fast
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+include flow/ras_tile/config.mk
+include flow/teruel_ras/config.mk
+
+LEVELS := ras_tile teruel_ras
+COMMON_TCL := $(wildcard flow/common/*.tcl) flow/common/dont_use.txt
+
+# TARGETS
+.PHONY: all tile top ci clean-tile clean-top check-floorplan check-floorplan-fault check-floorplan-fault-tile floorplan-numbers pictures FORCE
+all: tile top
+tile: $(BUILD)/ras_tile/reports/placed_timing.txt
+top: $(BUILD)/teruel_ras/reports/placed_timing.txt
+
+# CONTENT STAMPS
+# A stage's .sum holds the digests of its inputs and settings, and is rewritten
+# only when they change, so a stage reruns on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/%/synth.sum: FORCE
+	$(call stamp,$($*_SYNTH_SETTINGS))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=$($*_SDC) \
+	SYNTH_LIBS="$($*_SYNTH_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $($*_MACRO_LEFS)" \
+	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	$(SYNTH) > $(@D)/logs/synth.log 2>&1
+
+# FLOORPLAN: outline, pins, scan flops, power grid
+$(BUILD)/%/floorplan.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/floorplan.tcl > $(@D)/logs/floorplan.log 2>&1
+
+# PLACEMENT: global, scan stitch, repair, detailed
+$(BUILD)/%/place.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/place.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/place.tcl > $(@D)/logs/place.log 2>&1
+
+# PLACED TIMING, in a session of its own
+$(BUILD)/%/reports/placed_timing.txt: $(BUILD)/%/placed.def flow/common/report_placed.tcl
+	REPORT_LEVEL=$* $(LAYOUT) flow/common/report_placed.tcl > $(BUILD)/$*/logs/report_placed.log 2>&1
+
+# TILE VIEWS for the top: the abstract and one timing view per corner, each
+# written in a session of its own
+$(BUILD)/ras_tile/views.sum: FORCE
+	$(call stamp,$(CORNERS))
+
+$(BUILD)/ras_tile/views/ras_tile.lef: $(BUILD)/ras_tile/views.sum
+	@mkdir -p $(@D) $(BUILD)/ras_tile/logs
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/ras_tile/views.tcl > $(BUILD)/ras_tile/logs/views_$$corner.log 2>&1; \
+	done
+
+$(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib): $(BUILD)/ras_tile/views/ras_tile.lef
+
+# STAGE INPUTS
+$(BUILD)/ras_tile/synth.sum: $(ras_tile_RTL) $(ras_tile_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES)
+$(BUILD)/ras_tile/floorplan.sum: $(BUILD)/ras_tile/synth.v $(ras_tile_FLOORPLAN_TCL) $(COMMON_TCL) $(KIT_FILES)
+$(BUILD)/ras_tile/place.sum: $(BUILD)/ras_tile/floorplan.def $(ras_tile_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES)
+$(BUILD)/ras_tile/views.sum: $(BUILD)/ras_tile/placed.def flow/ras_tile/views.tcl flow/ras_tile/setup.tcl flow/ras_tile/func.sdc
+$(BUILD)/teruel_ras/synth.sum: $(teruel_ras_RTL) $(teruel_ras_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/floorplan.sum: $(BUILD)/teruel_ras/synth.v $(teruel_ras_FLOORPLAN_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/place.sum: $(BUILD)/teruel_ras/floorplan.def $(teruel_ras_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
+
+$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
+$(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
+
+# CHECKS
+check-floorplan: tile top
+	for level in $(LEVELS); do \
+	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/placed.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(BUILD)/$$level/reports/check_floorplan.txt; \
+	done
+
+# A copy of the placed top with one cell-library SRAM moved into its
+# neighbour's halo; the check must fail on it.
+check-floorplan-fault: $(BUILD)/teruel_ras/placed.odb
+	@mkdir -p $(BUILD)/faults
+	rm -f $(BUILD)/faults/macro_in_halo.def $(BUILD)/faults/check_macro_in_halo.txt
+	FAULT=macro_in_halo FAULT_LEVEL=teruel_ras $(LAYOUT) scripts/floorplan_fault.tcl > $(BUILD)/faults/macro_in_halo.log 2>&1
+	CHECK_LEVEL=teruel_ras CHECK_DEF=$(BUILD)/faults/macro_in_halo.def $(LAYOUT) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/faults/check_macro_in_halo.txt
+
+# The same for the tile, with a carry-in pin moved to the tile's outer edge.
+check-floorplan-fault-tile: $(BUILD)/ras_tile/placed.odb
+	@mkdir -p $(BUILD)/faults
+	rm -f $(BUILD)/faults/pin_off_edge.def $(BUILD)/faults/check_pin_off_edge.txt
+	FAULT=pin_off_edge FAULT_LEVEL=ras_tile $(LAYOUT) scripts/floorplan_fault.tcl > $(BUILD)/faults/pin_off_edge.log 2>&1
+	CHECK_LEVEL=ras_tile CHECK_DEF=$(BUILD)/faults/pin_off_edge.def $(LAYOUT) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/faults/check_pin_off_edge.txt
+
+# FLOORPLAN NUMBERS from the synthesized areas that the floorplan stages record
+floorplan-numbers: $(BUILD)/ras_tile/floorplan.odb $(BUILD)/teruel_ras/floorplan.odb
+	python3 scripts/derive_floorplan.py
+
+# PICTURES of the placed levels for the run records
+pictures: $(BUILD)/ras_tile/placed.def $(BUILD)/teruel_ras/placed.def
+	for level in $(LEVELS); do \
+	  PICTURE_LEVEL=$$level QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl \
+	    > $(BUILD)/$$level/logs/picture.log 2>&1; \
+	done
+
+# CI
+# Sign-off's own checks of the sources and benches, the model, both levels
+# through detailed placement, the constraints on the placed levels, and the
+# floorplan check on the placed levels and on two planted faults.
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+ci:
+	signoff lock
+	$(SIGNOFF_RUN) signoff/ras_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ras_tile.bench
+	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only lock,design,bench --out $(BUILD)/signoff/teruel_ras.bench
+	python3 tests/test_model.py
+	python3 tests/gen_cases.py --check
+	$(MAKE) tile top
+	$(SIGNOFF_RUN) signoff/ras_tile.toml --early $(BUILD)/ras_tile/placed.def --out $(BUILD)/signoff/ras_tile.early
+	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
+	$(MAKE) check-floorplan
+	if $(MAKE) check-floorplan-fault; then echo "ci: the floorplan check passed a macro in a halo"; exit 1; fi
+	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
+	if $(MAKE) check-floorplan-fault-tile; then echo "ci: the floorplan check passed a pin off its edge"; exit 1; fi
+	grep -q "^FAIL pin_sides" $(BUILD)/faults/check_pin_off_edge.txt
+	@echo "ci: all steps passed"
+
+clean-tile:
+	rm -rf $(BUILD)/ras_tile
+clean-top:
+	rm -rf $(BUILD)/teruel_ras
+
+FORCE:

@@ -1,0 +1,130 @@
+Floorplan
+=========
+
+Teruel-RAS is hardened in two levels: the tile (``ras_tile``), laid out once
+and placed four times, and the top (``teruel_ras``) with its own logic and the
+eight SRAMs. The layout follows the Teruel-RAS specification, sections
+"Floorplan" and "Routing and power". This note derives the sizes that the
+flow's settings hold (``flow/ras_tile/setup.tcl`` and
+``flow/teruel_ras/setup.tcl``). The figures are those of run r06 in the run
+records, at ``FRAME_COLS`` = 17, and ``make floorplan-numbers`` repeats the
+derivation from the latest synthesis.
+
+Targets
+-------
+
+We size each level from its synthesized area, which the floorplan stage
+records in ``build/LEVEL/floorplan.vars``:
+
+- the tile's core holds its synthesized cells at 62%;
+- the top's free core, the core less the tiles, the SRAMs and their 10 um
+  halos, holds the top's own synthesized cells at 56%;
+- the die is near-square (width over height within 2% of 1) and within the
+  specification's 7 mm2.
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the placed levels
+to these utilizations within 3 points, and the top's die to within 5% of
+square. A tile synthesis that moves its area out of that band fails CI until
+the tile frame is derived again.
+
+Tile
+----
+
+=============================  ===============================================
+synthesized area               294,350.1 um2 (16,238 cells, run r06)
+core at 62%                    474,758 um2
+core inset                     4.80 um west and east, 7.56 um (two rows)
+                               south and north
+frame                          961.44 x 514.08 um
+core                           951.84 x 498.96 um = 474,930 um2, 62.0%
+=============================  ===============================================
+
+The frame's aspect is not free: it is chosen with the top below, so that the
+whole die comes out square. The tile is the north-west one, so its inner
+edges are east and south and its inner corner is the south-east one.
+
+================================================  ==========  ======================
+pins                                              edge        place from the corner
+================================================  ==========  ======================
+``cin_data``                                      east        0 to 300 um
+``tot_data``                                      south       0 to 300 um
+``bc_*``                                          east        300 to 360 um
+``clk_core``, ``rst_core_n``, test and scan pins  east        360 to 420 um
+``px_*``                                          south       300 to 360 um
+================================================  ==========  ======================
+
+Signals are routed on Metal2 to Metal4, with pins on Metal3 (east) and Metal4
+(south). The grid has Metal1 rails of 0.44 um, Metal4 straps of 1.6 um every
+40.32 um and Metal5 straps of 4.0 um every 30.24 um; the Metal5 straps are the
+tile's supply pins.
+
+Top
+---
+
+The tiles sit in the corners, ``R0`` north-west, ``MY`` north-east, ``MX``
+south-west and ``R180`` south-east, flush with the die, so no plain channel is
+left between a tile and the die edge. The vertical bar between the tiles is
+300 um wide. The horizontal bar holds one column of four SRAMs in each arm, at
+the outer end: from the north, a pair facing down and up across a logic
+channel, then the backs of the two pairs 10 um apart, so that they share one
+halo and leave no rows between them, then the second pair across its own
+channel. Each SRAM keeps a 10 um halo.
+
+With the tile frame ``w x h``, the SRAM ``784.48 x 118.78`` um and a channel
+``c`` from SRAM edge to SRAM edge:
+
+- die width = 2 (w + 4.80) + 300;
+- bar height = 2 x 10 + 4 x 118.78 + 2c + 10;
+- die height = 2h + bar height, rounded up to whole rows of 3.78 um.
+
+The tile frame is derived, for each ``FRAME_COLS``, as the smallest near-square die whose free
+core reaches the top's area over 0.56, with the vertical bar at the
+specification's 300 um and the channel no narrower than 110 um (90 um free
+between the halos). With the frame fixed, the channel is the only free
+dimension. The top's floorplan stage sets it from each synthesis, as the
+narrowest channel, in steps of two rows, that leaves the top's cells 56% of the
+free core. The top's logic therefore meets the SRAM pins in channels that grow
+with it, and the die stays near-square while the top's RTL changes by some
+percent. ``scripts/derive_floorplan.py`` repeats the whole derivation, tile
+frame included, when the tile changes.
+
+=============================  ===============================================
+top's synthesized cells        1,090,041 um2 (run r06)
+free core needed at 56%        1,946,501 um2
+channel                        336.80 um edge to edge, 316.80 um free
+horizontal bar                 1179.36 um
+die                            2232.48 x 2207.52 um, 4.928 mm2
+free core                      1,977,437 um2, 55.1%
+=============================  ===============================================
+
+Each SRAM's read registers are fenced into a strip 20 um deep along its pin
+edge, just outside the halo. The macro's clock-to-output leaves under 0.6 ns
+of the period, and without the fence the placer put some read registers
+300 um from their pins (run r03).
+
+The layout stream and the AXI4-Lite pins leave the west edge in the two
+channels of the cell-library arm, and the pixel stream leaves the east edge in
+those of the buffer arm. Clock, reset, scan inputs and ``test_mode`` are on the
+north end of the vertical bar, the scan outputs and the BIST pins on its south
+end. Signals are routed on Metal2 to Metal5.
+
+The grid has Metal1 rails, Metal5 straps of 2.0 um every 52.92 um and
+TopMetal1 straps of 6.0 um every 40 um, which are the top's supply pins. The
+Metal5 straps lie midway between two rails on a pitch of whole rows, since a
+strap over a rail blocks that rail's stack of vias to TopMetal1. Over each
+SRAM, Metal5 straps of 2.2 um every 20.16 um cross its Metal4 supply pins and
+meet TopMetal1; over each tile, the TopMetal1 straps cross the tile's Metal5
+pins. Nothing is drawn on TopMetal2. The rails and Metal5 straps stop 4.8 um
+short of the west and east edges, so that TopMetal1 carries the only supply
+pins.
+
+Open points
+-----------
+
+- The tile reaches 79.5% utilization after the scan swap and repair (run r06),
+  against 62% at the start. Signals have only Metal2 to Metal4 in the tile, so
+  routing is the first risk of the next stage.
+- At the first complete synthesis (run r02) the top needed 7.15 mm2 for 56%,
+  over the specification's 7 mm2. With ``FRAME_COLS`` = 17 the die is
+  4.93 mm2, and most of the area left is in the channels, which the top's own
+  logic, at 1.09 mm2 of cells, fills to 56%.

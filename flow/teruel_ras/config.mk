@@ -1,0 +1,11 @@
+# TERUEL_RAS
+# The tiles are black boxes here, timed by the views of the placed tile.
+TILE_VIEWS := $(BUILD)/ras_tile/views/ras_tile.lef $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib)
+teruel_ras_RTL ?= $(call design_files,designs/teruel_ras.json)
+teruel_ras_SDC := flow/teruel_ras/func.sdc
+teruel_ras_SYNTH_LIBS := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(BUILD)/ras_tile/views/ras_tile_slow.lib
+teruel_ras_MACRO_LEFS := $(SRAM_LEF) $(BUILD)/ras_tile/views/ras_tile.lef
+teruel_ras_BLACKBOXES := ras_tile
+teruel_ras_SYNTH_SETTINGS := THREADS=$(THREADS)
+teruel_ras_FLOORPLAN_TCL := $(addprefix flow/teruel_ras/,setup.tcl floorplan.tcl pins.tcl pdn.tcl func.sdc) flow/teruel_ras/geometry.tcl
+teruel_ras_PLACE_TCL := $(addprefix flow/teruel_ras/,setup.tcl place.tcl pins.tcl func.sdc) flow/teruel_ras/geometry.tcl

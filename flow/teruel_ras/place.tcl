@@ -1,0 +1,46 @@
+source flow/teruel_ras/setup.tcl
+foreach lib [dict get $cell_libs slow] {
+    read_liberty $lib
+}
+
+read_db $build/floorplan.odb
+source $build/floorplan.vars
+set synth_area $synth_area_um2
+source flow/teruel_ras/geometry.tcl
+read_sdc flow/teruel_ras/func.sdc
+source $platform/setRC.tcl
+set_dont_use [read_dont_use]
+set_routing_layers -signal $signal_layers
+
+# GLOBAL PLACEMENT
+# A first pass without the pins places them toward their logic, and the
+# second pass follows the pins.
+global_placement -skip_io -density $place_density
+source flow/teruel_ras/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+global_placement -density $place_density -timing_driven
+
+# SCAN CHAINS
+scan_stitch $scan_chains $scan_chain_ends
+
+# LEGALIZING
+# Global placement leaves some cells over the macros; they are legalized
+# before repair, which would otherwise time them where they cannot stay.
+detailed_placement
+
+# REPAIR
+# A buffer at each port, then fan-out, slew and capacitance, which also
+# builds the scan_en tree. Wires over 300 um get buffers: a long wire from a
+# small gate cost the expander up to 1.5 ns.
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length 300
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_units $build/reports/placed_units.txt
+save_stage $build placed

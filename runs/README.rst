@@ -1,0 +1,36 @@
+Run records
+===========
+
+Each record below tells what a run decided, with lines from its reports. The
+pictures show the placement of each level in run r06 (``make pictures``):
+``ras_tile.placed.png`` and ``teruel_ras.placed.png``.
+
+Nothing is routed yet, so the overflow of global routing and the DRC count
+stand empty. Slacks are at the slow corner with ideal clocks, on the estimate
+of the placed wires; hold is from the same estimate, before any hold repair.
+
+=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
+run    level       stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
+=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
+r01    ras_tile    placed      +0.85     0.00      -          -         -     1101.60 x 884.52   37,186 synthesized
+r02    teruel_ras  floorplan   -         -         -          -         -     2503.20 x 2506.14  75,530 synthesized
+r03    teruel_ras  placed      -0.48     -304.21   -0.63      -         -     2676.00 x 2672.46  75,530 synthesized
+r04    teruel_ras  placed      -0.19     -0.70     -          -         -     2572.32 x 2559.06  74,903 synthesized
+r05    ras_tile    placed      +0.71     0.00      +0.27      -         -     1131.36 x 744.66   27,632 / 31,623 placed
+r05    teruel_ras  placed      -0.04     -0.38     -0.61      -         -     2572.32 x 2487.24  68,561 / 83,687 placed
+r06    ras_tile    placed      +0.97     0.00      +0.27      -         -     961.44 x 514.08    16,238 / 18,466 placed
+r06    teruel_ras  placed      -0.07     -0.19     -0.60      -         -     2232.48 x 2207.52  66,543 / 82,469 placed
+=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
+
+- ``r01_first_synthesis.rst``: the first tile synthesis and its count by
+  unit, from which ``FRAME_COLS`` is set.
+- ``r02_first_top.rst``: the first complete synthesis, which needed 7.15 mm2
+  at 56%.
+- ``r03_read_registers.rst``: the SRAM read registers fenced beside their
+  pins.
+- ``r04_long_wires.rst``: the tile frame for the reworked RTL, and a limit on
+  unbuffered wires.
+- ``r05_placed.rst``: both levels placed, with the checks and the faults,
+  at ``FRAME_COLS`` = 32.
+- ``r06_w17.rst``: the same at ``FRAME_COLS`` = 17, the value set from these
+  counts.
