@@ -282,6 +282,23 @@ at the top, with only buffers between port and register.
 
 The tile sees a broadcast beat every cycle; a beat with no valid corner and
 no boundary does nothing. The tile emits exactly ``2W`` beats after each
-boundary, in order, with ``px_valid`` high on each and low otherwise. The
-delay from a read to its beat is fixed; the top's skid buffer covers it and
-the hold's two registers.
+boundary, in order, with ``px_valid`` high on each and low otherwise, and
+``px_data`` zero between beats.
+
+==========================================  =======================
+from                                        to
+==========================================  =======================
+broadcast beat at the port (``E0``)         deposit at ``Eb = E0+3``
+``Eb``                                      first read at ``Eb+1``
+read at edge ``R``                          beats at ``R+4`` (rows 0
+                                            to 3) and ``R+5`` (rows 4
+                                            to 7)
+boundary beat at ``E0``                     first ``px_valid`` at
+                                            ``E0+8``, with no hold
+``px_hold`` register at the top rising at   last read at ``H+1``, at
+edge ``H``                                  most 6 beats after ``H``
+==========================================  =======================
+
+The top's skid buffer covers those 6 beats and the hold's two registers.
+The tile leaves reset two edges after the top's synchronized reset, so the
+top broadcasts nothing in those two cycles.
