@@ -1,0 +1,121 @@
+# OWN CHECKS
+# The four-state reset check and the scan shift simulation, which sign-off
+# does not make. They take what the Makefile builds; scratch goes under
+# $(CHECKS).
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+PDK_ROOT ?= /opt/pdk
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := -v $(CELL_MODEL_DIR)/sg13g2_udp.v -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+SRAM_MODELS := +define+FUNCTIONAL -v $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(SRAM_MODEL_DIR)/$(SRAM).v
+CHECK_SIM = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
+CHECK_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: xstate xstate-fault xstate-netlist scan-shift scan-shift-fault
+
+# RUNS
+# $(1) word of the bench's lines, $(2) level, $(3) run folder, $(4) files,
+# $(5) bench top, $(6) options. check_run passes on exit 0 with the bench's
+# PASS line. fault_run passes only on a non-zero exit with the bench's own
+# FAIL line holding $(7), so that a crash or a compile error is no detection.
+define check_run
+	@mkdir -p $(3)
+	@printf '%s\n' $(4) > $(3)/files.f
+	@status=0; $(CHECK_SIM) -f $(3)/files.f --top $(5) $(6) > $(3)/sim.log 2>&1 || status=$$?; \
+	grep -E '^($(1) |ERROR)' $(3)/sim.log || true; \
+	if [ $$status -eq 0 ] && grep -q '^$(1) PASS $(2)' $(3)/sim.log; then \
+	  echo "$(3): pass"; \
+	else \
+	  echo "$(3): FAIL, exit $$status (see $(3)/sim.log)"; exit 1; \
+	fi
+endef
+
+define fault_run
+	@mkdir -p $(3)
+	@printf '%s\n' $(4) > $(3)/files.f
+	@status=0; $(CHECK_SIM) -f $(3)/files.f --top $(5) $(6) > $(3)/sim.log 2>&1 || status=$$?; \
+	grep -E '^($(1) (FAIL|PASS)|ERROR)' $(3)/sim.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^$(1) FAIL $(2): .*$(7)' $(3)/sim.log; then \
+	  echo "$(3): the check failed on the fault, as it must"; \
+	else \
+	  echo "$(3): the check did not fail on the fault, exit $$status (see $(3)/sim.log)"; exit 1; \
+	fi
+endef
+
+# FOUR-STATE RESET CHECK
+# Each level's RTL from unknown registers, through its resets with the clocks
+# running, then idle and with traffic; every control output must stay known.
+XSTATE_TB_FILES = tests/xstate/$(1)_xstate_tb.sv
+XSTATE_MODELS_ras_tile := $(CELL_MODELS)
+XSTATE_MODELS_teruel_ras := $(CELL_MODELS) $(SRAM_MODELS)
+
+# Planted faults: one control register of each level loses its reset.
+# XSTATE_FAULT=yes runs the RTL with them.
+XSTATE_FAULT ?=
+XSTATE_FAULT_FILE_ras_tile := rtl/ras_tile_drain.sv
+XSTATE_FAULT_FILE_teruel_ras := rtl/ras_mbist.sv
+XSTATE_FAULT_SED_ras_tile_drain = /^ *active <= 1.b0;$$/d
+XSTATE_FAULT_SED_ras_mbist = /^ *mbist_done <= 1.b0;$$/d
+xstate_fault_copy = $(CHECKS)/xstate/fault/$(notdir $(XSTATE_FAULT_FILE_$(1)))
+xstate_rtl = $(if $(XSTATE_FAULT),$(patsubst $(XSTATE_FAULT_FILE_$(1)),$(call xstate_fault_copy,$(1)),$($(1)_RTL)),$($(1)_RTL))
+XSTATE_FAULT_COPIES := $(foreach level,$(LEVELS),$(call xstate_fault_copy,$(level)))
+
+# The copy must lose exactly one line, or the fault no longer applies.
+$(CHECKS)/xstate/fault/%.sv: rtl/%.sv tools/checks.mk
+	@mkdir -p $(@D)
+	sed '$(XSTATE_FAULT_SED_$*)' $< > $@
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
+
+xstate: $(if $(XSTATE_FAULT),$(XSTATE_FAULT_COPIES))
+	$(call check_run,XSTATE,ras_tile,$(CHECKS)/xstate/ras_tile$(if $(XSTATE_FAULT),_fault),$(call xstate_rtl,ras_tile) $(XSTATE_MODELS_ras_tile) $(call XSTATE_TB_FILES,ras_tile),ras_tile_xstate_tb,)
+	$(call check_run,XSTATE,teruel_ras,$(CHECKS)/xstate/teruel_ras$(if $(XSTATE_FAULT),_fault),$(call xstate_rtl,teruel_ras) $(XSTATE_MODELS_teruel_ras) $(call XSTATE_TB_FILES,teruel_ras),teruel_ras_xstate_tb,)
+
+xstate-fault: XSTATE_FAULT := yes
+xstate-fault: $(XSTATE_FAULT_COPIES)
+	$(call fault_run,XSTATE,ras_tile,$(CHECKS)/xstate/ras_tile_fault,$(call xstate_rtl,ras_tile) $(XSTATE_MODELS_ras_tile) $(call XSTATE_TB_FILES,ras_tile),ras_tile_xstate_tb,,undefined outputs)
+	$(call fault_run,XSTATE,teruel_ras,$(CHECKS)/xstate/teruel_ras_fault,$(call xstate_rtl,teruel_ras) $(XSTATE_MODELS_teruel_ras) $(call XSTATE_TB_FILES,teruel_ras),teruel_ras_xstate_tb,,undefined outputs)
+
+# The same benches on the synthesized netlists, from unknown registers. At
+# the top the tile's netlist goes into a library of its own, because both
+# netlists hold modules of the same names.
+xstate-netlist: $(BUILD)/ras_tile/synth.v $(BUILD)/teruel_ras/synth.v
+	$(call check_run,XSTATE,ras_tile,$(CHECKS)/xstate/ras_tile_netlist,rtl/ras_pkg.sv $(CELL_MODELS) $(BUILD)/ras_tile/synth.v $(call XSTATE_TB_FILES,ras_tile),ras_tile_xstate_tb,-nospecify)
+	$(call check_run,XSTATE,teruel_ras,$(CHECKS)/xstate/teruel_ras_netlist,rtl/ras_pkg.sv $(CELL_MODELS) $(SRAM_MODELS) -work ras_tile_netlist $(BUILD)/ras_tile/synth.v -work work $(BUILD)/teruel_ras/synth.v $(call XSTATE_TB_FILES,teruel_ras),teruel_ras_xstate_tb,-nospecify)
+
+# SCAN SHIFT
+# The stitched netlist of each placed level, its chains traced from the
+# netlist and compared with the stitch lines of the placement log, then a
+# shift simulation in test mode at 25 MHz.
+$(CHECKS)/scan/%/placed.v: $(BUILD)/%/placed.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(CHECKS)/scan/ras_tile/chains.txt: $(CHECKS)/scan/ras_tile/placed.v tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py --netlist $< --top ras_tile --chains 8 \
+	  --flow-log $(BUILD)/ras_tile/logs/place.log --out $@ | tee $(@D)/chains.log
+
+$(CHECKS)/scan/teruel_ras/chains.txt: $(CHECKS)/scan/teruel_ras/placed.v $(CHECKS)/scan/ras_tile/chains.txt tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py --netlist $< --top teruel_ras --chains 40 \
+	  --block ras_tile=$(CHECKS)/scan/ras_tile/chains.txt \
+	  --flow-log $(BUILD)/teruel_ras/logs/place.log --out $@ | tee $(@D)/chains.log
+
+SCAN_BENCH = tests/scan/scan_shift_check.sv tests/scan/$(1)_scan_tb.sv
+SCAN_FILES_ras_tile = $(CELL_MODELS) $(CHECKS)/scan/ras_tile/placed.v $(call SCAN_BENCH,ras_tile)
+SCAN_FILES_teruel_ras = $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS)/scan/ras_tile/placed.v \
+	$(CHECKS)/scan/teruel_ras/placed.v $(call SCAN_BENCH,teruel_ras)
+
+scan-shift: $(CHECKS)/scan/ras_tile/chains.txt $(CHECKS)/scan/teruel_ras/chains.txt
+	$(call check_run,SCAN,ras_tile,$(CHECKS)/scan/ras_tile/run,$(SCAN_FILES_ras_tile),ras_tile_scan_tb,-nospecify +chains=$(CHECKS)/scan/ras_tile/chains.txt)
+	$(call check_run,SCAN,teruel_ras,$(CHECKS)/scan/teruel_ras/run,$(SCAN_FILES_teruel_ras),teruel_ras_scan_tb,-nospecify +chains=$(CHECKS)/scan/teruel_ras/chains.txt)
+
+# A copy of the tile's netlist with the first scan flop's SCE tied low, which
+# the trace still counts but no shift passes.
+$(CHECKS)/scan/fault/ras_tile.v: $(CHECKS)/scan/ras_tile/placed.v
+	@mkdir -p $(@D)
+	sed '0,/\.SCE([^)]*)/s//.SCE(1'\''b0)/' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+scan-shift-fault: $(CHECKS)/scan/fault/ras_tile.v $(CHECKS)/scan/ras_tile/chains.txt
+	$(call fault_run,SCAN,ras_tile,$(CHECKS)/scan/ras_tile_fault,$(CELL_MODELS) $< $(call SCAN_BENCH,ras_tile),ras_tile_scan_tb,-nospecify +chains=$(CHECKS)/scan/ras_tile/chains.txt,shift wrongly)
