@@ -157,6 +157,8 @@ ci:
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --early $(BUILD)/ras_tile/placed.def --out $(BUILD)/signoff/ras_tile.early
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
 	$(MAKE) check-floorplan
+	$(MAKE) xstate xstate-fault scan-shift scan-shift-fault
+	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
 	if $(MAKE) check-floorplan-fault; then echo "ci: the floorplan check passed a macro in a halo"; exit 1; fi
 	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
 	if $(MAKE) check-floorplan-fault-tile; then echo "ci: the floorplan check passed a pin off its edge"; exit 1; fi
@@ -169,3 +171,6 @@ clean-top:
 	rm -rf $(BUILD)/teruel_ras
 
 FORCE:
+
+# OWN CHECKS
+include tools/checks.mk
