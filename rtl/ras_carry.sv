@@ -7,7 +7,6 @@ module ras_carry
   input  logic [8*FRAME_COLS-1:0] tot0,
   input  logic [8*FRAME_COLS-1:0] tot1,
   input  logic [8*FRAME_COLS-1:0] tot2,
-  input  logic [8*FRAME_COLS-1:0] tot3,
   output logic [8*FRAME_COLS-1:0] cin1,
   output logic [8*FRAME_COLS-1:0] cin2,
   output logic [8*FRAME_COLS-1:0] cin3
@@ -16,12 +15,11 @@ module ras_carry
   localparam int BITS = 8 * FRAME_COLS;
 
   // INPUT REGISTERS
-  // One for each tile, placed facing it. Tile 3's totals have no reader
-  // below it, so synthesis removes its register.
+  // One for each tile that has a band below it, placed facing that tile.
+  // Tile 3's totals carry into nothing, so its tot_data is left open.
   logic [BITS-1:0] tot_reg_0;
   logic [BITS-1:0] tot_reg_1;
   logic [BITS-1:0] tot_reg_2;
-  logic [BITS-1:0] tot_reg_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,14 +42,6 @@ module ras_carry
       tot_reg_2 <= '0;
     end else begin
       tot_reg_2 <= tot2;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tot_reg_3 <= '0;
-    end else begin
-      tot_reg_3 <= tot3;
     end
   end
 
@@ -86,5 +76,23 @@ module ras_carry
   assign cin1 = prefix_reg_1;
   assign cin2 = prefix_reg_2;
   assign cin3 = prefix_reg_3;
+
+  // CARRY BOUND
+  // Two of the four edges from a tile's total register to the carry applied
+  // are here; the tile asserts its own two.
+  function automatic logic [BITS-1:0] add_columns(input logic [BITS-1:0] left, input logic [BITS-1:0] right);
+    for (int c = 0; c < FRAME_COLS; c++) begin
+      add_columns[8*c +: 8] = left[8*c +: 8] + right[8*c +: 8];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
+      assert (cin1 == $past(tot0, 2)
+              && cin2 == add_columns($past(tot0, 2), $past(tot1, 2))
+              && cin3 == add_columns(add_columns($past(tot0, 2), $past(tot1, 2)), $past(tot2, 2)))
+        else $error("carry-in is not the prefix of the column totals two edges earlier");
+    end
+  end
 
 endmodule

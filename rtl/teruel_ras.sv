@@ -347,7 +347,6 @@ module teruel_ras
     .tot0  (tot_data[0]),
     .tot1  (tot_data[1]),
     .tot2  (tot_data[2]),
-    .tot3  (tot_data[3]),
     .cin1  (cin_data[1]),
     .cin2  (cin_data[2]),
     .cin3  (cin_data[3])
