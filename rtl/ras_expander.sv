@@ -34,7 +34,7 @@ module ras_expander
 );
 
   localparam int FIFO_DEPTH = 16;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
   localparam int ENTRY_BITS = 2 + 4 * COORD_BITS;
   localparam int INST_BITS = 1 + 1 + 10 + 10 + 3 + 2 * COORD_BITS + 1;
 
@@ -100,37 +100,38 @@ module ras_expander
                       root_inst_orient, root_inst_x, root_inst_y, root_inst_inside};
 
   // INSTANCE QUEUE
+  // Four deep, so that the root walk can start the next frame while the
+  // walker is still busy with the last instances of this one. Entry 0 is the
+  // head, which the walker reads straight from its flops.
   logic [INST_BITS-1:0] queue [QUEUE_DEPTH];
-  logic               queue_read;
-  logic               queue_write;
-  logic [1:0]         queue_count;
+  logic [2:0]         queue_count;
+  logic               queue_push;
   logic               queue_pop;
+  logic [2:0]         queue_slot;                   // entry that a push fills
   logic [INST_BITS-1:0] queue_head;
 
-  assign root_inst_ready = queue_count != 2'(QUEUE_DEPTH);
-  assign queue_head = queue[queue_read];
+  assign root_inst_ready = queue_count != 3'(QUEUE_DEPTH);
+  assign queue_push = root_inst_valid && root_inst_ready;
+  assign queue_slot = queue_count - 3'(queue_pop);
+  assign queue_head = queue[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_read <= 1'b0;
-      queue_write <= 1'b0;
       queue_count <= '0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         queue[entry] <= '0;
       end
     end else if (stripe_start) begin
-      queue_read <= 1'b0;
-      queue_write <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (root_inst_valid && root_inst_ready) begin
-        queue[queue_write] <= root_inst;
-        queue_write <= !queue_write;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (queue_push && 3'(entry) == queue_slot) begin
+          queue[entry] <= root_inst;
+        end else if (queue_pop && entry < QUEUE_DEPTH - 1) begin
+          queue[entry] <= queue[entry + 1];
+        end
       end
-      if (queue_pop) begin
-        queue_read <= !queue_read;
-      end
-      queue_count <= queue_count + 2'(root_inst_valid && root_inst_ready) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
@@ -154,7 +155,7 @@ module ras_expander
     .rst_n         (rst_n),
     .stripe_start  (stripe_start),
     .root_addr     (root_held),
-    .inst_valid    (queue_count != 2'd0),
+    .inst_valid    (queue_count != 3'd0),
     .inst_end      (queue_head[INST_BITS-1]),
     .inst_last     (queue_head[INST_BITS-2]),
     .inst_child    (queue_head[INST_BITS-3 -: 10]),

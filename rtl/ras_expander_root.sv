@@ -94,15 +94,18 @@ module ras_expander_root
 
   // ACTIVE LIST
   // An entry keeps what the walk needs of its array: the REF and ARRAY records
-  // are read again each frame, the child's header is not.
+  // are read again in each frame that one of its columns meets, the child's
+  // header is not. An entry whose next column starts at or beyond the right
+  // edge is passed over without a read.
   logic [LIST-1:0]    list_valid;
   logic [LIST-1:0]    list_dead;                    // finished in this frame, still matched
+  logic [LIST-1:0]    list_visible;                 // next column starts before the right edge
   logic [10:0]        list_ptr [LIST];
   logic [9:0]         list_length [LIST];           // the child's LENGTH
   logic signed [9:0]  list_rel_x0 [LIST];
   logic signed [9:0]  list_rel_x1 [LIST];
   logic [11:0]        list_col [LIST];              // first column of the next frame
-  logic signed [23:0] list_x [LIST];                // its offset
+  logic signed [23:0] list_left [LIST];             // its left edge
 
   // FRONT: ROOT WINDOW, READS AND DESCRIPTOR SLOTS
   // Root placements are decoded in order into a queue of slots, from a window
@@ -226,7 +229,7 @@ module ras_expander_root
     list_next = '0;
     list_more = 1'b0;
     for (int entry = LIST - 1; entry >= 0; entry--) begin
-      if (list_valid[entry] && !list_dead[entry] && 5'(entry) >= list_issue) begin
+      if (list_valid[entry] && !list_dead[entry] && list_visible[entry] && 5'(entry) >= list_issue) begin
         list_next = 4'(entry);
         list_more = 1'b1;
       end
@@ -590,7 +593,7 @@ module ras_expander_root
   logic signed [23:0] row_y;
   logic               next_found;
   logic [11:0]        next_col;
-  logic signed [23:0] next_x;
+  logic signed [23:0] next_found_left;              // its left edge
   logic               search_wait;
 
   logic               out_free;
@@ -601,11 +604,11 @@ module ras_expander_root
   logic               finishing;
   logic               final_found;
   logic [11:0]        final_col;
-  logic signed [23:0] final_x;
+  logic signed [23:0] final_left;
   logic               final_exhausted;
   logic               need_search;
   logic               retire;
-  logic signed [23:0] listed_x;
+  logic signed [23:0] listed_left;
   logic               bad_event;
 
   // SEARCH
@@ -643,7 +646,7 @@ module ras_expander_root
   end
 
   assign out_free = !inst_valid || inst_ready;
-  assign listed_x = list_x[head_entry];
+  assign listed_left = list_left[head_entry];
   assign elements_end = slot_body_end[head] == slot_child[head] || columns_done || col_left >= frame_right
                         || col_right <= frame_left;
   assign push = step == STEP_ELEMENTS && !elements_end && out_free;
@@ -657,19 +660,19 @@ module ras_expander_root
     finishing = 1'b0;
     final_found = next_found;
     final_col = next_col;
-    final_x = next_x;
+    final_left = next_found_left;
     final_exhausted = exhausted;
     if (step == STEP_NEXT) begin
       finishing = search_wait && !search_busy;
       final_found = search_found;
       final_col = search_index;
-      final_x = search_result;
+      final_left = search_result + 24'(slot_rel_x0[head]);
     end else if (step == STEP_ELEMENTS && elements_end) begin
       finishing = 1'b1;
       if (!next_found && !exhausted && col_right > frame_right) begin
         final_found = 1'b1;
         final_col = col;
-        final_x = col_x;
+        final_left = col_left;
       end
     end else if (push && last_push) begin
       finishing = 1'b1;
@@ -677,11 +680,11 @@ module ras_expander_root
       if (!next_found && col_right > frame_right) begin
         final_found = 1'b1;
         final_col = col;
-        final_x = col_x;
+        final_left = col_left;
       end else if (!next_found && col != slot_cols[head] && after_right > frame_right) begin
         final_found = 1'b1;
         final_col = col + 12'd1;
-        final_x = col_x + 24'(slot_pitch_x[head]);
+        final_left = next_left;
       end
     end
     need_search = finishing && step != STEP_NEXT && slot_array[head] && !final_found && !final_exhausted;
@@ -737,7 +740,7 @@ module ras_expander_root
         list_rel_x0[entry] <= '0;
         list_rel_x1[entry] <= '0;
         list_col[entry] <= '0;
-        list_x[entry] <= '0;
+        list_left[entry] <= '0;
       end
       col <= '0;
       col_x <= '0;
@@ -750,7 +753,7 @@ module ras_expander_root
       row_y <= '0;
       next_found <= 1'b0;
       next_col <= '0;
-      next_x <= '0;
+      next_found_left <= '0;
       search_wait <= 1'b0;
       inst_valid <= 1'b0;
       inst_end <= 1'b0;
@@ -825,10 +828,10 @@ module ras_expander_root
                   phase <= PHASE_END;
                 end else if (head_listed) begin
                   col <= list_col[head_entry];
-                  col_x <= listed_x;
-                  col_left <= listed_x + 24'(slot_rel_x0[head]);
-                  col_right <= listed_x + 24'(slot_rel_x1[head]);
-                  next_left <= listed_x + 24'(slot_rel_x0[head]) + 24'(slot_pitch_x[head]);
+                  col_x <= listed_left - 24'(slot_rel_x0[head]);
+                  col_left <= listed_left;
+                  col_right <= listed_left - 24'(slot_rel_x0[head]) + 24'(slot_rel_x1[head]);
+                  next_left <= listed_left + 24'(slot_pitch_x[head]);
                   step <= STEP_ELEMENTS;
                 end else if (slot_array[head] && head_right <= frame_left) begin
                   step <= STEP_SEARCH;
@@ -876,7 +879,7 @@ module ras_expander_root
                 if (!next_found && col_right > frame_right) begin
                   next_found <= 1'b1;
                   next_col <= col;
-                  next_x <= col_x;
+                  next_found_left <= col_left;
                 end
                 if (row != slot_rows[head]) begin
                   row <= row + 12'd1;
@@ -918,7 +921,7 @@ module ras_expander_root
             if (head_listed) begin
               list_dead[head_entry] <= !final_found;
               list_col[head_entry] <= final_col;
-              list_x[head_entry] <= final_x;
+              list_left[head_entry] <= final_left;
             end else if (sorted && slot_array[head] && final_found && list_room) begin
               list_valid[list_free] <= 1'b1;
               list_dead[list_free] <= 1'b0;
@@ -927,7 +930,7 @@ module ras_expander_root
               list_rel_x0[list_free] <= slot_rel_x0[head];
               list_rel_x1[list_free] <= slot_rel_x1[head];
               list_col[list_free] <= final_col;
-              list_x[list_free] <= final_x;
+              list_left[list_free] <= final_left;
             end else if (sorted && final_found) begin
               // A wide array that finds no room breaks rule 3 (or broke it in an
               // earlier frame); the cursor stays on it, and the next frame
@@ -963,6 +966,19 @@ module ras_expander_root
         default: begin
         end
       endcase
+    end
+  end
+
+  // LIST VISIBILITY
+  // A register is early enough: the list pass starts two cycles after
+  // frame_right steps on, and later still after an entry's last write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_visible <= '0;
+    end else begin
+      for (int entry = 0; entry < LIST; entry++) begin
+        list_visible[entry] <= list_left[entry] < frame_right;
+      end
     end
   end
 

@@ -577,6 +577,10 @@ module ras_expander_walk
   logic [7:0]        probe_pick;
   logic              prefetch_valid;
   logic [7:0]        prefetch_group;
+  logic              next_wanted;
+
+  // The following group is read only while the open body reaches it.
+  assign next_wanted = mode == HEAD || (mode != IDLE && top_end[9:2] != cur_group);
 
   always_comb begin
     probe_group[0] = rec0[58:51];
@@ -593,11 +597,13 @@ module ras_expander_walk
     probe_want[5] = coming_valid && coming_body_end[9:2] != coming_child[9:2];
   end
 
+  // A following group that the open body doesn't reach is tagged but never
+  // read, yet a pop often resumes in it, so it can still be prefetched.
   always_comb begin
     for (int probe = 0; probe < PROBES; probe++) begin
       probe_new[probe] = probe_want[probe] && !probe_hit[probe] && !probe_in_flight[probe]
                          && !(cur_tagged && probe_group[probe] == cur_group)
-                         && !(next_tagged && probe_group[probe] == next_group);
+                         && !(next_tagged && (next_valid || next_wanted) && probe_group[probe] == next_group);
     end
     immediate_valid = probe_new[0];
     immediate_group = probe_group[0];
@@ -612,11 +618,6 @@ module ras_expander_walk
   end
 
   // REQUESTS
-  logic              next_wanted;
-
-  // The following group is read only while the open body reaches it.
-  assign next_wanted = mode == HEAD || (mode != IDLE && top_end[9:2] != cur_group);
-
   always_comb begin
     req_valid = 1'b0;
     req_group = prefetch_group;
