@@ -177,6 +177,8 @@ module ras_tile_tb;
   int hold_left = 0;
   int hold_request = 0;
 
+  int diagonal_pct = 0;                         // rectangles whose corners pair across the diagonal
+
   // COVERAGE COUNTS
   int tight_boundaries = 0;
   int tight_after_hold = 0;
@@ -189,8 +191,12 @@ module ras_tile_tb;
   int empty_totals_checked = 0;
   int resets_done = 0;
   int probes_sent = 0;
+  int resets_on_beat = 0;
+  int pulses = 0;
+  int pulses_on_beat = 0;
   bit drain_saw_hold = 1'b0;
   bit release_probe = 1'b0;
+  bit tile_running = 1'b0;                      // out of reset at the last edge
 
   // CORNER METHOD
   function automatic void deposit_corner(int x, int y, bit negative);
@@ -546,6 +552,7 @@ module ras_tile_tb;
         end
       end else begin
         beat_t issue;
+        tile_running = 1'b1;
 
         // drain reads of this cycle
         if (hold_ring[(edge_count - 2) % RING]) begin
@@ -592,6 +599,22 @@ module ras_tile_tb;
         pipe[1] = pipe[0];
         pipe[0] = issue;
       end
+    end
+  end
+
+  // RESET ASSERTION
+  // Every flop of the tile clears as the reset falls, in either mode, so the outputs must be
+  // quiet long before the next clock edge. This is judged only once the tile has run: from a
+  // random start its synchronized reset may already be low, and then its flops see no falling
+  // edge and clear at the first clock edge instead.
+  always @(negedge rst_core_n) begin
+    bit judged;
+    judged = tile_running;
+    tile_running = 1'b0;
+    #(period_ns * 0.02);
+    if (judged && !rst_core_n && (px_valid !== 1'b0 || tot_data !== '0)) begin
+      fail($sformatf("band %0d: px_valid %b and tot_data %h just after reset was asserted (test_mode %b, cycle %0d)",
+                     band, px_valid, tot_data, test_mode, edge_count));
     end
   end
 
@@ -672,6 +695,17 @@ module ras_tile_tb;
     return r;
   endfunction
 
+  // under two pixels wide, across one row boundary of the band or next to it
+  function automatic rect_t small_rect();
+    rect_t r;
+    int row = clip(8 * band + range(-1, 7), 0, FRAME_ROWS - 2);
+    r.x0 = below(QP_WIDTH);
+    r.x1 = clip(r.x0 + range(1, 6), r.x0 + 1, QP_WIDTH);
+    r.y0 = 4 * row + below(4);
+    r.y1 = 4 * row + 4 + below(4);
+    return r;
+  endfunction
+
   // a rectangle whose corners deposit nothing into the band
   function automatic rect_t outside_rect();
     rect_t r;
@@ -734,6 +768,21 @@ module ras_tile_tb;
       rect_t r = frame_rects[i];
       beat_t first = corner_beat(r.x0, r.y0, 1'b0, r.x1, r.y0, 1'b1);
       beat_t second = corner_beat(r.x0, r.y1, 1'b1, r.x1, r.y1, 1'b0);
+
+      // The interface takes any two corners a beat. Diagonal pairs put the two corners of a beat
+      // on different rows, in either order, so that one corner's top row can meet the other's
+      // bottom row on a shared column.
+      if (diagonal_pct > 0 && chance(diagonal_pct)) begin
+        first = chance(50) ? corner_beat(r.x0, r.y0, 1'b0, r.x1, r.y1, 1'b0)
+                           : corner_beat(r.x1, r.y1, 1'b0, r.x0, r.y0, 1'b0);
+        second = chance(50) ? corner_beat(r.x0, r.y1, 1'b1, r.x1, r.y0, 1'b1)
+                            : corner_beat(r.x1, r.y0, 1'b1, r.x0, r.y1, 1'b1);
+        if (chance(50)) begin
+          beat_t swap = first;
+          first = second;
+          second = swap;
+        end
+      end
       push_gap(gap_pct);
       beat_queue.push_back(first);
       push_gap(gap_pct);
@@ -780,10 +829,19 @@ module ras_tile_tb;
   endtask
 
   // asynchronous assertion at a random point of the cycle, band changed while in reset
-  task automatic reset_tile(int new_band, int edges, bit probe = 1'b0);
+  task automatic reset_tile(int new_band, int edges, bit probe = 1'b0, bit on_beat = 1'b0);
     @(negedge clk_core);
-    if (chance(50)) @(posedge clk_core);
+    if (on_beat) begin
+      int waited = 0;
+      while (!px_valid && waited < 4 * BEATS) begin
+        @(negedge clk_core);
+        waited++;
+      end
+    end else if (chance(50)) begin
+      @(posedge clk_core);
+    end
     #(period_ns * (0.05 + 0.4 * below(100) / 100.0));
+    if (on_beat && px_valid) resets_on_beat++;
     rst_core_n = 1'b0;
     band_id = 2'(new_band);
     band = new_band;
@@ -796,12 +854,26 @@ module ras_tile_tb;
     release_probe = 1'b0;
   endtask
 
+  // a reset pulse that no clock edge sees, in a cycle a given number of edges from now
+  task automatic pulse_reset(int edges);
+    repeat (edges) @(posedge clk_core);
+    #(period_ns * (0.1 + 0.3 * below(100) / 100.0));
+    if (px_valid) pulses_on_beat++;
+    rst_core_n = 1'b0;
+    frames_in_band = 0;
+    #(period_ns * 0.15);
+    rst_core_n = 1'b1;
+    pulses++;
+    while (!(test_mode ? rst_core_n : top_sync[1])) @(negedge clk_core);
+  endtask
+
   task automatic random_frame(int max_rects, int gap_pct);
     int count = below(max_rects + 1);
     int carry_pick = below(100);
     int kind = carry_pick < 30 ? CARRY_TRUE : carry_pick < 70 ? CARRY_NEAR :
                carry_pick < 85 ? CARRY_RANDOM : carry_pick < 90 ? CARRY_ZERO : CARRY_TARGET;
     repeat (count) frame_rects.push_back(random_rect());
+    if (diagonal_pct > 0) repeat (below(7)) frame_rects.push_back(small_rect());
     if (chance(15)) push_noise(range(1, 6));
     push_frame(chance(50) ? BOUNDARY_MERGED : BOUNDARY_ALONE, kind, 0, gap_pct);
   endtask
@@ -819,12 +891,23 @@ module ras_tile_tb;
 
   task automatic test_random();
     garbage_cin = 1'b1;
+    diagonal_pct = 40;
     for (int k = 0; k < TILES; k++) begin
       reset_tile(k, range(1, 4));
       repeat (14) begin
         random_frame(chance(20) ? 48 : 14, chance(50) ? 0 : range(5, 40));
         wait_queue_below(40);
       end
+
+      // frames of small rectangles in diagonal pairs, with true carries so that pixels stay
+      // below the clamp
+      diagonal_pct = 100;
+      repeat (10) begin
+        repeat (range(10, 20)) frame_rects.push_back(small_rect());
+        push_frame(chance(50) ? BOUNDARY_MERGED : BOUNDARY_ALONE, CARRY_TRUE, 0, chance(50) ? 0 : 20);
+        wait_queue_below(40);
+      end
+      diagonal_pct = 40;
       wait_drained();
     end
   endtask
@@ -972,6 +1055,16 @@ module ras_tile_tb;
       random_frame(12, 0);
       wait_drained();
       hold_style = 0;
+
+      // on a px beat, then a pulse in a drain
+      repeat (2) random_frame(12, 0);
+      reset_tile(k, range(1, 3), 1'b0, 1'b1);
+      frames_seen = frames_in_band;
+      repeat (2) random_frame(12, 0);
+      while (frames_in_band == frames_seen) @(negedge clk_core);
+      pulse_reset(range(6, BEATS));
+      random_frame(12, 0);
+      wait_drained();
     end
 
     // scan mode bypasses both reset synchronizers, so the first beat after release counts
@@ -983,6 +1076,22 @@ module ras_tile_tb;
     push_frame(BOUNDARY_MERGED, CARRY_NEAR, 0, 0);
     random_frame(12, 0);
     wait_drained();
+
+    // In scan mode the tile's reset follows the port, so a pulse between two edges must clear
+    // every flop. Pulses on four successive cycles of an unheld drain meet both phases of the
+    // column reads.
+    for (int offset = 0; offset < 6; offset++) begin
+      repeat (range(4, 10)) frame_rects.push_back(random_rect());
+      push_frame(BOUNDARY_MERGED, CARRY_NEAR, 0, 0);
+      repeat (range(4, 10)) frame_rects.push_back(random_rect());
+      push_frame(BOUNDARY_ALONE, CARRY_NEAR, 0, 0);
+      frames_seen = frames_in_band;
+      while (frames_in_band == frames_seen) @(negedge clk_core);
+      if (offset < 4) pulse_reset(W / 2 + offset);
+      else reset_tile(offset - 2, range(1, 3), 1'b0, 1'b1);
+      random_frame(8, 0);
+      wait_drained();
+    end
     rst_core_n = 1'b0;
     @(negedge clk_core);
     test_mode = 1'b0;
@@ -1052,8 +1161,14 @@ module ras_tile_tb;
              held_boundaries, tight_boundaries, tight_after_hold, exact_gaps);
     $display("hold: %0d held drain cycles, longest hold %0d cycles; %0d release probes", held_read_cycles,
              longest_hold, probes_sent);
+    $display("reset: %0d assertions on a px beat, %0d pulses between edges (%0d on a px beat)", resets_on_beat,
+             pulses, pulses_on_beat);
     if (beats_checked == 0) fail("no px beat was checked");
     if (test_name == "reset" && probes_sent < 2 * TILES) fail($sformatf("reset run sent only %0d release probes", probes_sent));
+    if (test_name == "reset" && (resets_on_beat < TILES + 2 || pulses_on_beat < TILES)) begin
+      fail($sformatf("reset run asserted reset on only %0d px beats, and %0d of %0d pulses met a beat",
+                     resets_on_beat, pulses_on_beat, pulses));
+    end
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;

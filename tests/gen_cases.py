@@ -559,7 +559,9 @@ def case_errors(width):
     frame_qp = 4 * width
     case = Case("errors", "Error stripes, each followed by a small good stripe: overflow at 1,025 records, "
                 "a reference at level 9, FRAMES = 0, a REF to a RECT in the root and in a cell, no HEADER, "
-                "a root LENGTH past the end, a RECT in the root's body and an ARRAY after a REF without it.")
+                "a root LENGTH past the end, a RECT in the root's body and an ARRAY after a REF without it. "
+                "Then stripe rule 1 at its limit: a cell 4W+1 qp wide, one 4W+1 qp tall (both set SLOW), "
+                "one 4W+2 qp wide across three frames (SLOW) and one of exactly 4W by 4W qp (no flag).")
 
     def good():
         records, frames = good_stripe(rng, width)
@@ -659,6 +661,47 @@ def case_errors(width):
     records.insert(len(records) - 1, model.encode_array(4, 1, 20, 0))
     records[-4] += 1 << 52
     case.add(records, 1, model.FORMAT)
+    good()
+
+    # Stripe rule 1 at 4W qp
+    # A limit above or below 4W, by as little as one qp, shows in one of these.
+    def sized(layout, width_qp, height_qp):
+        cell = layout.cell()
+        cell.rect(0, 0, width_qp, 3)
+        cell.rect(0, height_qp - 5, 6, height_qp)
+        cell.rect(width_qp - 7, 9, width_qp, height_qp)
+        for _ in range(4):
+            x0, y0 = rng.randrange(width_qp - 1), rng.randrange(height_qp - 1)
+            cell.rect(x0, y0, rng.randint(x0 + 1, width_qp), rng.randint(y0 + 1, height_qp))
+        assert cell.size() == (width_qp, height_qp)
+        return cell
+
+    layout = Layout()
+    wide = sized(layout, frame_qp + 1, 40)
+    layout.root.place(wide, 0, frame_qp - 30, 20)
+    case.add(layout.records(), frames_holding(layout, width), model.SLOW, rules=[1])
+    good()
+
+    # A tall cell, placed as drawn and turned a quarter, wide where placed
+    layout = Layout()
+    tall = sized(layout, frame_qp // 2, frame_qp + 1)
+    layout.root.place(tall, 0, 10, 30)
+    layout.root.place(tall, 1, *offset_for(tall, 1, 2 * frame_qp - 20, 50))
+    case.add(layout.records(), frames_holding(layout, width), model.SLOW, rules=[1])
+    good()
+
+    layout = Layout()
+    span = sized(layout, frame_qp + 2, 60)
+    layout.root.place(span, 0, frame_qp - 1, 40)
+    assert frames_holding(layout, width) == 3
+    case.add(layout.records(), 3, model.SLOW, rules=[1])
+    good()
+
+    layout = Layout()
+    square = sized(layout, frame_qp, frame_qp)
+    layout.root.place(square, 0, frame_qp // 2, 30)
+    layout.root.place(square, 6, *offset_for(square, 6, frame_qp + frame_qp // 2, 50))
+    case.add(layout.records(), frames_holding(layout, width))
     good()
     return case
 
