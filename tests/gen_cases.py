@@ -272,8 +272,10 @@ def case_workload(width):
     frame_qp = 4 * width
 
     # More frames at small W, so that the library's rectangles still average about W a frame. The
-    # pixel beats stay near 3,072.
+    # pixel beats stay near 3,072. A whole number of output pairs, so that the last pair-opening
+    # frame of the rate measurement does not wait for a full pair to stream out ahead of it.
     frames = max(48, 1536 // width)
+    frames += -frames % 4
     stripe_qp = frames * frame_qp
     target_records = 1010
     layout = Layout()
