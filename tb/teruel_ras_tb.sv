@@ -139,6 +139,10 @@ module teruel_ras_tb;
   // configuration side
   bit cfg_quiet;            // configuration reset has acted
   bit write_busy, read_busy;
+  logic [11:0] axi_awaddr, axi_araddr;   // master requests, put on the ports by the drive process
+  logic axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
   localparam int AXI_LIMIT = 2000;
 
   // counters the core must show
@@ -354,6 +358,8 @@ module teruel_ras_tb;
     // AXI4-LITE MASTER
     // Every access starts on the clk_core falling edge after a clk_cfg rising edge and samples just
     // before the next clk_cfg rising edge. An access that starts now must be called on such an edge.
+    // The tasks set the axi_* requests and the drive process puts them on the ports, because the
+    // simulator does not re-evaluate logic behind a port that only class methods write.
     static task cfg_align();
       do @(negedge clk_core); while (!clk_cfg);
     endtask
@@ -378,12 +384,12 @@ module teruel_ras_tb;
       if (!now) cfg_align();
       while (!b_done) begin
         noise = random_word();
-        cfg_awvalid = !aw_done && step >= aw_delay;
-        cfg_awaddr = cfg_awvalid ? address : noise[11:0];
-        cfg_wvalid = !w_done && step >= w_delay;
-        cfg_wdata = cfg_wvalid ? data : ~noise;
-        cfg_wstrb = cfg_wvalid ? strobe : noise[19:16];
-        cfg_bready = aw_done && w_done && b_wait >= b_delay;
+        axi_awvalid = !aw_done && step >= aw_delay;
+        axi_awaddr = axi_awvalid ? address : noise[11:0];
+        axi_wvalid = !w_done && step >= w_delay;
+        axi_wdata = axi_wvalid ? data : ~noise;
+        axi_wstrb = axi_wvalid ? strobe : noise[19:16];
+        axi_bready = aw_done && w_done && b_wait >= b_delay;
         @(negedge clk_core);
         #(period_ns / 4);
         if (cfg_bvalid && !(aw_done && w_done))
@@ -404,9 +410,9 @@ module teruel_ras_tb;
         if (step > AXI_LIMIT) fail($sformatf("write to 0x%03h got no response", address));
         cfg_align();
       end
-      cfg_awvalid = 0;
-      cfg_wvalid = 0;
-      cfg_bready = 0;
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_bready = 0;
       write_busy = 0;
     endtask
 
@@ -431,9 +437,9 @@ module teruel_ras_tb;
       if (!now) cfg_align();
       while (!r_done) begin
         noise = random_word();
-        cfg_arvalid = !ar_done;
-        cfg_araddr = cfg_arvalid ? address : noise[11:0];
-        cfg_rready = ar_done && r_wait >= r_delay;
+        axi_arvalid = !ar_done;
+        axi_araddr = axi_arvalid ? address : noise[11:0];
+        axi_rready = ar_done && r_wait >= r_delay;
         @(negedge clk_core);
         #(period_ns / 4);
         if (cfg_rvalid && !ar_done) fail($sformatf("read of 0x%03h: cfg_rvalid before the address was taken", address));
@@ -454,8 +460,8 @@ module teruel_ras_tb;
         if (step > AXI_LIMIT) fail($sformatf("read of 0x%03h got no response", address));
         cfg_align();
       end
-      cfg_arvalid = 0;
-      cfg_rready = 0;
+      axi_arvalid = 0;
+      axi_rready = 0;
       read_busy = 0;
     endtask
 
@@ -668,15 +674,15 @@ module teruel_ras_tb;
       layout_tvalid = 0;
       layout_tdata = 0;
       layout_tlast = 0;
-      cfg_awaddr = 0;
-      cfg_awvalid = 0;
-      cfg_wdata = 0;
-      cfg_wstrb = 0;
-      cfg_wvalid = 0;
-      cfg_bready = 0;
-      cfg_araddr = 0;
-      cfg_arvalid = 0;
-      cfg_rready = 0;
+      axi_awaddr = 0;
+      axi_awvalid = 0;
+      axi_wdata = 0;
+      axi_wstrb = 0;
+      axi_wvalid = 0;
+      axi_bready = 0;
+      axi_araddr = 0;
+      axi_arvalid = 0;
+      axi_rready = 0;
       pix_ready = 0;
       test_mode = 0;
       scan_en = 0;
@@ -1302,6 +1308,17 @@ module teruel_ras_tb;
         burst_left--;
       end
     endcase
+
+    // configuration interface
+    cfg_awaddr = axi_awaddr;
+    cfg_awvalid = axi_awvalid;
+    cfg_wdata = axi_wdata;
+    cfg_wstrb = axi_wstrb;
+    cfg_wvalid = axi_wvalid;
+    cfg_bready = axi_bready;
+    cfg_araddr = axi_araddr;
+    cfg_arvalid = axi_arvalid;
+    cfg_rready = axi_rready;
 
     #(period_ns / 8);
 
