@@ -34,3 +34,9 @@ r06    teruel_ras  placed      -0.07     -0.19     -0.60      -         -     22
   at ``FRAME_COLS`` = 32.
 - ``r06_w17.rst``: the same at ``FRAME_COLS`` = 17, the value set from these
   counts.
+
+Bench records
+-------------
+
+- ``bench_rate.rst``: the workload's frame rate from the first expander at
+  ``W = 32`` to the 92-frame workload at ``W = 17``, commit by commit.
