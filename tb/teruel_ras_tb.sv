@@ -900,6 +900,30 @@ module teruel_ras_tb;
       stripes_high = n_stripes;
       check_counters("case stripes after core reset");
       expect_flags(0, "after case stripes");
+
+      // core reset while the tiles deposit and drain frames of a long stripe
+      load_case("workload");
+      begin_case();
+      pix_mode = READY_HIGH;
+      start_stripe(0);
+      target = 10 * FRAME_BEATS + 5;
+      wait_pixels(target, "frame 10 of the workload");
+      rst_core_n = 0;
+      core_quiet = 1;
+      lay_hold = 1;
+      $display("reset_core: rst_core_n asserted at pixel beat %0d of the workload", pix_count);
+      wait_cycles(12);
+      load_case("random_3");
+      begin_case();
+      reset_counters();
+      cfg_align();
+      rst_core_n = 1;
+      core_quiet = 0;
+      lay_hold = 0;
+      wait_status(STATUS_CORE_RESET, 0, "the end of the core reset in the workload");
+      expect_read(ADDR_FRAMES, 0, OKAY, "(FRAMES after a core reset in the workload)");
+      run_serial(0);
+      $display("reset_core: case random_3 after a core reset in the workload passed");
     endtask
 
     static task test_reset_cfg();
@@ -1116,7 +1140,7 @@ module teruel_ras_tb;
     endtask
 
     static task test_corners();
-      string names [5] = '{"wrap", "stale_totals", "cursor", "unsorted", "nonconforming"};
+      string names [6] = '{"wrap", "stale_totals", "cursor", "unsorted", "nonconforming", "visits"};
       pix_mode = READY_HIGH;
       foreach (names[i]) begin
         load_case(names[i]);

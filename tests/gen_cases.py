@@ -18,13 +18,17 @@ CASES_DIR = REPO / "tests" / "cases"
 
 class Cell:
     def __init__(self, box=None):
-        self.body = []          # ("rect", box) or ("place", Use)
+        self.body = []          # ("rect", box), ("place", Use) or ("record", raw record)
         self.fixed_box = box
         self.computed_box = None
 
     def rect(self, x0, y0, x1, y1):
         self.body.append(("rect", (x0, y0, x1, y1)))
         self.computed_box = None
+        return self
+
+    def record(self, record):
+        self.body.append(("record", record))
         return self
 
     def place(self, child, orient=0, dx=0, dy=0, cols=1, rows=1, pitch_x=0, pitch_y=0, array=None):
@@ -140,6 +144,8 @@ def cell_records(body, box, addresses):
     for kind, item in body:
         if kind == "rect":
             records.append(model.encode_rect(item))
+        elif kind == "record":
+            records.append(item)
         else:
             child = addresses[id(item.child)]
             records.append(model.encode_ref(item.orient, child, item.dx, item.dy, item.array))
@@ -551,6 +557,71 @@ def case_throttled(width):
     return case
 
 
+def case_visits(width):
+    rng = random.Random(7960)
+    frame_qp = 4 * width
+    frames = 18
+    stripe_qp = frames * frame_qp
+    case = Case("visits", "Stripes of {} frames whose walks must visit exactly the elements that meet each frame: "
+                "cells of zero width holding a stray ARRAY record on every frame edge, single and in arrays "
+                "(they flag nothing), arrays that start left of the stripe, one of more than 128 columns, and "
+                "arrays wider than a frame apart. Sorted, then unsorted (SLOW), then with more than 16 wide "
+                "arrays across every edge (SLOW). Last, cells drawn far from their origin, placed in frames "
+                "0 to 8.".format(frames))
+
+    def build(wide_arrays):
+        layout = Layout()
+        # A zero-width box meets no frame when it lies on an edge
+        poison = layout.cell(box=(0, 0, 0, 8)).record(model.encode_array(2, 1, 4, 0))
+        tick = layout.leaf(rng, 2, 6, 12)
+        thin = layout.cell().rect(0, 0, 3, 5).rect(1, 6, 2, 9)
+        for frame in range(frames + 1):
+            orient = 2 * (frame % 4)
+            layout.root.place(poison, orient, *offset_for(poison, orient, frame * frame_qp, 10 + 5 * (frame % 4)))
+        layout.root.place(poison, 0, 0, 30, frames + 1, 1, frame_qp, 0)
+        layout.root.place(poison, 2, *offset_for(poison, 2, frame_qp, 60), frames // 2, 2, 2 * frame_qp, 30)
+
+        # Element 0 lies left of the stripe, so frame 0 searches for the first visible column
+        start = -300
+        layout.root.place(tick, 1, *offset_for(tick, 1, start, 8), (stripe_qp - start) // 20, 2, 20, 40)
+        start = -1200
+        layout.root.place(thin, 0, start, 90, (stripe_qp - start) // 9, 1, 9, 0)
+        layout.root.place(tick, 6, *offset_for(tick, 6, -100, 100), (stripe_qp + 100) // 150, 1, 150, 0)
+        for index in range(wide_arrays):
+            pitch = rng.randint(18, 60)
+            start = -rng.randint(frame_qp, 3 * frame_qp)
+            cols = (stripe_qp - start) // pitch + 1
+            layout.root.place(tick, index % 8, *offset_for(tick, index % 8, start, rng.randrange(100)), cols, 1, pitch, 0)
+        for _ in range(2 * frames):
+            cell = rng.choice([tick, thin])
+            orient = rng.randrange(8)
+            width_placed, height_placed = oriented_size(cell, orient)
+            x = rng.randint(0, stripe_qp - width_placed)
+            layout.root.place(cell, orient, *offset_for(cell, orient, x, rng.randint(0, model.FRAME_HEIGHT - height_placed)))
+        return layout
+
+    case.add(build(0).records(), frames)
+    layout = build(0)
+    body = layout.root.body
+    body.sort(key=lambda entry: entry[1].left())
+    body.reverse()
+    case.add(layout.records(sort_root=False), frames, model.SLOW, rules=[2])
+    case.add(build(14).records(), frames, model.SLOW, rules=[3])
+
+    # A cell drawn far from its origin holds a REF whose own coordinates lie in a later frame, so a
+    # walk that started at the library's first record instead of the cursor would place it there
+    layout = Layout()
+    tick = layout.leaf(rng, 2, 6, 12)
+    far = layout.cell().rect(300, 10, 330, 40)
+    far.place(tick, 0, 340, 30)
+    far.place(tick, 3, *offset_for(tick, 3, 320, 44), 2, 1, 8, 0)
+    for frame in range(frames // 2):
+        layout.root.place(far, 0, frame * frame_qp + 6 - 300, 20 * (frame % 3))
+    layout.root.place(tick, 0, 0, 100, (stripe_qp - 6) // 23, 1, 23, 0)
+    case.add(layout.records(), frames)
+    return case
+
+
 def good_stripe(rng, width):
     frames = rng.randint(1, 2)
     return random_stripe(rng, frames, width, depth=3, placements=3, arrays=1).records(), frames
@@ -722,7 +793,7 @@ def case_random(width, number):
 def all_cases(width):
     cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
              case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
-             case_errors(width)]
+             case_errors(width), case_visits(width)]
     cases += [case_random(width, number) for number in range(4)]
     return cases
 
