@@ -159,6 +159,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) xstate xstate-fault scan-shift scan-shift-fault
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
+	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only mutants --out $(BUILD)/signoff/teruel_ras.mutants
 	if $(MAKE) check-floorplan-fault; then echo "ci: the floorplan check passed a macro in a halo"; exit 1; fi
 	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
 	if $(MAKE) check-floorplan-fault-tile; then echo "ci: the floorplan check passed a pin off its edge"; exit 1; fi
