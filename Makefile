@@ -23,6 +23,12 @@ SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LEF := $(KIT)/lef/$(SRAM).lef
 SRAM_LIB_slow := $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
+CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/gds/$(SRAM).gds
+# The layout stages repair hold at the fast corner too.
+LAYOUT_KIT_FILES := $(KIT_FILES) $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The SRAM's GDS holds a few empty cells of its bit-cell kit.
+GDS_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_
 DONT_USE := $(shell cat flow/common/dont_use.txt)
 CORNERS := slow typ fast
 
@@ -35,10 +41,19 @@ LEVELS := ras_tile teruel_ras
 COMMON_TCL := $(wildcard flow/common/*.tcl) flow/common/dont_use.txt
 
 # TARGETS
-.PHONY: all tile top ci clean-tile clean-top check-floorplan check-floorplan-fault check-floorplan-fault-tile floorplan-numbers pictures FORCE
+.PHONY: all tile top tile-cts tile-route tile-finish top-cts top-route top-finish routed signoff ci \
+	clean-tile clean-top check-floorplan check-floorplan-fault check-floorplan-fault-tile floorplan-numbers \
+	pictures routed-pictures FORCE
 all: tile top
 tile: $(BUILD)/ras_tile/reports/placed_timing.txt
 top: $(BUILD)/teruel_ras/reports/placed_timing.txt
+tile-cts: $(BUILD)/ras_tile/reports/cts_slow_timing.txt
+tile-route: $(BUILD)/ras_tile/routed.def
+tile-finish: $(BUILD)/ras_tile/final.gds $(BUILD)/ras_tile/reports/final_slow_timing.txt $(TILE_VIEWS)
+top-cts: $(BUILD)/teruel_ras/reports/cts_slow_timing.txt
+top-route: $(BUILD)/teruel_ras/routed.def
+top-finish: $(BUILD)/teruel_ras/final.gds $(BUILD)/teruel_ras/reports/final_slow_timing.txt
+routed: tile-finish top-finish
 
 # CONTENT STAMPS
 # A stage's .sum holds the digests of its inputs and settings, and is rewritten
@@ -81,8 +96,56 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/place.sum
 $(BUILD)/%/reports/placed_timing.txt: $(BUILD)/%/placed.def flow/common/report_placed.tcl
 	REPORT_LEVEL=$* $(LAYOUT) flow/common/report_placed.tcl > $(BUILD)/$*/logs/report_placed.log 2>&1
 
-# TILE VIEWS for the top: the abstract and one timing view per corner, each
-# written in a session of its own
+# CLOCK TREE: tree, port budgets from it, repair
+$(BUILD)/%/cts.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/clock.tcl > $(@D)/logs/clock.log 2>&1
+
+# ROUTING: global route, repair, antennas, detailed route
+$(BUILD)/%/route.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/route.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/route.tcl > $(@D)/logs/route.log 2>&1
+
+# FINISH: antenna check and repair, fill
+$(BUILD)/%/finish.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/finish.tcl > $(@D)/logs/finish.log 2>&1
+
+# GDS: the final DEF streamed with the platform's layer map, each cell and
+# macro filled in from its own GDS
+GDS_MAP := $(KIT)/sg13g2.map
+$(BUILD)/%/gds.sum: FORCE
+	$(call stamp,)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/$*/final.def -rd out=$@ -rd map=$(GDS_MAP) \
+	  -rd lefs="$($*_GDS_LEFS)" -rd gds="$($*_GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/$*/logs/gds.log 2>&1
+
+# STAGE TIMING at the slow and fast corners, each in a session of its own
+$(BUILD)/%/reports/cts_slow_timing.txt: $(BUILD)/%/cts.def flow/common/report_stage.tcl
+	for corner in slow fast; do \
+	  REPORT_LEVEL=$* REPORT_STAGE=cts REPORT_CORNER=$$corner $(LAYOUT) flow/common/report_stage.tcl \
+	    > $(BUILD)/$*/logs/report_cts_$$corner.log 2>&1; \
+	done
+
+$(BUILD)/%/reports/final_slow_timing.txt: $(BUILD)/%/final.def flow/common/report_stage.tcl
+	for corner in slow fast; do \
+	  REPORT_LEVEL=$* REPORT_STAGE=final REPORT_CORNER=$$corner $(LAYOUT) flow/common/report_stage.tcl \
+	    > $(BUILD)/$*/logs/report_final_$$corner.log 2>&1; \
+	done
+
+# TILE VIEWS for the top, from the finished tile: the abstract and one
+# timing view per corner, each written in a session of its own
 $(BUILD)/ras_tile/views.sum: FORCE
 	$(call stamp,$(CORNERS))
 
@@ -98,13 +161,24 @@ $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib): $(B
 $(BUILD)/ras_tile/synth.sum: $(ras_tile_RTL) $(ras_tile_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES)
 $(BUILD)/ras_tile/floorplan.sum: $(BUILD)/ras_tile/synth.v $(ras_tile_FLOORPLAN_TCL) $(COMMON_TCL) $(KIT_FILES)
 $(BUILD)/ras_tile/place.sum: $(BUILD)/ras_tile/floorplan.def $(ras_tile_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES)
-$(BUILD)/ras_tile/views.sum: $(BUILD)/ras_tile/placed.def flow/ras_tile/views.tcl flow/ras_tile/setup.tcl flow/ras_tile/func.sdc
+$(BUILD)/ras_tile/cts.sum: $(BUILD)/ras_tile/placed.def $(ras_tile_CTS_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES)
+$(BUILD)/ras_tile/route.sum: $(BUILD)/ras_tile/cts.def $(ras_tile_ROUTE_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES)
+$(BUILD)/ras_tile/finish.sum: $(BUILD)/ras_tile/routed.def $(ras_tile_FINISH_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES)
+$(BUILD)/ras_tile/gds.sum: $(BUILD)/ras_tile/final.def scripts/def_to_gds.py $(GDS_MAP) $(ras_tile_GDS_LEFS) $(ras_tile_GDS_FILES)
+$(BUILD)/ras_tile/views.sum: $(BUILD)/ras_tile/final.def flow/ras_tile/views.tcl flow/ras_tile/setup.tcl flow/ras_tile/func.sdc $(COMMON_TCL)
 $(BUILD)/teruel_ras/synth.sum: $(teruel_ras_RTL) $(teruel_ras_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/floorplan.sum: $(BUILD)/teruel_ras/synth.v $(teruel_ras_FLOORPLAN_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/place.sum: $(BUILD)/teruel_ras/floorplan.def $(teruel_ras_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/cts.sum: $(BUILD)/teruel_ras/placed.def $(teruel_ras_CTS_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/route.sum: $(BUILD)/teruel_ras/cts.def $(teruel_ras_ROUTE_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/finish.sum: $(BUILD)/teruel_ras/routed.def $(teruel_ras_FINISH_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/gds.sum: $(BUILD)/teruel_ras/final.def scripts/def_to_gds.py $(GDS_MAP) $(teruel_ras_GDS_LEFS) $(teruel_ras_GDS_FILES)
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
 $(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
+$(BUILD)/%/cts.def: $(BUILD)/%/cts.odb ;
+$(BUILD)/%/routed.def: $(BUILD)/%/routed.odb ;
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
 # CHECKS
 check-floorplan: tile top
@@ -140,6 +214,20 @@ pictures: $(BUILD)/ras_tile/placed.def $(BUILD)/teruel_ras/placed.def
 	  PICTURE_LEVEL=$$level QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl \
 	    > $(BUILD)/$$level/logs/picture.log 2>&1; \
 	done
+
+# The routed levels, from their final DEF.
+routed-pictures: $(BUILD)/ras_tile/final.def $(BUILD)/teruel_ras/final.def
+	for level in $(LEVELS); do \
+	  PICTURE_LEVEL=$$level PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl \
+	    > $(BUILD)/$$level/logs/picture_final.log 2>&1; \
+	done
+
+# SIGN-OFF
+# Every level rebuilt to GDS, then each judged whole, the tile first: the
+# top's check of its levels needs the tile's run.
+signoff: routed
+	signoff run -j $(THREADS) signoff/ras_tile.toml -D build=$(BUILD)
+	signoff run -j $(THREADS) signoff/teruel_ras.toml -D build=$(BUILD)
 
 # CI
 # Sign-off's own checks of the sources and benches, the model, both levels

@@ -1,9 +1,13 @@
 include = "signoff/ras_tile.limits.toml"
 design = "designs/ras_tile.json"
 
+[vars]
+build = "build"                # the Makefile's BUILD; -D build=DIR judges another build folder
+
 [files]
-synth = "build/ras_tile/synth.v"
-def = "build/ras_tile/placed.def"
+synth = "$build/ras_tile/synth.v"
+def = "$build/ras_tile/final.def"
+gds = "$build/ras_tile/final.gds"
 
 # MODES
 [[mode]]

@@ -2,9 +2,14 @@ include = "signoff/teruel_ras.limits.toml"
 design = "designs/teruel_ras.json"
 related_clocks = [["clk_core", "clk_cfg"]]   # clk_cfg is clk_core divided by two outside, in phase
 
+[vars]
+build = "build"                # the Makefile's BUILD; -D build=DIR judges another build folder
+
+# The top has no routed layout yet (global routing ends congested), so the
+# placed one is judged; final.def and final.gds take its place once it routes.
 [files]
-synth = "build/teruel_ras/synth.v"
-def = "build/teruel_ras/placed.def"
+synth = "$build/teruel_ras/synth.v"
+def = "$build/teruel_ras/placed.def"
 
 # MODES
 [[mode]]
@@ -49,8 +54,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "ras_tile"
-lef = "build/ras_tile/views/ras_tile.lef"
-lib = { slow = "build/ras_tile/views/ras_tile_slow.lib", typical = "build/ras_tile/views/ras_tile_typ.lib", fast = "build/ras_tile/views/ras_tile_fast.lib" }
+lef = "$build/ras_tile/views/ras_tile.lef"
+gds = "$build/ras_tile/final.gds"
+lib = { slow = "$build/ras_tile/views/ras_tile_slow.lib", typical = "$build/ras_tile/views/ras_tile_typ.lib", fast = "$build/ras_tile/views/ras_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -1,3 +1,13 @@
+# One timing corner for each entry of corners, with its libraries.
+proc read_corners {libs corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 proc read_dont_use {} {
     set file [open flow/common/dont_use.txt]
     set cells [split [string trim [read $file]] "\n"]
@@ -71,9 +81,37 @@ proc cell_area {} {
     return $area
 }
 
-# Timing at the slow corner with the estimate of the placed wires.
-proc report_timing {build stage} {
-    estimate_parasitics -placement
+# Global routing writes its congestion report only where gcell edges are
+# over capacity; the count of those edges.
+proc route_overflow {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set count [regexp -all {violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Detailed routing starts only from global routes with no overflow and with
+# setup nearly met, as the report of report_timing gives it.
+proc check_global_route {congestion timing slack_floor} {
+    set overflow [route_overflow $congestion]
+    set in [open $timing]
+    regexp {worst slack max (\S+)} [read $in] -> slack
+    close $in
+    puts "global route: $overflow gcell edges over capacity, worst setup slack $slack ns"
+    if {$overflow > 0 || $slack < $slack_floor} {
+        error "global route: not fit for detailed routing ($overflow edges over capacity, setup $slack ns, floor $slack_floor ns)"
+    }
+}
+
+# Timing with the estimate of the placed wires, or with the parasitics
+# already loaded when parasitics is empty.
+proc report_timing {build stage {parasitics -placement}} {
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
     set file $build/reports/${stage}_timing.txt
     report_worst_slack -max > $file
     report_tns >> $file
@@ -81,4 +119,47 @@ proc report_timing {build stage} {
     report_checks -path_delay max -group_path_count 20 -format end >> $file
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Clock arrival at every sink of each clock, late and early, in a session
+# with one corner: flops, and each kind of macro and memory by its master.
+# Clock gates are no sinks. Arrivals count from the clock's edge at its port.
+proc report_clock_arrival {file} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {![get_property $cell is_clock_gate] && ![get_property $cell is_memory]} {
+            lappend pins $pin
+        }
+    }
+    foreach cell [get_cells -hierarchical -filter "is_memory"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    set times {}
+    foreach pin $pins {
+        set cell [$pin instance]
+        set kind [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? [get_property $cell ref_name] : "flop"}]
+        foreach clock [get_property $pin clocks] {
+            set edge [lindex [$clock waveform] 0]
+            dict lappend times [list [get_name $clock] $kind] \
+                [list [expr {[get_property $pin arrival_min_rise] - $edge}] [expr {[get_property $pin arrival_max_rise] - $edge}]]
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-9s %-32s %6s %8s %8s %8s %8s %8s" clock sink count early_min late_min late_mean late_max spread]
+    foreach key [lsort [dict keys $times]] {
+        set pairs [dict get $times $key]
+        set early [lmap pair $pairs {lindex $pair 0}]
+        set late [lmap pair $pairs {lindex $pair 1}]
+        set late_max [tcl::mathfunc::max {*}$late]
+        set early_min [tcl::mathfunc::min {*}$early]
+        puts $out [format "%-9s %-32s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$key [llength $pairs] $early_min \
+            [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] $late_max \
+            [expr {$late_max - $early_min}]]
+    }
+    close $out
 }

@@ -36,3 +36,23 @@ set scan_chains [list [list clk_core \
     [lmap index {0 1 2 3 4 5 6 7} {format "scan_in\[%d\]" $index}] \
     [lmap index {0 1 2 3 4 5 6 7} {format "scan_out\[%d\]" $index}]]]
 set scan_chain_ends {{stages\[0\]} {first_stage}}
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter 100
+set clock_max_skew 0.15
+
+# REPAIR
+# Delay cells are barred from synthesis and freed for hold repair alone.
+set setup_margin 0.10
+set hold_margin 0.05
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ROUTING
+# With no signals on Metal5, Metal3 keeps the light cut of the upper layers.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set route_slack_floor -0.10                 ;# worst setup slack on global routes
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,7 +4,7 @@ source flow/ras_tile/setup.tcl
 # corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 read_liberty [dict get $cell_libs $corner]
-read_db $build/placed.odb
+read_db $build/final.odb
 
 # The functional constraints without driving cells, which would count into
 # every arc, and with scan_en left free, so that the scan paths have arcs
@@ -20,9 +20,11 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 close $out
+set ::clock_tree_built 1
 read_sdc $build/views/views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ras_tile_$corner $build/views/ras_tile_$corner.lib
 if {$corner eq "slow"} {

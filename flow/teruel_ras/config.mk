@@ -9,3 +9,9 @@ teruel_ras_BLACKBOXES := ras_tile
 teruel_ras_SYNTH_SETTINGS := THREADS=$(THREADS)
 teruel_ras_FLOORPLAN_TCL := $(addprefix flow/teruel_ras/,setup.tcl floorplan.tcl pins.tcl pdn.tcl func.sdc) flow/teruel_ras/geometry.tcl
 teruel_ras_PLACE_TCL := $(addprefix flow/teruel_ras/,setup.tcl place.tcl pins.tcl func.sdc) flow/teruel_ras/geometry.tcl
+teruel_ras_CTS_TCL := $(addprefix flow/teruel_ras/,setup.tcl clock.tcl func.sdc)
+teruel_ras_ROUTE_TCL := $(addprefix flow/teruel_ras/,setup.tcl route.tcl func.sdc)
+teruel_ras_FINISH_TCL := $(addprefix flow/teruel_ras/,setup.tcl finish.tcl)
+# The tile's GDS holds its own copies of the cells; the first copy read is kept.
+teruel_ras_GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(BUILD)/ras_tile/views/ras_tile.lef
+teruel_ras_GDS_FILES := $(BUILD)/ras_tile/final.gds $(CELL_GDS) $(SRAM_GDS)

@@ -52,3 +52,26 @@ set scan_chains [list \
                    [lmap index {32 33 34 35 36 37 38} {format "scan_out\[%d\]" $index}]] \
     [list clk_cfg {scan_in[39]} {scan_out[39]}]]
 set scan_chain_ends {{stages\[0\]} {first_stage}}
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter 100
+set clock_max_skew 0.15
+set sram_clock_lead 0.5                     ;# SRAM clock pins ahead of the tree
+set clock_match_buffer sg13g2_buf_4
+set clock_match_tolerance 0.05
+
+# REPAIR
+# Delay cells are barred from synthesis and freed for hold repair alone.
+# The SRAMs' inputs ask up to 0.95 ns of hold, so hold keeps a wider margin.
+set setup_margin 0.10
+set hold_margin 0.10
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_floor -0.10                 ;# worst setup slack on global routes
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,22 @@
+set level $::env(REPORT_LEVEL)
+set stage $::env(REPORT_STAGE)
+set corner $::env(REPORT_CORNER)
+source flow/$level/setup.tcl
+foreach lib [dict get $cell_libs $corner] {
+    read_liberty $lib
+}
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+read_sdc flow/$level/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# Placed wires are estimated, routed ones extracted.
+if {$stage eq "cts"} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+report_timing $build ${stage}_$corner ""
+report_clock_arrival $build/reports/${stage}_${corner}_clock.txt
