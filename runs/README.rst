@@ -2,12 +2,18 @@ Run records
 ===========
 
 Each record below tells what a run decided, with lines from its reports. The
-pictures show the placement of each level in run r06 (``make pictures``):
-``ras_tile.placed.png`` and ``teruel_ras.placed.png``.
+pictures show the placement of each level in run r06 (``make pictures``),
+``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and the routed tile of
+run r07, ``ras_tile.final.png`` (``scripts/picture.tcl`` with
+``PICTURE_STAGE=final``). The top has no routed picture yet.
 
-Nothing is routed yet, so the overflow of global routing and the DRC count
-stand empty. Slacks are at the slow corner with ideal clocks, on the estimate
-of the placed wires; hold is from the same estimate, before any hold repair.
+Up to r06, slacks are at the slow corner with ideal clocks, on the estimate
+of the placed wires, and hold is from the same estimate before any hold
+repair. From r07 on, clocks are propagated: a clock-tree row is setup at the
+slow corner and hold at the fast one on placed wires, a global-route row is
+the same on global routes, and a final row is from extracted wires, one
+corner a session (setup slow, hold fast). Overflow is in tracks over the
+adjusted capacity of global routing, and DRC is the router's count.
 
 =====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
 run    level       stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
@@ -20,6 +26,10 @@ r05    ras_tile    placed      +0.71     0.00      +0.27      -         -     11
 r05    teruel_ras  placed      -0.04     -0.38     -0.61      -         -     2572.32 x 2487.24  68,561 / 83,687 placed
 r06    ras_tile    placed      +0.97     0.00      +0.27      -         -     961.44 x 514.08    16,238 / 18,466 placed
 r06    teruel_ras  placed      -0.07     -0.19     -0.60      -         -     2232.48 x 2207.52  66,543 / 82,469 placed
+r07    ras_tile    clock tree  +1.51     0.00      +0.05      -         -     961.44 x 514.08    19,104 placed
+r07    ras_tile    final       +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
+r07    teruel_ras  clock tree  +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
+r07    teruel_ras  glob. route -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
 =====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -40,3 +50,5 @@ Bench records
 
 - ``bench_rate.rst``: the workload's frame rate from the first expander at
   ``W = 32`` to the 92-frame workload at ``W = 17``, commit by commit.
+- ``r07_routing.rst``: the clock trees, the tile routed to GDS with its views,
+  and the top stopped at global routing by the congestion across the centre.
