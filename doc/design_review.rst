@@ -62,7 +62,10 @@ or run does not exist yet or has not passed; the run records say which.
        the top area facing that tile; only the prefix adders and register
        in the center square.
      - Top placement and global route (congestion map of the center,
-       overflow 0); flat timing of the carry path. Open.
+       overflow 0); flat timing of the carry path. Open: the top's global
+       route overflows across the centre of the horizontal bar, where the
+       two SRAM columns leave a 614 um gap for about 1,700 north-south
+       nets (run r07).
    * - 5
      - At W = 36 four frames need 288 beats, but a pair of 256 addresses
        holds three.
@@ -78,7 +81,8 @@ or run does not exist yet or has not passed; the run records say which.
      - One running total a column, driving ``tot_`` directly and captured
        by the center on the edge after the boundary.
      - Tile RTL assertion that the carry applied follows the column total
-       by four edges; tile bench carry run; flat timing of the carry path
+       by four edges, and the center's assertion on its two edges, in every
+       bench run; tile bench carry run; flat timing of the carry path
        (open).
    * - 7
      - ``mbist_en`` rises while a frame drains; the tiles still write and
@@ -147,8 +151,8 @@ or run does not exist yet or has not passed; the run records say which.
      - high
      - Up to 16 wide root arrays move into an active list so the cursor
        passes them (stripe rule 3); more flag SLOW and take the slow path.
-     - Top bench corners run with the cursor case. Rate on that case is
-       open.
+     - Top bench corners run with the cursor case, bit-exact. The rate on
+       that case is not measured by a bench run.
    * - 15
      - Port delays measured from the clock port assume outside clocks as
        late as our 4.2 ns tree; an SDC that assumes matched latency signs
@@ -160,7 +164,8 @@ or run does not exist yet or has not passed; the run records say which.
        as the neighbours' latency, and port registers are held near the
        mean (minimum as well as maximum).
      - Sign-off clocks check (port registers near the mean) and the
-       insertion-delay script after the clock tree. Open.
+       insertion-delay script after the clock tree. Open: the top is not
+       routed, so neither has run (run r07).
    * - 16
      - ``clk_cfg`` arrives 150 ps after its ``clk_core`` edge; a status path
        that meets hold with zero slack at the fast corner then misses by
@@ -169,7 +174,8 @@ or run does not exist yet or has not passed; the run records say which.
      - The integration notes bound the skew between the two clock ports
        (100 ps at every corner), and the constraints add it to setup and
        hold uncertainty between the clocks in both directions.
-     - Sign-off timing in every mode at the fast corner. Open.
+     - Sign-off timing in every mode at the fast corner. Open: the top is
+       not routed (run r07).
    * - 17
      - ``rst_cfg_n`` falls during a write, just before a ``clk_cfg`` edge;
        the address and valid flops clear asynchronously at slightly
