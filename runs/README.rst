@@ -15,22 +15,22 @@ the same on global routes, and a final row is from extracted wires, one
 corner a session (setup slow, hold fast). Overflow is in tracks over the
 adjusted capacity of global routing, and DRC is the router's count.
 
-=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
-run    level       stage       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
-=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
-r01    ras_tile    placed      +0.85     0.00      -          -         -     1101.60 x 884.52   37,186 synthesized
-r02    teruel_ras  floorplan   -         -         -          -         -     2503.20 x 2506.14  75,530 synthesized
-r03    teruel_ras  placed      -0.48     -304.21   -0.63      -         -     2676.00 x 2672.46  75,530 synthesized
-r04    teruel_ras  placed      -0.19     -0.70     -          -         -     2572.32 x 2559.06  74,903 synthesized
-r05    ras_tile    placed      +0.71     0.00      +0.27      -         -     1131.36 x 744.66   27,632 / 31,623 placed
-r05    teruel_ras  placed      -0.04     -0.38     -0.61      -         -     2572.32 x 2487.24  68,561 / 83,687 placed
-r06    ras_tile    placed      +0.97     0.00      +0.27      -         -     961.44 x 514.08    16,238 / 18,466 placed
-r06    teruel_ras  placed      -0.07     -0.19     -0.60      -         -     2232.48 x 2207.52  66,543 / 82,469 placed
-r07    ras_tile    clock tree  +1.51     0.00      +0.05      -         -     961.44 x 514.08    19,104 placed
-r07    ras_tile    final       +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
-r07    teruel_ras  clock tree  +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
-r07    teruel_ras  glob. route -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
-=====  ==========  ==========  ========  ========  =========  ========  ====  =================  =========================
+=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
+run    level       stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
+=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
+r01    ras_tile    placed        +0.85     0.00      -          -         -     1101.60 x 884.52   37,186 synthesized
+r02    teruel_ras  floorplan     -         -         -          -         -     2503.20 x 2506.14  75,530 synthesized
+r03    teruel_ras  placed        -0.48     -304.21   -0.63      -         -     2676.00 x 2672.46  75,530 synthesized
+r04    teruel_ras  placed        -0.19     -0.70     -          -         -     2572.32 x 2559.06  74,903 synthesized
+r05    ras_tile    placed        +0.71     0.00      +0.27      -         -     1131.36 x 744.66   27,632 / 31,623 placed
+r05    teruel_ras  placed        -0.04     -0.38     -0.61      -         -     2572.32 x 2487.24  68,561 / 83,687 placed
+r06    ras_tile    placed        +0.97     0.00      +0.27      -         -     961.44 x 514.08    16,238 / 18,466 placed
+r06    teruel_ras  placed        -0.07     -0.19     -0.60      -         -     2232.48 x 2207.52  66,543 / 82,469 placed
+r07    ras_tile    clock tree    +1.51     0.00      +0.05      -         -     961.44 x 514.08    19,104 placed
+r07    ras_tile    final         +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
+r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
+r07    teruel_ras  glob. rout  e -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
+=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
   unit, from which ``FRAME_COLS`` is set.

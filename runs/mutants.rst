@@ -6,14 +6,14 @@ control logic, and needs 26 and 14 of them caught. Each row is a
 ``signoff run signoff/NAME.toml --only mutants`` on the RTL and benches of
 the commit named.
 
-==========  =======  ===========  ===========  =====================================
-level       commit   all (26)     control (14) verdict
-==========  =======  ===========  ===========  =====================================
-ras_tile    c49fb6b  27 of 30     17 of 20     pass
-ras_tile    82ab971  29 of 30     19 of 20     pass
-teruel_ras  84dd652  20 of 30     16 of 20     fail on all modules
-teruel_ras  3ac75b4  23 of 30     17 of 20     fail on all modules (pending)
-==========  =======  ===========  ===========  =====================================
+==========  =======  ===========  ============  =====================================
+level       commit   all (26)     control (14)  verdict
+==========  =======  ===========  ============  =====================================
+ras_tile    c49fb6b  27 of 30     17 of 20      pass
+ras_tile    82ab971  29 of 30     19 of 20      pass
+teruel_ras  84dd652  20 of 30     16 of 20      fail on all modules
+teruel_ras  3ac75b4  23 of 30     17 of 20      fail on all modules (pending)
+==========  =======  ===========  ============  =====================================
 
 Tile
 ----
