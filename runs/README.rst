@@ -29,7 +29,7 @@ r06    teruel_ras  placed        -0.07     -0.19     -0.60      -         -     
 r07    ras_tile    clock tree    +1.51     0.00      +0.05      -         -     961.44 x 514.08    19,104 placed
 r07    ras_tile    final         +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
 r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
-r07    teruel_ras  glob. rout  e -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
+r07    teruel_ras  glob. route   -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
