@@ -119,3 +119,80 @@ $(CHECKS)/scan/fault/ras_tile.v: $(CHECKS)/scan/ras_tile/placed.v
 
 scan-shift-fault: $(CHECKS)/scan/fault/ras_tile.v $(CHECKS)/scan/ras_tile/chains.txt
 	$(call fault_run,SCAN,ras_tile,$(CHECKS)/scan/ras_tile_fault,$(CELL_MODELS) $< $(call SCAN_BENCH,ras_tile),ras_tile_scan_tb,-nospecify +chains=$(CHECKS)/scan/ras_tile/chains.txt,shift wrongly)
+
+# EQUIVALENCE
+# The netlist written from the finished tile against the tile's RTL, register
+# by register, with scan_en and test_mode held at 0. scan_out leaves both
+# sides, because the RTL ties it low and the chains are stitched in the layout.
+# The prover refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved run folder with its inputs one below.
+EQUIV := $(BUILD)/equiv
+
+.PHONY: equiv-tile equiv-tile-fault
+
+$(EQUIV)/ras_tile/inputs/final.v: $(BUILD)/ras_tile/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# The copy must lose the port from the header and turn its declaration into a
+# wire, three changed lines in all.
+$(EQUIV)/ras_tile/inputs/netlist.v: $(EQUIV)/ras_tile/inputs/final.v tools/checks.mk
+	sed -e '/^module ras_tile (/,/);$$/{/^ *scan_out,$$/d}' \
+	  -e 's/^ *output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^[<>]') -eq 3
+
+$(EQUIV)/ras_tile/inputs/ref.v: $(ras_tile_RTL) $(CELL_LIB_slow) tools/checks.mk
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top ras_tile --lib $(CELL_LIB_slow) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(ras_tile_RTL) > $(@D)/ref.log 2>&1
+
+$(EQUIV)/%/job.yaml: tools/equiv/ras_tile.yaml
+	@mkdir -p $(@D)
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_slow)|' -e 's|@THREADS@|$(CHECK_THREADS)|' $< > $@
+
+# A copy of the netlist with its first NAND2 made a NOR2.
+$(EQUIV)/ras_tile_fault/inputs/netlist.v: $(EQUIV)/ras_tile/inputs/netlist.v
+	@mkdir -p $(@D)
+	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+$(EQUIV)/ras_tile_fault/inputs/ref.v: $(EQUIV)/ras_tile/inputs/ref.v
+	@mkdir -p $(@D)
+	cp $< $<.boxes $(@D)/
+
+# $(1) run folder, $(2) name. equiv_run passes on exit 0 with the EQUIVALENT
+# verdict. equiv_fault_run passes only on exit 1 with the NOT-EQUIVALENT
+# verdict, so that no answer within the budget, a refusal or a crash is no
+# detection.
+define equiv_prove
+	cd $$(readlink -f $(1)) && rm -f report.json eqcheck.log run.log; \
+	start=$$(date +%s); status=0; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -o 'Verdict: [A-Z-]*' run.log | head -1 | cut -d' ' -f2); \
+	grep -m 1 'suspect:' run.log || true; grep 'Verdict:' run.log || true
+endef
+
+define equiv_run
+	@$(call equiv_prove,$(1)); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = EQUIVALENT ]; then \
+	  echo "EQUIV PASS $(2): equivalent, exit 0, $$seconds s"; \
+	else \
+	  echo "EQUIV FAIL $(2): $${verdict:-no verdict}, exit $$status, $$seconds s (see $(1)/run.log)"; exit 1; \
+	fi
+endef
+
+define equiv_fault_run
+	@$(call equiv_prove,$(1)); \
+	if [ $$status -eq 1 ] && [ "$$verdict" = NOT-EQUIVALENT ]; then \
+	  echo "EQUIV PASS $(2): the proof failed on the fault, as it must ($$verdict, exit 1, $$seconds s)"; \
+	else \
+	  echo "EQUIV FAIL $(2): the proof did not fail on the fault: $${verdict:-no verdict}, exit $$status, $$seconds s (see $(1)/run.log)"; exit 1; \
+	fi
+endef
+
+equiv-tile: $(EQUIV)/ras_tile/inputs/netlist.v $(EQUIV)/ras_tile/inputs/ref.v $(EQUIV)/ras_tile/job.yaml
+	$(call equiv_run,$(EQUIV)/ras_tile,ras_tile)
+
+equiv-tile-fault: $(EQUIV)/ras_tile_fault/inputs/netlist.v $(EQUIV)/ras_tile_fault/inputs/ref.v $(EQUIV)/ras_tile_fault/job.yaml
+	$(call equiv_fault_run,$(EQUIV)/ras_tile_fault,ras_tile_fault)
