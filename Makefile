@@ -246,6 +246,7 @@ ci:
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
 	$(MAKE) check-floorplan
 	$(MAKE) xstate xstate-fault scan-shift scan-shift-fault
+	$(MAKE) equiv-tile equiv-tile-fault
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only mutants --out $(BUILD)/signoff/teruel_ras.mutants
 	if $(MAKE) check-floorplan-fault; then echo "ci: the floorplan check passed a macro in a halo"; exit 1; fi
