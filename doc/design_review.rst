@@ -65,7 +65,8 @@ or run does not exist yet or has not passed; the run records say which.
        overflow 0); flat timing of the carry path. Open: the top's global
        route overflows across the centre of the horizontal bar, where the
        two SRAM columns leave a 614 um gap for about 1,700 north-south
-       nets (run r07).
+       nets (run r07); turned SRAMs or a wider bar cut it by half and by
+       85% without reaching zero (run r08).
    * - 5
      - At W = 36 four frames need 288 beats, but a pair of 256 addresses
        holds three.

@@ -44,6 +44,9 @@ r07    teruel_ras  glob. route   -         -         -          41,422    -     
   at ``FRAME_COLS`` = 32.
 - ``r06_w17.rst``: the same at ``FRAME_COLS`` = 17, the value set from these
   counts.
+- ``r08_centre_congestion.rst``: three floorplan changes taken to global
+  route against the top's congestion across the centre; none reaches zero
+  overflow, and turned SRAMs come nearest.
 
 Bench records
 -------------
