@@ -26,6 +26,15 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# HAND-OFF for flat timing at the top
+# The kit's rules hold one model, so the corners' files come out alike; each
+# corner keeps its own name all the same. Fill cells carry no logic and are
+# left out of the netlist.
+write_spef $build/views/ras_tile_$corner.spef
+if {$corner eq "slow"} {
+    write_verilog -remove_cells $fill_cells $build/views/ras_tile.v
+}
+
 write_timing_model -library_name ras_tile_$corner $build/views/ras_tile_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/ras_tile.lef

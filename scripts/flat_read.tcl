@@ -1,0 +1,141 @@
+source flow/teruel_ras/setup.tcl
+
+set failures 0
+proc check {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        puts "FAIL inputs: $name is not set"
+        exit 1
+    }
+    return $default
+}
+
+# INPUTS
+# One corner a session: with several loaded, the fast corner's data would
+# take the slow delays and hide hold misses.
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE func]
+set sdc [setting FLAT_SDC flow/teruel_ras/$mode.sdc]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set tile_netlist [setting FLAT_TILE_NETLIST]
+set out_dir [setting FLAT_OUT]
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+# One tile's parasitics may be given apart (FLAT_TILE_SPEF_u_tile2), as the
+# planted faults do.
+foreach tile $tiles {
+    set tile_spef($tile) [setting FLAT_TILE_SPEF_$tile [setting FLAT_TILE_SPEF]]
+}
+set missing {}
+foreach file [list $sdc $top_netlist $top_spef $tile_netlist {*}[lmap tile $tiles {set tile_spef($tile)}]] {
+    if {![file readable $file]} {
+        lappend missing $file
+    }
+}
+if {![dict exists $cell_libs $corner]} {
+    lappend missing "libraries of corner $corner"
+}
+if {[llength $missing]} {
+    puts "FAIL inputs: cannot read [join [lsort -unique $missing] {, }]"
+    exit 1
+}
+file mkdir $out_dir
+puts "inputs: mode $mode, corner $corner, SDC $sdc"
+puts "inputs: top $top_netlist, $top_spef"
+puts "inputs: tile $tile_netlist"
+foreach tile $tiles {
+    puts "inputs: $tile $tile_spef($tile)"
+}
+
+# LIBRARIES AND NETLISTS
+# The tile's timing view stays unread, so that ras_tile links to its netlist.
+foreach lib [dict get $cell_libs $corner] {
+    if {[file tail $lib] ne "ras_tile_$corner.lib"} {
+        read_liberty $lib
+    }
+}
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design -hier teruel_ras
+
+set registers [all_registers -cells]
+set bad {}
+foreach tile $tiles {
+    set cell [get_cells -quiet $tile]
+    set count [llength [lmap register $registers {expr {[string match $tile/* [get_full_name $register]] ? 1 : [continue]}}]]
+    if {$cell eq "" || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "ras_tile" || $count == 0} {
+        lappend bad "$tile ([expr {$cell eq "" ? "missing" : "$count registers"}])"
+    }
+}
+check link [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "not linked to the tile's netlist: [join $bad {, }]" : "four tiles linked to the netlist of ras_tile, [llength $registers] registers in all"}]
+if {[llength $bad]} {
+    exit 1
+}
+
+# PARASITICS, ahead of the constraints, whose port budgets count from the
+# clock arrivals at the registers
+read_spef $top_spef
+foreach tile $tiles {
+    read_spef -path $tile $tile_spef($tile)
+}
+
+# Every driven net with a load must have parasitics, whole. Tie cells are
+# left out, since their nets hold a constant.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lacking {unannotated {} partial {}}
+set list ""
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (unannotated|partially)} $name -> kind]} {
+        set list [expr {$kind eq "partially" ? "partial" : "unannotated"}]
+        continue
+    }
+    if {$name eq "" || $list eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        if {[string match sg13g2_tie* [get_property [$pin instance] ref_name]]} continue
+    } else {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        dict lappend lacking $list "$name (not found)"
+        continue
+    }
+    # A net that leaves its level through a tile pin or a port counts as loaded.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        dict lappend lacking $list $name
+    }
+}
+if {$list ne "partial"} {
+    puts "FAIL parasitics: the annotation report has no list of partly annotated drivers"
+    exit 1
+}
+set unannotated [concat {*}[dict values $lacking]]
+set levels [dict create top 0 {*}[concat {*}[lmap tile $tiles {list $tile 0}]]]
+foreach name $unannotated {
+    set level [lindex [split $name /] 0]
+    dict incr levels [expr {[dict exists $levels $level] ? $level : "top"}]
+}
+check parasitics [expr {[llength $unannotated] == 0}] \
+    "[llength [dict get $lacking unannotated]] loaded nets without parasitics and [llength [dict get $lacking partial]] with them in part ([join [lmap {level count} $levels {list $level $count}] {, }])[expr {[llength $unannotated] ? ", first [lrange $unannotated 0 4]" : ""}]"
+set out [open $out_dir/unannotated_$corner.txt w]
+puts $out [join $unannotated "\n"]
+close $out
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
