@@ -196,3 +196,118 @@ equiv-tile: $(EQUIV)/ras_tile/inputs/netlist.v $(EQUIV)/ras_tile/inputs/ref.v $(
 
 equiv-tile-fault: $(EQUIV)/ras_tile_fault/inputs/netlist.v $(EQUIV)/ras_tile_fault/inputs/ref.v $(EQUIV)/ras_tile_fault/job.yaml
 	$(call equiv_fault_run,$(EQUIV)/ras_tile_fault,ras_tile_fault)
+
+# FLAT TIMING AND CLOCK INSERTION
+# The top's netlist with the tile's netlist as a module of it, each level's
+# parasitics (the tile's by instance), one corner a session, as
+# scripts/flat_read.tcl reads them. The final run takes the views that the
+# Makefile writes from the finished levels. FLAT_STAGE=cts takes the top's
+# clock-tree database instead, on estimated wires, until the top is routed.
+FLAT := $(CHECKS)/flat
+FLAT_STAGE ?= final
+FLAT_MODES := func shift mbist
+FLAT_CORNERS := slow fast
+FLAT_RUN := $(FLAT)/$(FLAT_STAGE)
+TILE_VIEW_DIR := $(BUILD)/ras_tile/views
+FLAT_TOP_DIR := $(if $(filter final,$(FLAT_STAGE)),$(BUILD)/teruel_ras/views,$(FLAT)/teruel_ras_$(FLAT_STAGE))
+FLAT_INPUTS := $(FLAT_TOP_DIR)/teruel_ras.v $(TILE_VIEW_DIR)/ras_tile.v
+# $(1) corner
+flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/teruel_ras.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/teruel_ras_$(1).spef \
+	FLAT_TILE_NETLIST=$(TILE_VIEW_DIR)/ras_tile.v FLAT_TILE_SPEF=$(TILE_VIEW_DIR)/ras_tile_$(1).spef
+
+.PHONY: flat-timing flat-timing-fault insertion insertion-fault
+
+# The top before routing: its netlist and the placement estimate of its
+# wires, a SPEF for each corner.
+$(FLAT)/teruel_ras_%/teruel_ras.v: $(BUILD)/teruel_ras/%.odb flow/teruel_ras/views.tcl
+	@mkdir -p $(@D)
+	for corner in $(FLAT_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_STAGE=$* VIEW_DIR=$(@D) $(CHECK_LAYOUT) flow/teruel_ras/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1; \
+	done
+
+# $(1) script, $(2) log, $(3) the session's settings, $(4) closing line.
+# flat_session passes on exit 0 with the script's closing line of no
+# failures. flat_fault_session passes only on a non-zero exit with the
+# check's own FAIL line $(5), so that a crash or an input it can't read is no
+# detection. Both leave $$status and $$passed to the caller.
+define flat_session
+	status=0; $(3) $(CHECK_LAYOUT) $(1) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(2) || true; \
+	if [ $$status -eq 0 ] && grep -q "^$(4): 0 failed$$" $(2); then \
+	  echo "$(2): pass"; passed=1; \
+	else \
+	  echo "$(2): FAIL, exit $$status"; passed=0; \
+	fi
+endef
+
+define flat_fault_session
+	status=0; $(3) $(CHECK_LAYOUT) $(1) > $(2) 2>&1 || status=$$?; \
+	grep -E '^FAIL ' $(2) || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL $(5)' $(2); then \
+	  echo "$(2): the check failed on the fault, as it must"; passed=1; \
+	else \
+	  echo "$(2): the check did not fail on the fault, exit $$status"; passed=0; \
+	fi
+endef
+
+# Every mode at both corners: setup at the slow one, hold at the fast one.
+# The figures of all sessions go into one summary.
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_RUN)
+	@rm -f $(FLAT_RUN)/summary_*.txt $(FLAT_RUN)/flat_timing.txt
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/flat_$${mode}_$$corner.log,FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call flat_inputs,$$corner) FLAT_OUT=$(FLAT_RUN),flat_timing $$mode $$corner); \
+	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	done; done; \
+	cat $(FLAT_RUN)/summary_*.txt > $(FLAT_RUN)/flat_timing.txt; \
+	echo "flat-timing on $(FLAT_STAGE): $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) sessions failed (figures in $(FLAT_RUN)/flat_timing.txt)"; \
+	[ $$failed -eq 0 ]
+
+insertion: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_RUN)
+	@$(call flat_session,scripts/check_insertion.tcl,$(FLAT_RUN)/insertion.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_OUT=$(FLAT_RUN),check_insertion func slow); \
+	sed -n '/^group /,/^$$/p' $(FLAT_RUN)/insertion.log; \
+	[ $$passed -eq 1 ]
+
+# PLANTED FAULTS
+# For the flat timing: a copy of the constraints with 0.6 ns of hold
+# uncertainty, which the fast corner must fail; u_tile2's parasitics ten
+# times over, which must fail setup inside u_tile2 at the slow corner; and
+# u_tile2's parasitics with every other net dropped, which the annotation
+# must find in that tile.
+FLAT_FAULTS := $(FLAT_RUN)/faults
+
+$(FLAT_FAULTS)/hold.sdc: flow/teruel_ras/func.sdc
+	@mkdir -p $(@D)
+	sed 's/^set_clock_uncertainty -hold 0.05 /set_clock_uncertainty -hold 0.6 /' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+$(FLAT_FAULTS)/ras_tile_scaled.spef: $(TILE_VIEW_DIR)/ras_tile_slow.spef
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ { $$3 *= 10 } /^\*(CAP|RES)$$/ { scale = 1 } /^\*(CONN|END)$$/ { scale = 0 } \
+	  scale && /^[0-9]/ { $$NF *= 10 } { print }' $< > $@
+
+$(FLAT_FAULTS)/ras_tile_half.spef: $(TILE_VIEW_DIR)/ras_tile_slow.spef
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ { net++; drop = net % 2 == 0 } !drop { print } /^\*END$$/ { drop = 0 }' $< > $@
+
+flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/ras_tile_scaled.spef $(FLAT_FAULTS)/ras_tile_half.spef
+	@failed=0; \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/hold.log,FLAT_CORNER=fast FLAT_SDC=$(FLAT_FAULTS)/hold.sdc $(call flat_inputs,fast) FLAT_OUT=$(FLAT_FAULTS)/hold,,hold_func_fast: ); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/scaled.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_scaled.spef FLAT_OUT=$(FLAT_FAULTS)/scaled,,setup_func_slow: .* at u_tile2/); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/half.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_half.spef FLAT_OUT=$(FLAT_FAULTS)/half,,parasitics: .*u_tile2 [1-9]); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# For the insertion check: a copy of the top with four delay cells ahead of
+# u_tile2's clock pin, on estimated wires.
+$(FLAT_FAULTS)/tile2_clock/teruel_ras.v: $(BUILD)/teruel_ras/$(FLAT_STAGE).odb scripts/insertion_fault.tcl
+	@mkdir -p $(@D)
+	FAULT_STAGE=$(FLAT_STAGE) FAULT_OUT=$(@D) $(CHECK_LAYOUT) scripts/insertion_fault.tcl > $(@D)/fault.log 2>&1
+
+insertion-fault: $(FLAT_FAULTS)/tile2_clock/teruel_ras.v $(TILE_VIEW_DIR)/ras_tile.v
+	@$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/tile2_clock/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=$(<D)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(TILE_VIEW_DIR)/ras_tile.v FLAT_TILE_SPEF=$(TILE_VIEW_DIR)/ras_tile_slow.spef FLAT_OUT=$(<D),,top_tree: ); \
+	[ $$passed -eq 1 ]
