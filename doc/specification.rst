@@ -213,9 +213,10 @@ stripe's last frame.
 - Root cursor and active list as stated in Stripe rules. A root placement
   that starts at or beyond the frame's right edge ends the walk (unless rule
   2 is broken, when the walk runs to the end of the root).
-- Array elements whose box lies outside the frame in x are not expanded. A
-  small cache holds the body of the current array's child, so repeated
-  elements don't read the library again.
+- Array elements whose box lies outside the frame in x are not expanded,
+  and a placed rectangle that lies wholly outside the frame is not written
+  to the FIFO. A small cache holds the body of the current array's child, so
+  repeated elements don't read the library again.
 - The order of rectangles within a frame is free. Coverage doesn't depend on
   it, and neither does ``R_f``, the number of rectangles broadcast for frame
   ``f``.

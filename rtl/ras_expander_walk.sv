@@ -50,6 +50,7 @@ module ras_expander_walk
   localparam int SAVED = STACK_LEVELS - 1;     // level 8 is never saved
   localparam int INFLIGHT = 4;
   localparam int PROBES = 6;
+  localparam logic signed [23:0] FRAME_BOTTOM = 24'(4 * FRAME_ROWS);   // in quarter pixels
 
   typedef enum logic [1:0] {
     IDLE,
@@ -916,7 +917,18 @@ module ras_expander_walk
     end
   end
 
-  assign emit_valid = map_valid;
+  // A rectangle wholly outside the frame is not written to the FIFO. The
+  // clipper would drop it too, but at one entry a cycle, so a run of them
+  // leaves the broadcast idle. The frame edges still belong to the mapped
+  // rectangle here, because they move on only with its frame's end.
+  logic              map_outside;
+
+  assign map_outside = (map_ax <= frame_left && map_bx <= frame_left)
+                       || (map_ax >= frame_right && map_bx >= frame_right)
+                       || (map_ay <= 24'sd0 && map_by <= 24'sd0)
+                       || (map_ay >= FRAME_BOTTOM && map_by >= FRAME_BOTTOM);
+
+  assign emit_valid = map_valid && (map_end || !map_outside);
   assign emit_end = map_end;
   assign emit_last = map_last;
   assign emit_x0 = (map_ax < map_bx) ? map_ax : map_bx;
