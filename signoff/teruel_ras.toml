@@ -82,3 +82,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# COVERAGE EXCLUSIONS
+# Each branch below is unreachable for every input at the ports, for the reason given.
+[[coverage.exclude]]
+module = "ras_layout_in"
+text = ["default: begin"]
+reason = "case (state) lists all five codes of state_t, and state only takes state_next, which is always a named code, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "ras_layout_in"
+text = ["if (pop && record_last) begin"]
+reason = "the skid buffer pops in every cycle in which it holds a record and takes at most one a cycle, so it never holds more than one; DRAIN is entered on the edge that takes the layout_tlast beat, which is then the only record and is popped in DRAIN's first cycle, so DRAIN never lasts a second cycle"
+
+[[coverage.exclude]]
+module = "ras_mbist"
+text = ["if (wait_count == 3'd0) begin"]
+reason = "IDLE clears wait_count on the edge that enters ENABLE, so ENABLE's first cycle always sees 0 and moves to MARCH; ENABLE never sees another count"
+
+[[coverage.exclude]]
+module = "ras_expander_cache"
+text = ["if (victim == '0) begin"]
+reason = "way_recent is loaded with recent_set whenever the OR of the two would set every way, and recent_set has at most three of the four bits set (one way from the one-hot current pick, one from the one-hot next pick, one victim), so way_recent never holds all ones and some way is always empty or not recent"
+
+[[coverage.exclude]]
+module = "ras_expander_search"
+text = ["if (first_index > last_index) begin"]
+reason = "STEP_SEARCH starts at index 0, and STEP_NEXT starts at the column after the last one pushed only when that column was not the array's last (final_exhausted clear), so first_index never exceeds last_index"
+
+[[coverage.exclude]]
+module = "ras_expander_walk"
+text = ["if (flight_count != 3'(INFLIGHT)) begin"]
+reason = "the cell library answers every read exactly three edges after it is issued (layout_tready is low during a walk, so no write ever drops a read, and BIST is entered only through a core reset), so the walker never has more than three reads in flight and flight_count never reaches INFLIGHT = 4"

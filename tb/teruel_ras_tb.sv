@@ -641,21 +641,22 @@ module teruel_ras_tb;
     endtask
 
     // THROUGHPUT
-    // Frames 4 and b open the second and the last pair of the first stripe; their first beats lie
-    // apart by the frame times of frames 8 to b+3, cut at the stripe's last frame.
-    static task measure_rate(output longint work, output longint taken);
-      int frames, a, b, last;
-      frames = stripe_frames[0];
+    // Frames 4 and b open the second and the last pair of a stripe; their first beats lie apart by
+    // the frame times of frames 8 to b+3, cut at the stripe's last frame.
+    static task measure_rate(output longint work, output longint taken, input int s = 0);
+      int frames, first, a, b, last;
+      frames = stripe_frames[s];
+      first = stripe_frame0[s];
       a = PAIR_FRAMES;
       b = ((frames - 1) / PAIR_FRAMES) * PAIR_FRAMES;
-      if (b <= a) fail($sformatf("case %s: stripe 0 has %0d frames, too few to measure the rate", case_name, frames));
+      if (b <= a) fail($sformatf("case %s: stripe %0d has %0d frames, too few to measure the rate", case_name, s, frames));
       last = b + PAIR_FRAMES - 1;
       if (last > frames - 1) last = frames - 1;
       work = 0;
       for (int f = a + PAIR_FRAMES; f <= last; f++)
-        work += (2 * rect_mem[f] > 2 * W) ? 2 * rect_mem[f] : 2 * W;
-      taken = frame_start[b] - frame_start[a];
-      $display("rate: stream loaded at cycle %0d, first beat at cycle %0d", lay_last_cycle, frame_start[0]);
+        work += (2 * rect_mem[first + f] > 2 * W) ? 2 * rect_mem[first + f] : 2 * W;
+      taken = frame_start[first + b] - frame_start[first + a];
+      if (n_stripes == 1) $display("rate: stream loaded at cycle %0d, first beat at cycle %0d", lay_last_cycle, frame_start[0]);
       $display("rate: frames %0d to %0d need %0d cycles, first beats of frames %0d and %0d lie %0d cycles apart",
                a + PAIR_FRAMES, last, work, a, b, taken);
       if (taken <= 0) fail("frame start cycles are not in order");
@@ -732,6 +733,16 @@ module teruel_ras_tb;
       if (throttled) begin
         $display("FIGURE throttled_rate_pct %s", p);
         if (!(work < taken)) fail($sformatf("throttled case reads %s%%, it must read below 100", p));
+
+        // conforming stripes served from the record cache, at the full rate
+        load_case("reuse");
+        run_pipelined();
+        for (int s = 0; s < n_stripes; s++) begin
+          measure_rate(work, taken, s);
+          p = percent(work, taken);
+          $display("rate: case reuse stripe %0d reads %s%%", s, p);
+          if (work < taken) fail($sformatf("case reuse stripe %0d reads %s%%, a conforming stripe must read 100", s, p));
+        end
       end else begin
         $display("FIGURE rate_pct %s", p);
       end
@@ -924,6 +935,38 @@ module teruel_ras_tb;
       expect_read(ADDR_FRAMES, 0, OKAY, "(FRAMES after a core reset in the workload)");
       run_serial(0);
       $display("reset_core: case random_3 after a core reset in the workload passed");
+
+      // both resets in scan mode, where they bypass their synchronizers
+      rst_core_n = 0;
+      core_quiet = 1;
+      lay_hold = 1;
+      cfg_align();
+      rst_cfg_n = 0;
+      @(posedge clk_cfg);
+      @(negedge clk_core);
+      cfg_quiet = 1;
+      test_mode = 1;
+      wait_cycles(20);
+      test_mode = 0;
+      wait_cycles(6);
+      cfg_align();
+      rst_cfg_n = 1;
+      cfg_quiet = 0;
+      expect_read(ADDR_CTRL, 0, OKAY, "(CTRL after a scan-mode reset)");
+      read_okay(ADDR_STATUS, data, "(STATUS in a scan-mode core reset)");
+      if (!data[STATUS_CORE_RESET]) fail($sformatf("STATUS is 0x%08h while the core is held in reset", data));
+      expect_write(ADDR_CTRL, CTRL_ENABLE, 4'hF, OKAY, "(CTRL)");
+      load_case("random_1");
+      begin_case();
+      reset_counters();
+      cfg_align();
+      rst_core_n = 1;
+      core_quiet = 0;
+      lay_hold = 0;
+      wait_status(STATUS_CORE_RESET, 0, "the end of the scan-mode reset");
+      expect_read(ADDR_ERROR, 0, OKAY, "(ERROR after a scan-mode reset)");
+      run_serial(0);
+      $display("reset_core: case random_1 after both resets in scan mode passed");
     endtask
 
     static task test_reset_cfg();
@@ -1111,6 +1154,9 @@ module teruel_ras_tb;
       make_malformed();
       run_serial(0);
       $display("errors: malformed stripes of the bench passed");
+      load_case("format");
+      run_serial(1);
+      $display("errors: records skipped inside visible walks passed");
     endtask
 
     // Stripes made here: no HEADER, a root LENGTH past the packet's end and F = 0 are dropped
@@ -1140,7 +1186,7 @@ module teruel_ras_tb;
     endtask
 
     static task test_corners();
-      string names [6] = '{"wrap", "stale_totals", "cursor", "unsorted", "nonconforming", "visits"};
+      string names [7] = '{"wrap", "stale_totals", "cursor", "unsorted", "nonconforming", "visits", "pinned"};
       pix_mode = READY_HIGH;
       foreach (names[i]) begin
         load_case(names[i]);

@@ -779,6 +779,186 @@ def case_errors(width):
     return case
 
 
+def cell_address(layout, cell):
+    address = 0
+    for other in layout.cells:
+        if other is cell:
+            return address
+        address += 1 + sum(2 if kind == "place" and item.array else 1 for kind, item in other.body)
+    raise ValueError("cell is not in the library")
+
+
+def append_to_root(records, extra):
+    """Records with extra appended to the root's body, whose header is the last one."""
+    root = max(address for address, record in enumerate(records) if record >> 62 == model.HEADER)
+    records = records[:root] + [records[root] + (len(extra) << 52)] + records[root + 1:] + list(extra)
+    assert (records[root] >> 52) & 0x3FF == len(records) - root - 1
+    return records
+
+
+def case_format(width):
+    rng = random.Random(7990)
+    frame_qp = 4 * width
+    case = Case("format", "Records that a visible walk must skip: a REF with ARRAY set as the root's last "
+                "record and before a REF in the root, a HEADER and a stray ARRAY in a cell's body, a REF "
+                "with ARRAY set at the end of a body and before a RECT (all FORMAT), an array REF with "
+                "records after it inside a level-8 instance (DEPTH), and empty cells of LENGTH 0 placed "
+                "singly and in arrays, in the root and inside a cell (no flag).")
+
+    def base():
+        layout = Layout()
+        leaf = layout.leaf(rng, 2, 12, 12)
+        return layout, leaf
+
+    # The root's last record announces an ARRAY record that is not there
+    layout, leaf = base()
+    layout.root.place(leaf, 0, 10, 20)
+    layout.root.place(leaf, 3, *offset_for(leaf, 3, frame_qp + 5, 60))
+    records = append_to_root(layout.records(), [model.encode_ref(0, cell_address(layout, leaf), 2 * frame_qp - 20, 90,
+                                                                 array=True)])
+    case.add(records, 2, model.FORMAT)
+
+    # A REF with ARRAY set followed by another REF, which is placed
+    layout, leaf = base()
+    layout.root.place(leaf, 5, *offset_for(leaf, 5, 6, 40))
+    address = cell_address(layout, leaf)
+    records = append_to_root(layout.records(), [model.encode_ref(0, address, 30, 30, array=True),
+                                                model.encode_ref(2, address, *offset_for(leaf, 2, frame_qp + 8, 100))])
+    case.add(records, 2, model.FORMAT)
+
+    # HEADER and stray ARRAY inside a cell's body
+    for stray in (model.encode_header(0, (0, 0, 0, 0)), model.encode_array(3, 1, 6, 0)):
+        layout, leaf = base()
+        holder = layout.cell().rect(0, 0, 20, 4).record(stray).rect(2, 6, 9, 30)
+        holder.place(leaf, 1, *offset_for(leaf, 1, 22, 8))
+        layout.root.place(holder, 0, 14, 30)
+        layout.root.place(holder, 6, *offset_for(holder, 6, frame_qp - 10, 70))
+        case.add(layout.records(), 2, model.FORMAT)
+
+    # A REF with ARRAY set at the end of a body, then one before a RECT that is still drawn
+    layout, leaf = base()
+    address = cell_address(layout, leaf)
+    last = layout.cell(box=(0, 0, 40, 40)).rect(0, 0, 16, 10).record(model.encode_ref(0, address, 20, 20, array=True))
+    before = layout.cell(box=(0, 0, 40, 40)).record(model.encode_ref(4, address, 20, 20, array=True)).rect(3, 5, 35, 9)
+    layout.root.place(last, 0, 4, 12)
+    layout.root.place(before, 2, *offset_for(before, 2, frame_qp - 20, 60))
+    case.add(layout.records(), 2, model.FORMAT)
+
+    # An array REF and a RECT after it in a level-8 instance: the REF is skipped with DEPTH, the RECT drawn
+    layout, leaf = base()
+    chain = layout.cell().rect(0, 0, 5, 3)
+    chain.place(leaf, 0, 6, 6, 2, 1, 14, 0, array=True)
+    chain.rect(1, 4, 4, 30)
+    for level in range(7):
+        wrapper = layout.cell()
+        wrapper.place(chain, (level + 3) % 8, *offset_for(chain, (level + 3) % 8, 2, 2))
+        chain = wrapper
+    assert chain.depth() == 9 and max(chain.size()) <= frame_qp
+    layout.root.place(chain, 0, 20, 40)
+    layout.root.place(chain, 7, *offset_for(chain, 7, frame_qp + 12, 70))
+    case.add(layout.records(), 2, model.DEPTH)
+
+    # Empty cells, each with a box but no body
+    layout, leaf = base()
+    empty = layout.cell(box=(0, 0, 10, 6))
+    holder = layout.cell().rect(0, 0, 6, 6)
+    holder.place(empty, 0, 8, 0)
+    holder.place(empty, 3, 20, 20, 2, 2, 12, 12, array=True)
+    holder.place(leaf, 0, 30, 2)
+    layout.root.place(empty, 0, 2, 2)
+    layout.root.place(holder, 0, 10, 40)
+    layout.root.place(empty, 1, 60, 8, 3, 1, 30, 0, array=True)
+    layout.root.place(holder, 5, *offset_for(holder, 5, frame_qp + 30, 60))
+    case.add(layout.records(), 2)
+    return case
+
+
+def case_pinned(width):
+    rng = random.Random(7991)
+    frame_qp = 4 * width
+    frames = 6
+    case = Case("pinned", "Placements across a frame edge pin the cursor, and wide arrays that start after "
+                "them in the same frame join the active list, so the next frame's walk from the pinned "
+                "cursor meets each listed array again and must not expand it twice.")
+    layout = Layout()
+    tick = layout.leaf(rng, 2, 6, 10)
+    bar = layout.leaf(rng, 3, frame_qp // 2, 30)
+    for frame in range(0, frames - 1, 2):
+        edge = (frame + 1) * frame_qp
+        layout.root.place(bar, 0, edge - frame_qp // 4, 10 + 20 * (frame % 3))
+        start = edge - frame_qp // 4 + 5
+        layout.root.place(tick, frame % 8, *offset_for(tick, frame % 8, start, 50), (frames * frame_qp - start) // 23, 2,
+                          23, 40)
+        layout.root.place(bar, 2, *offset_for(bar, 2, edge - 6, 90))
+    case.add(layout.records(), frames)
+    return case
+
+
+def case_reuse(width):
+    frame_qp = 4 * width
+    frames = 16
+    stripe_qp = frames * frame_qp
+    case = Case("reuse", "Two conforming stripes of {} frames that the expander must walk at the full rate "
+                "from its record cache. In the first, four cells a frame each hold a 3 x 2 array of a cell "
+                "whose body ends with a REF to a leaf two groups before it, so every next element reopens "
+                "a cached group. The second is a random stripe of wide arrays and composite cells (seed "
+                "1007).".format(frames))
+
+    # Array elements reopened from the cache
+    rng = random.Random(7992)
+    layout = Layout()
+    leaf = layout.leaf(rng, 1, 4, 6)
+    for _ in range(3):
+        layout.leaf(rng, 1, 4, 4)
+    element = layout.cell().rect(0, 0, rng.randint(1, 5), rng.randint(1, 5))
+    element.place(leaf, rng.randrange(8), 6, 6)
+    holder = layout.cell()
+    for _ in range(4):
+        holder.rect(0, 0, rng.randint(1, 4), rng.randint(1, 4))
+    holder.place(element, 0, 0, 0, 3, 2, 8, 12, array=True)
+    for frame in range(frames):
+        for _ in range(4):
+            orient = rng.randrange(8)
+            width_placed, height_placed = oriented_size(holder, orient)
+            x = frame * frame_qp + rng.randint(0, frame_qp - width_placed)
+            y = rng.randint(0, model.FRAME_HEIGHT - height_placed)
+            layout.root.place(holder, orient, *offset_for(holder, orient, x, y))
+    case.add(layout.records(), frames)
+
+    # Wide arrays of composite cells
+    rng = random.Random(1007)
+    most_rects = rng.choice([1, 2, 3])
+    layout = Layout()
+    orients = orient_cycle(rng)
+    leaves = [layout.leaf(rng, rng.randint(1, most_rects), rng.randint(2, frame_qp // 3), rng.randint(2, frame_qp // 3))
+              for _ in range(rng.randint(2, 5))]
+    cells = list(leaves)
+    for level in range(rng.randint(1, 4)):
+        kids = rng.sample(cells, min(len(cells), rng.randint(1, 3)))
+        limit = min(frame_qp, frame_qp // 3 + level * frame_qp // 6)
+        cells.append(random_composite(layout, rng, kids, orients, limit, rng.randint(0, 3)))
+    arrays = rng.randint(1, 6)
+    for index in range(arrays + rng.randint(0, 3 * frames)):
+        child = rng.choice(cells[-3:] if index < arrays else cells)
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(child, orient)
+        x = rng.randint(-width_placed // 2, stripe_qp - width_placed // 2)
+        y = rng.randint(-height_placed // 3, model.FRAME_HEIGHT - 2 * height_placed // 3)
+        if index < arrays:
+            pitch_x = rng.randint(max(1, width_placed // 3), frame_qp // 2)
+            cols = max(2, (stripe_qp - x) // pitch_x)
+            rows = rng.randint(1, 4)
+            room = model.FRAME_HEIGHT // rows
+            pitch_y = rng.randint(min(height_placed // 2 + 1, room), room)
+            x = rng.randint(-width_placed // 2, frame_qp)
+            dx, dy = offset_for(child, orient, x, y - height_placed // 2)
+            layout.root.place(child, orient, dx, dy, cols, rows, pitch_x, pitch_y, array=True)
+        else:
+            layout.root.place(child, orient, *offset_for(child, orient, x, y))
+    case.add(layout.records(), frames)
+    return case
+
+
 def case_random(width, number):
     rng = random.Random(7900 + number)
     frames = rng.randint(2, 6)
@@ -793,7 +973,8 @@ def case_random(width, number):
 def all_cases(width):
     cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
              case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
-             case_errors(width), case_visits(width)]
+             case_errors(width), case_visits(width), case_format(width),
+             case_pinned(width), case_reuse(width)]
     cases += [case_random(width, number) for number in range(4)]
     return cases
 
