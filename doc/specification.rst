@@ -391,10 +391,11 @@ synchronizer.
 ``rst_core_n`` alone:
   Every ``clk_core`` flop clears, tiles included, so both banks hold zeros.
   The library and output buffers hold nothing valid. ``layout_tready`` and
-  ``pix_valid`` are low. Sticky flags and counters clear. The one exception
-  is the ``mbist_en`` synchronizer, which is not reset: it keeps the mode
+  ``pix_valid`` are low. Sticky flags and counters clear. There are two
+  exceptions. The ``mbist_en`` synchronizer is not reset: it keeps the mode
   through the core reset that starts or ends BIST, so the functional ports
-  never open for a few cycles in BIST. ``ras_regs`` keeps
+  never open for a few cycles in BIST. The SRAMs' read-data registers are
+  not reset either, since nothing reads them before a read is issued. ``ras_regs`` keeps
   its configuration, and answers an access to a core register with SLVERR,
   with no effect, until the core is out of reset.
 
