@@ -397,7 +397,7 @@ proc port_net {name} {
     return [[$::block findBTerm $name] getNet]
 }
 
-set scan_flops [lmap inst $cells {expr {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1" ? $inst : [continue]}}]
+set scan_flops [lmap inst $cells {expr {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" ? $inst : [continue]}}]
 set plain_flops [lmap inst $cells {expr {[regexp {^sg13g2_dfrbpq?_} [[$inst getMaster] getName]] ? $inst : [continue]}}]
 check scan_swap [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
     "[llength $scan_flops] scan flops, [llength $plain_flops] flops left without scan"

@@ -38,7 +38,7 @@ switch $fault {
     }
     supply_open {
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+            if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
                 [$inst findITerm VDD] disconnect
                 puts "fault: [$inst getName]/VDD disconnected"
                 break

@@ -87,7 +87,7 @@ proc scan_stitch {chains ends} {
     set band [ord::microns_to_dbu 20.0]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+        if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
             dict lappend flops [scan_clock_port $inst] $inst
         }
     }

@@ -4,7 +4,7 @@
 # the chains are stitched after global placement.
 proc scan_swap {scan_enable} {
     set block [ord::get_db_block]
-    set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+    set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
     set enable_net [[$block findBTerm $scan_enable] getNet]
     set swapped 0
     foreach inst [$block getInsts] {

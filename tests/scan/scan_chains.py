@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
 FLOP = re.compile(r"^sg13g2_s?dfr")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
