@@ -7,6 +7,11 @@ source $platform/setRC.tcl
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 
+# SYNTHESIS BUFFERS
+# Synthesis chose its buffers before the cells had places; without them the
+# repair below buffers the placed wires instead.
+remove_buffers
+
 # GLOBAL PLACEMENT
 # A first pass without the pins places them toward their logic, and the
 # second pass follows the pins.
@@ -25,10 +30,10 @@ detailed_placement
 
 # REPAIR
 # A buffer at each port, then fan-out, slew and capacitance, which also
-# builds the scan_en tree. Wires over 300 um get buffers, as at the top.
+# builds the scan_en tree. Wires over 800 um get buffers, as at the top.
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length 300
+repair_design -max_wire_length 800
 repair_timing -setup
 
 # DETAILED PLACEMENT
