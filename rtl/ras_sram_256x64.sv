@@ -21,7 +21,6 @@ module ras_sram_256x64 (
 );
 
   logic [63:0] macro_dout;
-  logic        read_issued;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -45,19 +44,11 @@ module ras_sram_256x64 (
 
   // READ REGISTER
   // A_DOUT goes straight into this register: the macro's clock-to-output
-  // leaves no time for logic in front of it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued <= 1'b0;
-    end else begin
-      read_issued <= bist_en ? (bist_men & bist_ren) : (men & ren);
-    end
-  end
-
+  // leaves no time for logic in front of it, not even a load enable. The
+  // macro changes A_DOUT only on a read edge and holds it otherwise, so
+  // loading on every edge gives the same contents.
   always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
   // BIST ENABLE QUIET CYCLES
