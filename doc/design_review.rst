@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan added cases 12 to 17. Each row gives
+hazards. A second reading of the plan added cases 12 to 17, and the change
+of the top's floorplan after the first global routes added case 18, read the
+same way. Each row gives
 the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. "Open" in the last column means that the test
 or run does not exist yet or has not passed; the run records say which.
@@ -187,3 +189,25 @@ or run does not exist yet or has not passed; the run records say which.
        synchronously from their synchronizers, so nothing reaches a
        crossing register between clock edges.
      - Top bench reset_cfg run in mid-write; sign-off crossings check.
+   * - 18
+     - The plan's bar stacks both arms' SRAMs in the same rows, with the
+       inner SRAMs back to back on the die's midline. Across that line only
+       the 614 um between the SRAM columns is open to upright routes: 1,869
+       nets must cross it where the router counts 1,236 tracks (run r07),
+       and global routing ends with 41,000 to 48,000 tracks of overflow.
+       Turning the SRAMs, a wider vertical bar or restacked pairs (run r08)
+       did not reach zero, nor did a lower density.
+     - high
+     - The pairs stay unrotated, facing across their channels at the outer
+       ends of the arms, but are staggered: the cell-library arm's inner
+       SRAMs sit toward the ends of the bar behind 90 um channels, the
+       buffer arm's toward the middle behind channels one SRAM and two halos
+       wider. Every row of the bar but the two end rows then has one arm
+       free of SRAMs. An alley of 50 um without cells between each SRAM
+       column and the die edge joins an arm's channels and middle, the
+       tiles' south pins keep within 100 um of the inner corner (clear of
+       the SRAM column and alley below them), the top's Metal4 tracks take
+       that layer's own pitch of 0.42 um, and every layer keeps a routing
+       reserve of 20%.
+     - Run r09: global routing without overflow and detailed routing of
+       the top; the floorplan check on the placed top.

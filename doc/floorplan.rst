@@ -47,11 +47,15 @@ edges are east and south and its inner corner is the south-east one.
 pins                                              edge        place from the corner
 ================================================  ==========  ======================
 ``cin_data``                                      east        0 to 300 um
-``tot_data``                                      south       0 to 300 um
+``tot_data``                                      south       0 to 80 um
 ``bc_*``                                          east        300 to 360 um
 ``clk_core``, ``rst_core_n``, test and scan pins  east        360 to 420 um
-``px_*``                                          south       300 to 360 um
+``px_*``                                          south       80 to 100 um
 ================================================  ==========  ======================
+
+The south pins take every track and keep within 100 um of the corner,
+because the top places an SRAM column, its halo and its edge alley under
+the outer 866 um of the tile's south edge.
 
 Signals are routed on Metal2 to Metal4, with pins on Metal3 (east) and Metal4
 (south). The grid has Metal1 rails of 0.44 um, Metal4 straps of 1.6 um every
@@ -64,29 +68,37 @@ Top
 The tiles sit in the corners, ``R0`` north-west, ``MY`` north-east, ``MX``
 south-west and ``R180`` south-east, flush with the die, so no plain channel is
 left between a tile and the die edge. The vertical bar between the tiles is
-300 um wide. The horizontal bar holds one column of four SRAMs in each arm, at
-the outer end: from the north, a pair facing down and up across a logic
-channel, then the backs of the two pairs 10 um apart, so that they share one
-halo and leave no rows between them, then the second pair across its own
-channel. Each SRAM keeps a 10 um halo.
+300 um wide. The horizontal bar holds one column of four SRAMs in each arm,
+at the outer end, as two pairs whose SRAMs face each other across a channel.
+Each SRAM keeps a 10 um halo.
 
-With the tile frame ``w x h``, the SRAM ``784.48 x 118.78`` um and a channel
-``c`` from SRAM edge to SRAM edge:
+The two arms are staggered. In the cell-library arm the pairs sit at the
+ends of the bar, each across a channel of 110 um, and the arm's middle
+between them is free of SRAMs. In the buffer arm the pairs also start at
+the ends of the bar, but each inner SRAM lies one SRAM and two halos further
+in, behind a channel of 248.78 um. Upright routes are blocked only over an
+SRAM, so apart from the two rows next to the tiles every row of the bar has
+one arm open, and the die's midline is open in both (design review, case
+18). Between each SRAM column and the die edge an alley of 50 um holds no
+cells. It joins the channels and the middle of an arm to each other without
+their mouths toward the center. The channels between the cell-library
+pairs open only to the east and carry the SRAMs' own wiring.
+
+With the tile frame ``w x h``, the SRAM ``784.48 x 118.78`` um and the
+cell-library arm's middle ``m`` between its pairs:
 
 - die width = 2 (w + 4.80) + 300;
-- bar height = 2 x 10 + 4 x 118.78 + 2c + 10;
+- bar height = 2 x 10 + 4 x 118.78 + 2 x 110 + m;
 - die height = 2h + bar height, rounded up to whole rows of 3.78 um.
 
-The tile frame is derived, for each ``FRAME_COLS``, as the smallest near-square die whose free
-core reaches the top's area over 0.56, with the vertical bar at the
-specification's 300 um and the channel no narrower than 110 um (90 um free
-between the halos). With the frame fixed, the channel is the only free
-dimension. The top's floorplan stage sets it from each synthesis, as the
-narrowest channel, in steps of two rows, that leaves the top's cells 56% of the
-free core. The top's logic therefore meets the SRAM pins in channels that grow
-with it, and the die stays near-square while the top's RTL changes by some
-percent. ``scripts/derive_floorplan.py`` repeats the whole derivation, tile
-frame included, when the tile changes.
+The tile frame is derived, for each ``FRAME_COLS``, as the smallest
+near-square die whose free core reaches the top's area over 0.56, with the
+vertical bar at the specification's 300 um. With the frame fixed, ``m`` is
+the only free size, and it must leave room for the buffer arm's inner SRAMs
+(at least 2 x (118.78 + 20) um). The top's floorplan stage sets it from each
+synthesis, as the lowest value, in steps of two rows, that leaves the top's
+cells 56% of the free core. ``scripts/derive_floorplan.py`` repeats the whole
+derivation, tile frame included, when the tile changes.
 
 =============================  ===============================================
 top's synthesized cells        1,090,041 um2 (run r06)
@@ -102,11 +114,14 @@ edge, just outside the halo. The macro's clock-to-output leaves under 0.6 ns
 of the period, and without the fence the placer put some read registers
 300 um from their pins (run r03).
 
-The layout stream and the AXI4-Lite pins leave the west edge in the two
-channels of the cell-library arm, and the pixel stream leaves the east edge in
-those of the buffer arm. Clock, reset, scan inputs and ``test_mode`` are on the
-north end of the vertical bar, the scan outputs and the BIST pins on its south
-end. Signals are routed on Metal2 to Metal5.
+The layout stream (lower half) and the AXI4-Lite pins (upper half) leave the
+west edge in the middle of the cell-library arm, and the pixel stream leaves
+the east edge in the two channels of the buffer arm. Clock, reset, scan
+inputs and ``test_mode`` are on the north end of the vertical bar, the scan
+outputs and the BIST pins on its south end. Signals are routed on Metal2 to
+Metal5. Metal4 has no cell pins, so its upright tracks use the layer's own
+pitch of 0.42 um, while Metal1 to Metal3 and Metal5 keep to the 0.48 um grid
+of the sites.
 
 The grid has Metal1 rails, Metal5 straps of 2.0 um every 52.92 um and
 TopMetal1 straps of 6.0 um every 40 um, which are the top's supply pins. The

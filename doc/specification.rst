@@ -423,7 +423,7 @@ The tile has ``func`` and ``shift`` only.
 Scan
 ~~~~
 
-Flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched
+Flops are swapped for ``sg13g2_sdfrbpq_1`` after the floorplan and stitched
 by location after global placement: 8 chains in each tile and 8 in the top's
 own logic, 40 in all at the top ports. ``clk_core`` and ``clk_cfg`` flops lie
 on separate chains, and no chain ends on a synchronizer's first stage.
@@ -467,10 +467,12 @@ in the south-east. Top logic and the eight SRAMs fill the central cross.
 
 - Horizontal bar: the west arm holds the four cell-library banks and the
   east arm the four output buffers, unrotated, as two facing pairs per arm
-  with their pins toward a shared logic channel of at least 90 um. The SRAMs
-  sit at the outer end of each arm; the inner ends stay free for logic and
-  the tiles' pins. The layout stream and AXI4-Lite enter on the west edge,
-  the pixel stream leaves on the east edge.
+  with their pins toward a shared channel of at least 90 um. The SRAMs sit
+  at the outer end of each arm, beyond an alley along the die edge; the
+  inner ends stay free for logic and the tiles' pins. The two arms are
+  staggered, so that apart from the rows next to the tiles no row of the
+  bar has SRAMs in both arms. The layout stream and AXI4-Lite enter on the
+  west edge, the pixel stream leaves on the east edge.
 - Vertical bar: about 300 um wide, holding the broadcast and carry pipeline
   toward the tiles and the test logic. Each tile's carry input register sits
   in the top area facing that tile's pins.
@@ -478,9 +480,10 @@ in the south-east. Top logic and the eight SRAMs fill the central cross.
   and the gather's input stage.
 - Halos of 10 um around every SRAM and every tile. No plain channel between
   tiles is wider than 30 um.
-- Each tile has its ``tot_`` and ``cin_`` pins on its two inner edges within
-  about 300 um of its inner corner, and its ``bc_`` and ``px_`` pins beside
-  them.
+- Each tile has its ``cin_`` pins on its inner edge toward the vertical bar
+  within 300 um of its inner corner, with its ``bc_`` pins beside them, and
+  its ``tot_`` and ``px_`` pins on its inner edge toward the horizontal bar
+  within 100 um of that corner, clear of the SRAM column.
 
 The sizes are derived in the floorplan section of the run records from the
 first synthesis; the flow's settings hold them.

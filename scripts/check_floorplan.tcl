@@ -23,6 +23,7 @@ set placed_ceiling 85.0
 set corner_reach 320.0
 set halo_um 10.0
 set plain_channel_um 30.0
+set outer_end_um 70.0                       ;# die edge to an SRAM column: core margin and edge alley
 set sync_first_stages {{stages\[0\]} {first_stage}}
 
 set failures 0
@@ -310,8 +311,9 @@ if {$level eq "teruel_ras"} {
     }
     check tile_channels [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad ", "] : [join $report ", "]}]
 
-    # SRAMs: unrotated, cell library west and buffers east at the outer end,
-    # each facing its partner across a channel of 90 um or more.
+    # SRAMs: unrotated, cell library west and buffers east at the outer end
+    # beyond the edge alley, each facing its partner across a channel of 90 um
+    # or more.
     set bad {}
     foreach s $srams {
         set name [$s getName]
@@ -321,7 +323,7 @@ if {$level eq "teruel_ras"} {
         if {$orient ni {R0 MX}} {
             lappend bad "$name is $orient"
         }
-        if {($west && $x0 > $plain_channel_um) || (!$west && $die_w - $x1 > $plain_channel_um)} {
+        if {($west && $x0 > $outer_end_um) || (!$west && $die_w - $x1 > $outer_end_um)} {
             lappend bad "$name is not at the outer end of its arm"
         }
         if {$west != ($x1 < $die_w / 2)} {

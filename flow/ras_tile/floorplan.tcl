@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers
 
 # PINS
 source flow/ras_tile/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS, before the grid
 scan_swap scan_en

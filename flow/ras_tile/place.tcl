@@ -17,7 +17,7 @@ remove_buffers
 # second pass follows the pins.
 global_placement -skip_io -density $place_density
 source flow/ras_tile/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
 global_placement -density $place_density -timing_driven
 
 # SCAN CHAINS

@@ -18,12 +18,14 @@ set synth_area [cell_area]
 # OUTLINE
 # The die follows from the tile and SRAM sizes and the bar settings.
 source flow/teruel_ras/geometry.tcl
-puts [format "floorplan: die %.2f x %.2f um, channel %.2f um, free core %.0f um2" $die_width $die_height $channel $free_area]
+puts [format "floorplan: die %.2f x %.2f um, middle %.2f um, free core %.0f um2" $die_width $die_height $middle $free_area]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y \
                     [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+# Metal4 carries no cell pins, so its upright tracks keep to its own least
+# pitch of 0.42 um; the cells' layers keep to the 0.48 um site grid.
+foreach {layer x_pitch} {Metal1 0.48 Metal2 0.48 Metal3 0.48 Metal4 0.42 Metal5 0.48} {
+    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
@@ -43,8 +45,9 @@ foreach {name column row orientation} {
 
 # SRAMS
 # The cell-library banks fill the west arm and the output buffers the east
-# arm, at the outer end, as two pairs that face each other across a channel.
-foreach {unit x} [list u_cell_lib [expr {$west_x + $halo}] u_gather [expr {$east_x - $halo - $sram_width}]] {
+# arm, at the outer end, in the slots of each arm.
+foreach {unit x slots} [list u_cell_lib [expr {$west_x + $edge_alley}] $sram_slots_west \
+                             u_gather [expr {$east_x - $edge_alley - $sram_width}] $sram_slots_east] {
     set banks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $sram && [string match $unit/* [$inst getName]]} {
@@ -55,11 +58,22 @@ foreach {unit x} [list u_cell_lib [expr {$west_x + $halo}] u_gather [expr {$east
     if {[llength $banks] != 4} {
         error "floorplan: $unit holds [llength $banks] SRAMs, not 4"
     }
-    foreach bank $banks {y orientation} $sram_slots {
+    foreach bank $banks {y orientation} $slots {
         place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
     }
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# EDGE ALLEYS
+# Between each SRAM column and the die edge an alley without cells joins the
+# arm's channels and middle to each other, so that they do not reach one
+# another only through their mouths toward the center.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {left right} [list $west_x [expr {$west_x + $edge_alley - $halo}] [expr {$east_x - $edge_alley + $halo}] $east_x] {
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bar_bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($bar_top * $dbu)}]
+}
 
 # PINS
 source flow/teruel_ras/pins.tcl
@@ -92,7 +106,7 @@ foreach inst [$block getInsts] {
     set group [odb::dbGroup_create $region "$parent/read_registers"]
     foreach member [$block getInsts] {
         set name [$member getName]
-        if {[string first "$parent/rdata" $name] == 0 || [string first "$parent/read_issued" $name] == 0} {
+        if {[string first "$parent/rdata" $name] == 0} {
             $group addInst $member
         }
     }

@@ -29,7 +29,7 @@ set halo 10.0
 set vertical_bar 300.0
 set min_channel 110.0                       ;# SRAM edge to SRAM edge, 90 um free
 set top_utilization 0.56                    ;# own cells over the free core
-set back_gap 10.0                           ;# between the backs of two pairs: one halo, no rows
+set edge_alley 60.0                         ;# core edge to SRAM, a halo included
 set read_strip 20.0                         ;# depth of the read-register strip at each SRAM
 # The rails and Metal5 straps stop short of the west and east edges, so that
 # the level's only supply pins are its TopMetal1 straps.
