@@ -376,7 +376,8 @@ clk_cfg   12.9 ns    its port; ``clk_core`` divided by two outside, rising
 - ``clk_core`` insertion delay is at most 4.6 ns at every flop and macro at
   the slow corner: the top's tree to the tile pins 2.2 ns at most, the tile's
   own tree 2.0 ns at most, and the top's own sinks within 300 ps of the
-  tiles' sinks. Macros may be clocked early for read slack. ``clk_cfg`` is
+  tiles' sinks. The SRAMs are clocked 250 ps ahead of the mean arrival at the
+  top's flops, for read slack, within that bound. ``clk_cfg`` is
   balanced to ``clk_core``'s mean arrival within 300 ps.
 - The two clock ports must arrive in phase within the skew stated in the
   integration notes; that skew is added to the uncertainty of paths between

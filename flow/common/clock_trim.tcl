@@ -34,12 +34,13 @@ proc clock_own_leaf {iterm} {
     return $leaf
 }
 
-# Clocks each given pin about lead earlier than the tree has it. The buffer
-# that drives the pin alone is hung higher on its own branch, on the net whose
+# Clocks each given pin lead ahead of the mean arrival at the clock's flops.
+# The buffer that drives the pin alone is hung on the net of its branch whose
 # arrival plus that buffer's delay comes nearest to the aim; nets already at
 # the fan-out limit are passed over. pins: a list of instance and pin names.
-proc clock_lead {pins lead max_fanout} {
+proc clock_lead {clock pins lead max_fanout} {
     set block [ord::get_db_block]
+    set aim [expr {[mean_flop_arrival $clock] - $lead}]
     foreach {inst_name pin_name} $pins {
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         if {[llength [[$iterm getNet] getITerms]] != 2} {
@@ -51,7 +52,6 @@ proc clock_lead {pins lead max_fanout} {
         set leaf_input [$leaf findITerm A]
         set now [late_arrival $inst_name/$pin_name]
         set leaf_delay [expr {$now - [late_arrival [$leaf getName]/A]}]
-        set aim [expr {$now - $lead}]
 
         set best {}
         set child $leaf

@@ -58,7 +58,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_diameter 100
 set clock_max_skew 0.15
-set sram_clock_lead 0.5                     ;# SRAM clock pins ahead of the tree
+set sram_clock_lead 0.25                    ;# SRAM clock pins ahead of the tree, within the 300 ps balance
 set clock_match_buffer sg13g2_buf_4
 set clock_match_tolerance 0.05
 
