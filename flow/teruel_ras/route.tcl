@@ -28,15 +28,22 @@ estimate_parasitics -global_routing
 report_timing $build global_route ""
 
 # REPAIR on the global routes
-repair_design
-unset_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $build/reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
+# Long top wires were left on one-drive buffers with slews near 3 ns, which
+# the timing repair then could not recover; a 1 ns slew bound for repair
+# alone gives them drivers first. Legalizing the repairs moves cells and the
+# routes that follow move too, so the repair runs twice.
+set_max_transition 1.0 [current_design]
+foreach round {1 2} {
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_use $hold_cells
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_report_file $build/reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+}
 report_timing $build repaired ""
 check_global_route $build/reports/congestion_repaired.rpt $build/reports/repaired_timing.txt $route_slack_floor
 

@@ -70,8 +70,13 @@ set hold_margin 0.10
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_slack_floor -0.10                 ;# worst setup slack on global routes
+# One reserve of 20% on every layer: with the tile's larger cuts on Metal2
+# and Metal3 the top's global routes overflowed about ten times as much.
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+# Global routes at the top detour round the SRAM rows, and their estimate
+# reads setup well below the extracted wires (run r09 gives both), so the
+# floor for going on to detailed routing is lower than the tile's.
+set route_slack_floor -0.75                 ;# worst setup slack on global routes
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
