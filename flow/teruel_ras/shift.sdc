@@ -29,11 +29,13 @@ set_load 0.020 [all_outputs]
 
 # TESTER PINS
 # Every port is driven and sampled by the tester, 10 ns from the clock edge;
-# the AXI4-Lite ports against clk_cfg, all others against clk_core.
+# the AXI4-Lite ports and rst_cfg_n against clk_cfg, all others against
+# clk_core. With test_mode high rst_cfg_n reaches the clk_cfg flops directly,
+# so it is timed against their clock.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival clk_cfg]
-set cfg_inputs [get_ports {cfg_awaddr* cfg_awvalid cfg_wdata* cfg_wstrb* cfg_wvalid cfg_bready cfg_araddr* cfg_arvalid cfg_rready}]
+set cfg_inputs [get_ports {cfg_awaddr* cfg_awvalid cfg_wdata* cfg_wstrb* cfg_wvalid cfg_bready cfg_araddr* cfg_arvalid cfg_rready rst_cfg_n}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp* cfg_bvalid cfg_arready cfg_rdata* cfg_rresp* cfg_rvalid}]
 set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk_core clk_cfg test_mode mbist_en}] $cfg_inputs]]
 set core_outputs [delete_from_list [all_outputs] $cfg_outputs]
