@@ -1090,10 +1090,15 @@ def generate(target, width):
     (target / "README.rst").write_text(readme(width, summaries))
 
 
+def case_files(folder):
+    # Case folders hold .hex files; a folder without one holds the hand-written inputs of another check.
+    return {path.relative_to(folder) for path in folder.rglob("*")
+            if path.is_file() and (path.parent == folder or any(path.parent.glob("*.hex")))}
+
+
 def compare(reference, fresh):
     differences = []
-    names = sorted({path.relative_to(reference) for path in reference.rglob("*") if path.is_file()}
-                   | {path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file()})
+    names = sorted(case_files(reference) | case_files(fresh))
     for name in names:
         if not (reference / name).is_file() or not (fresh / name).is_file() or \
                 not filecmp.cmp(reference / name, fresh / name, shallow=False):

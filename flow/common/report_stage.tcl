@@ -20,3 +20,25 @@ if {$stage eq "cts"} {
 }
 report_timing $build ${stage}_$corner ""
 report_clock_arrival $build/reports/${stage}_${corner}_clock.txt
+
+# ROUTING of the finished level: signal nets with two or more pins and no wire.
+if {$stage eq "final" && $corner eq "slow"} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    set out [open $build/reports/final_routing.txt w]
+    puts $out "unrouted nets [llength $unrouted]"
+    foreach name [lrange $unrouted 0 19] {
+        puts $out "  $name"
+    }
+    close $out
+}
