@@ -36,9 +36,10 @@ proc clock_own_leaf {iterm} {
 
 # Clocks each given pin lead ahead of the mean arrival at the clock's flops.
 # The buffer that drives the pin alone is hung on the net of its branch whose
-# arrival plus that buffer's delay comes nearest to the aim; nets already at
-# the fan-out limit are passed over. pins: a list of instance and pin names.
-proc clock_lead {clock pins lead max_fanout} {
+# arrival plus that buffer's delay comes nearest to the aim without falling
+# more than early_limit before it; nets already at the fan-out limit are
+# passed over. pins: a list of instance and pin names.
+proc clock_lead {clock pins lead early_limit max_fanout} {
     set block [ord::get_db_block]
     set aim [expr {[mean_flop_arrival $clock] - $lead}]
     foreach {inst_name pin_name} $pins {
@@ -53,14 +54,15 @@ proc clock_lead {clock pins lead max_fanout} {
         set now [late_arrival $inst_name/$pin_name]
         set leaf_delay [expr {$now - [late_arrival [$leaf getName]/A]}]
 
-        set best {}
+        set best [list [expr {abs($now - $aim)}] [$leaf_input getNet]]
         set child $leaf
         set net [$leaf_input getNet]
         while {1} {
             set fanout [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? 1 : [continue]}}]]
             if {$child ne $leaf && $fanout < $max_fanout} {
-                set miss [expr {abs([late_arrival [$child getName]/A] + $leaf_delay - $aim)}]
-                if {![llength $best] || $miss < [lindex $best 0]} {
+                set arrival [expr {[late_arrival [$child getName]/A] + $leaf_delay}]
+                set miss [expr {abs($arrival - $aim)}]
+                if {$arrival >= $aim - $early_limit && $miss < [lindex $best 0]} {
                     set best [list $miss $net]
                 }
             }
@@ -71,11 +73,10 @@ proc clock_lead {clock pins lead max_fanout} {
             set child [$driver getInst]
             set net [$input getNet]
         }
-        if {![llength $best]} {
-            error "clock_lead: no net above $inst_name/$pin_name has room"
+        if {[lindex $best 1] ne [$leaf_input getNet]} {
+            $leaf_input disconnect
+            $leaf_input connect [lindex $best 1]
         }
-        $leaf_input disconnect
-        $leaf_input connect [lindex $best 1]
         puts [format "clock_lead: %s/%s, %s hung on %s, aim %.3f ns" $inst_name $pin_name \
                   [$leaf getName] [[lindex $best 1] getName] $aim]
     }

@@ -28,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend sram_clock_pins [$inst getName] A_CLK [$inst getName] A_BIST_CLK
     }
 }
-clock_lead clk_core $sram_clock_pins $sram_clock_lead 8
+clock_lead clk_core $sram_clock_pins $sram_clock_lead $sram_clock_early_limit 8
 
 # CLK_CFG
 # The clk_cfg tree is small and early: buffers at its port bring its mean

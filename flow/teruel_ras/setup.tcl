@@ -59,6 +59,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_diameter 100
 set clock_max_skew 0.15
 set sram_clock_lead 0.25                    ;# SRAM clock pins ahead of the tree, within the 300 ps balance
+set sram_clock_early_limit 0.05             ;# and no more than this before that aim
 set clock_match_buffer sg13g2_buf_4
 set clock_match_tolerance 0.05
 
@@ -77,6 +78,10 @@ set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
 # reads setup well below the extracted wires (run r09 gives both), so the
 # floor for going on to detailed routing is lower than the tile's.
 set route_slack_floor -0.75                 ;# worst setup slack on global routes
+# The ECO on the routed database keeps small margins: the extracted wires
+# are what sign-off reads.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
