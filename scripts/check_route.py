@@ -37,10 +37,11 @@ def main():
     reports = args.reports or f"build/{args.level}/reports"
     listed = pending_keys(args.pending, args.level)
 
-    # The last detailed route: the one after antenna repair, where it ran.
-    drc_path = os.path.join(reports, "route_drc_antenna.rpt")
-    if not os.path.exists(drc_path):
-        drc_path = os.path.join(reports, "route_drc.rpt")
+    # The last detailed route: after antenna repair, else the ECO's, else the first.
+    for name in ("route_drc_antenna.rpt", "route_drc_eco.rpt", "route_drc.rpt"):
+        drc_path = os.path.join(reports, name)
+        if os.path.exists(drc_path):
+            break
     drc = len(re.findall(r"violation type:", read(drc_path)))
 
     routing_path = os.path.join(reports, "final_routing.txt")

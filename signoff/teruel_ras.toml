@@ -5,11 +5,10 @@ related_clocks = [["clk_core", "clk_cfg"]]   # clk_cfg is clk_core divided by tw
 [vars]
 build = "build"                # the Makefile's BUILD; -D build=DIR judges another build folder
 
-# The top has no routed layout yet (global routing ends congested), so the
-# placed one is judged; final.def and final.gds take its place once it routes.
 [files]
 synth = "$build/teruel_ras/synth.v"
-def = "$build/teruel_ras/placed.def"
+def = "$build/teruel_ras/final.def"
+gds = "$build/teruel_ras/final.gds"
 
 # MODES
 [[mode]]

@@ -1,7 +1,7 @@
 source flow/teruel_ras/setup.tcl
 read_liberty [dict get $cell_libs slow]
 
-read_db $build/routed.odb
+read_db $build/eco.odb
 set_routing_layers -signal $signal_layers
 
 # ANTENNAS
