@@ -197,6 +197,58 @@ equiv-tile: $(EQUIV)/ras_tile/inputs/netlist.v $(EQUIV)/ras_tile/inputs/ref.v $(
 equiv-tile-fault: $(EQUIV)/ras_tile_fault/inputs/netlist.v $(EQUIV)/ras_tile_fault/inputs/ref.v $(EQUIV)/ras_tile_fault/job.yaml
 	$(call equiv_fault_run,$(EQUIV)/ras_tile_fault,ras_tile_fault)
 
+# EQUIVALENCE OF THE TOP
+# The top's netlist against its RTL in the same way, with ras_tile a black
+# box on both sides and the SRAM macros compared at their pins. The whole of
+# scan_out leaves both sides, because the RTL ties the top's own eight chains
+# low and the remover takes no part of a port; the tiles' chains to the pins
+# are therefore not compared here. mbist_en stays free, so the BIST logic and
+# the macros' BIST pins are compared too. With two clocks the control rule is
+# off, so glitches and crossings go unchecked. EQUIV_TOP_STAGE=cts or routed
+# takes an earlier database of the top, each in a run folder of its own.
+EQUIV_TOP_STAGE ?= final
+EQUIV_TOP := $(EQUIV)/teruel_ras/$(EQUIV_TOP_STAGE)
+EQUIV_TOP_FAULT := $(EQUIV)/teruel_ras/$(EQUIV_TOP_STAGE)_fault
+
+.PHONY: equiv-top equiv-top-fault
+
+$(EQUIV_TOP)/inputs/$(EQUIV_TOP_STAGE).v: $(BUILD)/teruel_ras/$(EQUIV_TOP_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# scan_out is the last port of the header, so scan_in closes it instead:
+# five changed lines in all.
+$(EQUIV_TOP)/inputs/netlist.v: $(EQUIV_TOP)/inputs/$(EQUIV_TOP_STAGE).v tools/checks.mk
+	sed -e '/^module teruel_ras (/,/);$$/{s/^\( *\)scan_in,$$/\1scan_in);/;/^ *scan_out);$$/d}' \
+	  -e 's/^ *output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^[<>]') -eq 5
+
+$(EQUIV_TOP)/inputs/ref.v: $(teruel_ras_RTL) $(CELL_LIB_slow) $(SRAM_LIB_slow) tools/checks.mk
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top teruel_ras --lib $(CELL_LIB_slow) --lib $(SRAM_LIB_slow) --blackbox ras_tile \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(teruel_ras_RTL) > $(@D)/ref.log 2>&1
+
+$(EQUIV_TOP)/job.yaml $(EQUIV_TOP_FAULT)/job.yaml: tools/equiv/teruel_ras.yaml
+	@mkdir -p $(@D)
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_slow)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_slow)|' \
+	  -e 's|@THREADS@|$(CHECK_THREADS)|' $< > $@
+
+# A copy of the netlist with its first NAND2 made a NOR2.
+$(EQUIV_TOP_FAULT)/inputs/netlist.v: $(EQUIV_TOP)/inputs/netlist.v
+	@mkdir -p $(@D)
+	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+$(EQUIV_TOP_FAULT)/inputs/ref.v: $(EQUIV_TOP)/inputs/ref.v
+	@mkdir -p $(@D)
+	cp $< $<.boxes $(@D)/
+
+equiv-top: $(EQUIV_TOP)/inputs/netlist.v $(EQUIV_TOP)/inputs/ref.v $(EQUIV_TOP)/job.yaml
+	$(call equiv_run,$(EQUIV_TOP),teruel_ras_$(EQUIV_TOP_STAGE))
+
+equiv-top-fault: $(EQUIV_TOP_FAULT)/inputs/netlist.v $(EQUIV_TOP_FAULT)/inputs/ref.v $(EQUIV_TOP_FAULT)/job.yaml
+	$(call equiv_fault_run,$(EQUIV_TOP_FAULT),teruel_ras_$(EQUIV_TOP_STAGE)_fault)
+
 # FLAT TIMING AND CLOCK INSERTION
 # The top's netlist with the tile's netlist as a module of it, each level's
 # parasitics (the tile's by instance), one corner a session, as
