@@ -42,6 +42,7 @@ COMMON_TCL := $(wildcard flow/common/*.tcl) flow/common/dont_use.txt
 
 # TARGETS
 .PHONY: all tile top tile-cts tile-route tile-finish top-cts top-route top-finish routed signoff ci \
+	own-checks own-check-faults route-check route-check-fault \
 	clean-tile clean-top check-floorplan check-floorplan-fault check-floorplan-fault-tile floorplan-numbers \
 	pictures routed-pictures FORCE
 all: tile top
@@ -52,7 +53,7 @@ tile-route: $(BUILD)/ras_tile/routed.def
 tile-finish: $(BUILD)/ras_tile/final.gds $(BUILD)/ras_tile/reports/final_slow_timing.txt $(TILE_VIEWS)
 top-cts: $(BUILD)/teruel_ras/reports/cts_slow_timing.txt
 top-route: $(BUILD)/teruel_ras/routed.def
-top-finish: $(BUILD)/teruel_ras/final.gds $(BUILD)/teruel_ras/reports/final_slow_timing.txt
+top-finish: $(BUILD)/teruel_ras/final.gds $(BUILD)/teruel_ras/reports/final_slow_timing.txt $(TOP_VIEWS)
 routed: tile-finish top-finish
 
 # CONTENT STAMPS
@@ -112,6 +113,14 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/route.sum
 	@mkdir -p $(@D)/reports $(@D)/logs
 	$(LAYOUT) flow/$*/route.tcl > $(@D)/logs/route.log 2>&1
 
+# ECO: the last timing repair on the extracted wires of the routed top
+$(BUILD)/%/eco.sum: FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(LAYOUT) flow/$*/eco.tcl > $(@D)/logs/eco.log 2>&1
+
 # FINISH: antenna check and repair, fill
 $(BUILD)/%/finish.sum: FORCE
 	$(call stamp,THREADS=$(THREADS))
@@ -155,7 +164,21 @@ $(BUILD)/ras_tile/views/ras_tile.lef: $(BUILD)/ras_tile/views.sum
 	  VIEW_CORNER=$$corner $(LAYOUT) flow/ras_tile/views.tcl > $(BUILD)/ras_tile/logs/views_$$corner.log 2>&1; \
 	done
 
-$(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib): $(BUILD)/ras_tile/views/ras_tile.lef
+$(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib $(BUILD)/ras_tile/views/ras_tile_$(corner).spef) \
+  $(BUILD)/ras_tile/views/ras_tile.v: $(BUILD)/ras_tile/views/ras_tile.lef
+
+# TOP VIEWS for hand-off and flat timing: the netlist, written in the slow
+# session, and the extracted parasitics of each corner
+$(BUILD)/teruel_ras/views.sum: FORCE
+	$(call stamp,$(CORNERS))
+
+$(BUILD)/teruel_ras/views/teruel_ras.v: $(BUILD)/teruel_ras/views.sum
+	@mkdir -p $(@D) $(BUILD)/teruel_ras/logs
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/teruel_ras/views.tcl > $(BUILD)/teruel_ras/logs/views_$$corner.log 2>&1; \
+	done
+
+$(foreach corner,$(CORNERS),$(BUILD)/teruel_ras/views/teruel_ras_$(corner).spef): $(BUILD)/teruel_ras/views/teruel_ras.v
 
 # STAGE INPUTS
 $(BUILD)/ras_tile/synth.sum: $(ras_tile_RTL) $(ras_tile_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES)
@@ -171,13 +194,16 @@ $(BUILD)/teruel_ras/floorplan.sum: $(BUILD)/teruel_ras/synth.v $(teruel_ras_FLOO
 $(BUILD)/teruel_ras/place.sum: $(BUILD)/teruel_ras/floorplan.def $(teruel_ras_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/cts.sum: $(BUILD)/teruel_ras/placed.def $(teruel_ras_CTS_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/route.sum: $(BUILD)/teruel_ras/cts.def $(teruel_ras_ROUTE_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
-$(BUILD)/teruel_ras/finish.sum: $(BUILD)/teruel_ras/routed.def $(teruel_ras_FINISH_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/eco.sum: $(BUILD)/teruel_ras/routed.def $(teruel_ras_ECO_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
+$(BUILD)/teruel_ras/finish.sum: $(BUILD)/teruel_ras/eco.def $(teruel_ras_FINISH_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/gds.sum: $(BUILD)/teruel_ras/final.def scripts/def_to_gds.py $(GDS_MAP) $(teruel_ras_GDS_LEFS) $(teruel_ras_GDS_FILES)
+$(BUILD)/teruel_ras/views.sum: $(BUILD)/teruel_ras/final.def flow/teruel_ras/views.tcl flow/teruel_ras/setup.tcl $(COMMON_TCL) $(TILE_VIEWS)
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
 $(BUILD)/%/placed.def: $(BUILD)/%/placed.odb ;
 $(BUILD)/%/cts.def: $(BUILD)/%/cts.odb ;
 $(BUILD)/%/routed.def: $(BUILD)/%/routed.odb ;
+$(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
 # CHECKS
@@ -225,34 +251,64 @@ routed-pictures: $(BUILD)/ras_tile/final.def $(BUILD)/teruel_ras/final.def
 # SIGN-OFF
 # Every level rebuilt to GDS, then each judged whole, the tile first: the
 # top's check of its levels needs the tile's run.
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, whole and one at a time,
+# then the project's own checks. A failing own check that signoff/pending
+# lists under its key is reported and passed over; any other stops the run.
+SIGNOFF_RUN = signoff run -j $(THREADS)
+own_check = $(MAKE) $(1) || { grep -q '^$(2) ' signoff/pending && echo "$(1): failed, listed in signoff/pending as $(2)"; }
+
 signoff: routed
-	signoff run -j $(THREADS) signoff/ras_tile.toml -D build=$(BUILD)
-	signoff run -j $(THREADS) signoff/teruel_ras.toml -D build=$(BUILD)
+	$(SIGNOFF_RUN) signoff/ras_tile.toml -D build=$(BUILD)
+	$(SIGNOFF_RUN) signoff/teruel_ras.toml -D build=$(BUILD)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) check-floorplan route-check
+	$(MAKE) xstate scan-shift equiv-tile
+	$(call own_check,equiv-top,equiv_top)
+	$(call own_check,flat-timing,flat_timing)
+	$(call own_check,insertion,insertion)
+	$(MAKE) own-check-faults
+
+own-check-faults:
+	$(MAKE) xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault route-check-fault
+	$(call own_check,equiv-top-fault,equiv_top)
+	if $(MAKE) check-floorplan-fault; then echo "the floorplan check passed a macro in a halo"; exit 1; fi
+	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
+	if $(MAKE) check-floorplan-fault-tile; then echo "the floorplan check passed a pin off its edge"; exit 1; fi
+	grep -q "^FAIL pin_sides" $(BUILD)/faults/check_pin_off_edge.txt
+
+# ROUTE CHECK of the finished levels: router violations, unrouted nets and
+# slack, each failing unless signoff/pending lists it; and the same script on
+# a planted report with one router violation.
+route-check: $(BUILD)/ras_tile/reports/final_slow_timing.txt $(BUILD)/teruel_ras/reports/final_slow_timing.txt
+	python3 scripts/check_route.py ras_tile --reports $(BUILD)/ras_tile/reports
+	python3 scripts/check_route.py teruel_ras --reports $(BUILD)/teruel_ras/reports
+
+route-check-fault:
+	@mkdir -p $(BUILD)/faults
+	if python3 scripts/check_route.py ras_tile --reports tests/cases/route_fault > $(BUILD)/faults/route_check.txt; then \
+	  echo "the route check passed a router violation"; exit 1; fi
+	grep -q "^FAIL ras_tile drc" $(BUILD)/faults/route_check.txt
 
 # CI
-# Sign-off's own checks of the sources and benches, the model, both levels
-# through detailed placement, the constraints on the placed levels, and the
-# floorplan check on the placed levels and on two planted faults.
-SIGNOFF_RUN = signoff run -j $(THREADS)
-
+# Sign-off's checks of the sources, benches, coverage and mutants; the model;
+# both levels at full size to GDS with the router's results checked; the
+# early sign-off on the placed levels; and the project's own checks, each with
+# its planted fault.
 ci:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/ras_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ras_tile.bench
-	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only lock,design,bench --out $(BUILD)/signoff/teruel_ras.bench
+	$(SIGNOFF_RUN) signoff/ras_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ras_tile.bench
+	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/teruel_ras.bench
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
-	$(MAKE) tile top
+	$(MAKE) routed
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --early $(BUILD)/ras_tile/placed.def --out $(BUILD)/signoff/ras_tile.early
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
-	$(MAKE) check-floorplan
-	$(MAKE) xstate xstate-fault scan-shift scan-shift-fault
-	$(MAKE) equiv-tile equiv-tile-fault
+	$(MAKE) own-checks
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only mutants --out $(BUILD)/signoff/teruel_ras.mutants
-	if $(MAKE) check-floorplan-fault; then echo "ci: the floorplan check passed a macro in a halo"; exit 1; fi
-	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
-	if $(MAKE) check-floorplan-fault-tile; then echo "ci: the floorplan check passed a pin off its edge"; exit 1; fi
-	grep -q "^FAIL pin_sides" $(BUILD)/faults/check_pin_off_edge.txt
 	@echo "ci: all steps passed"
 
 clean-tile:

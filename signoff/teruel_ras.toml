@@ -82,6 +82,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the registers are 32 bits wide at byte addresses, and the interface ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+         "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "no writable field lies above bit 11 (CTRL [1:0], STRIPE [11:0], ERROR [3:0]), so the upper two bytes of a write and their strobes are never read"
+
 # COVERAGE EXCLUSIONS
 # Each branch below is unreachable for every input at the ports, for the reason given.
 [[coverage.exclude]]
