@@ -51,8 +51,14 @@ class Netlist:
                         self.ports[f"{name}[{bit}]"] = direction
                 else:
                     self.ports[name] = direction
-        if re.search(r"\bassign\b", body):
-            raise ChainError(f"{path}: assign statements are not read")
+        # A plain net-to-net assign joins a port to the net of its driver; any
+        # other assign is refused.
+        self.aliases = {}
+        for statement_text in re.findall(r"\bassign\b([^;]*);", body):
+            alias = re.fullmatch(r"\s*(" + NAME + r"(?:\s*\[\d+\])?)\s*=\s*(" + NAME + r"(?:\s*\[\d+\])?)\s*", statement_text)
+            if not alias:
+                raise ChainError(f"{path}: assign statement not read: assign{statement_text};")
+            self.aliases[net_name(alias.group(1))] = net_name(alias.group(2))
         statement = re.compile(r"(" + NAME + r")\s+(" + NAME + r")\s*\((.*?)\)\s*;", re.S)
         for cell, instance, pins in statement.findall(body):
             if cell in ("input", "output", "wire", "module"):
@@ -92,6 +98,9 @@ class Netlist:
                 return length, invert, flops[::-1], crossed[::-1]
             if self.ports.get(net) == "input":
                 raise ChainError(f"chain {index}: reaches input port {net} instead of {start}")
+            if net not in self.drivers and net in self.aliases:
+                net = self.aliases[net]
+                continue
             if net not in self.drivers:
                 raise ChainError(f"chain {index}: net {net} has no driver that a chain can pass")
             instance, cell, pin = self.drivers[net]
