@@ -6,9 +6,9 @@ and placed four times, and the top (``teruel_ras``) with its own logic and the
 eight SRAMs. The layout follows the Teruel-RAS specification, sections
 "Floorplan" and "Routing and power". This note derives the sizes that the
 flow's settings hold (``flow/ras_tile/setup.tcl`` and
-``flow/teruel_ras/setup.tcl``). The figures are those of run r06 in the run
-records, at ``FRAME_COLS`` = 17, and ``make floorplan-numbers`` repeats the
-derivation from the latest synthesis.
+``flow/teruel_ras/setup.tcl``). The tile's frame was derived in run r06 and
+the top's figures are those of run r09, at ``FRAME_COLS`` = 17, and ``make
+floorplan-numbers`` repeats the derivation from the latest synthesis.
 
 Targets
 -------
@@ -31,7 +31,8 @@ Tile
 ----
 
 =============================  ===============================================
-synthesized area               294,350.1 um2 (16,238 cells, run r06)
+synthesized area               294,350.1 um2 (16,238 cells, run r06);
+                               294,145.1 um2 (16,187 cells, run r09)
 core at 62%                    474,758 um2
 core inset                     4.80 um west and east, 7.56 um (two rows)
                                south and north
@@ -101,12 +102,12 @@ cells 56% of the free core. ``scripts/derive_floorplan.py`` repeats the whole
 derivation, tile frame included, when the tile changes.
 
 =============================  ===============================================
-top's synthesized cells        1,090,041 um2 (run r06)
-free core needed at 56%        1,946,501 um2
-channel                        336.80 um edge to edge, 316.80 um free
-horizontal bar                 1179.36 um
-die                            2232.48 x 2207.52 um, 4.928 mm2
-free core                      1,977,437 um2, 55.1%
+top's synthesized cells        1,095,908 um2 (run r09)
+free core needed at 56%        1,956,979 um2
+cell-library arm's middle      459.00 um between its pairs
+horizontal bar                 1174.12 um
+die                            2232.48 x 2203.74 um, 4.920 mm2
+free core                      1,969,035 um2, 55.7%
 =============================  ===============================================
 
 Each SRAM's read registers are fenced into a strip 20 um deep along its pin
@@ -136,10 +137,10 @@ pins.
 Open points
 -----------
 
-- The tile reaches 79.5% utilization after the scan swap and repair (run r06),
-  against 62% at the start. Signals have only Metal2 to Metal4 in the tile, so
-  routing is the first risk of the next stage.
+- The tile reaches 75.2% utilization after the scan swap and repair, and
+  the top 71.5% (floorplan check, run r09), against 62% and 56% at the
+  start. Both route without overflow or router violations.
 - At the first complete synthesis (run r02) the top needed 7.15 mm2 for 56%,
   over the specification's 7 mm2. With ``FRAME_COLS`` = 17 the die is
-  4.93 mm2, and most of the area left is in the channels, which the top's own
-  logic, at 1.09 mm2 of cells, fills to 56%.
+  4.92 mm2, and most of the area left is in the bar, which the top's own
+  logic, at 1.10 mm2 of cells, fills to 56%.

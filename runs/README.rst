@@ -2,10 +2,10 @@ Run records
 ===========
 
 Each record below tells what a run decided, with lines from its reports. The
-pictures show the placement of each level in run r06 (``make pictures``),
-``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and the routed tile of
-run r07, ``ras_tile.final.png`` (``scripts/picture.tcl`` with
-``PICTURE_STAGE=final``). The top has no routed picture yet.
+pictures show each level of run r09 placed (``make pictures``),
+``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and finished
+(``make routed-pictures``), ``ras_tile.final.png`` and
+``teruel_ras.final.png``, reduced to 32 colours.
 
 Up to r06, slacks are at the slow corner with ideal clocks, on the estimate
 of the placed wires, and hold is from the same estimate before any hold
@@ -30,6 +30,12 @@ r07    ras_tile    clock tree    +1.51     0.00      +0.05      -         -     
 r07    ras_tile    final         +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
 r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
 r07    teruel_ras  glob. route   -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
+r09    ras_tile    clock tree    +1.37     0.00      +0.05      -         -     961.44 x 514.08    16,187 synthesized
+r09    ras_tile    final         +1.31     0.00      +0.07      0         0     961.44 x 514.08    19,276 and 14,672 fill
+r09    teruel_ras  clock tree    +0.18     0.00      +0.09      -         -     2232.48 x 2203.74  66,488 synthesized
+r09    teruel_ras  glob. route   -0.55     -1.07     +0.04      0         -     2232.48 x 2203.74  after two repair rounds
+r09    teruel_ras  ECO, routed   -0.32     -1.23     -          -         0     2232.48 x 2203.74  before the ECO
+r09    teruel_ras  final         +0.05     0.00      +0.09      0         0     2232.48 x 2203.74  86,660 and 56,708 fill
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -47,6 +53,9 @@ r07    teruel_ras  glob. route   -         -         -          41,422    -     
 - ``r08_centre_congestion.rst``: three floorplan changes taken to global
   route against the top's congestion across the centre; none reaches zero
   overflow, and turned SRAMs come nearest.
+- ``r09_top_routed.rst``: the staggered arms, edge alleys and repair
+  changes that took the top through detailed routing, the ECO, and the
+  first whole sign-off of both levels.
 
 Bench records
 -------------

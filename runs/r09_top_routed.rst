@@ -1,0 +1,84 @@
+r09: the top routed
+===================
+
+Run r08 left the top stopped at global routing. We took the floorplan and
+the flow through a series of changes, each judged at global routing in a
+scratch copy of the flow, and then built the result from the committed
+files. The figures of the final build are in the runs table.
+
+Experiments
+-----------
+
+Every row is the top at global routing after its clock tree, on the RTL of
+``5bd033e`` and later. "Overflow" is the sum that the global router prints
+with congestion allowed, in tracks over the adjusted capacity; "tile
+reserve" means the cuts of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5
+that the flow had, "20%" a cut of 0.2 on every layer. WNS is before the
+repair on global routes.
+
+====  ==========================================================  ==============  ===========  ========
+row   change                                                      overflow        overflow     WNS (ns)
+                                                                  (tile reserve)  (20%)
+====  ==========================================================  ==============  ===========  ========
+x0    the flow as it was                                          47,760          -            -6.10
+x1    pairs at both ends of the bar, middle free                  49,724          -            -5.04
+x3    x0 with the Q-only scan flop, synthesis buffers removed,    44,556          13,291       -2.45
+      an 800 um wire limit and the tile's south pins near the
+      corner
+x4    x1 with the same                                            37,211          19,494       -1.94
+x5    x3 with the scan flops counted into the start area          36,073          -            -6.30
+      (die 2232 x 2359 um)
+x6    arms staggered, with the x3 changes                         52,172          5,953        -3.05
+x6    the same, Metal4 tracks at 0.42 um                          -               2,131        -3.34
+x7    x6 with a 40% partial blockage over the vertical bar        87,233          -            -
+x8    x6 with the start area of x5                                35,740          5,885        -2.39
+x9    x6 with a site of padding on each side of the root's cells  -               11,590       -5.70
+x12   x6 with a vertical bar of 420 um                            -               4,854        -2.98
+====  ==========================================================  ==============  ===========  ========
+
+The maps of overflow by 100 um square showed why. In x0 it lay in the
+614 um between the SRAM columns, where the inner SRAMs of both arms met on
+the midline. Moving the pairs to the ends of the bar (x1, x4) opened the
+midline but moved the crowding to the rows of the inner SRAMs, which again
+blocked both arms at once. Staggering the arms leaves one arm open in every
+row but the two next to the tiles; with the tile reserve it still read
+high, because that reserve took 65% of Metal2, and with 20% on every layer
+it fell to about 6,000. Lower density (x5, x8), a wider bar (x12), padding
+(x9) and a blockage over the vertical bar (x7) did not help or made it
+worse: the demand is local, at the mouths of the arms and in the bar.
+
+With the flow's own gate (the router stops on overflow, and setup must stay
+above a floor), staggered arms with SRAMs flush to the die edge passed the
+first global route and then failed after repair. The channels between the
+cell-library pairs open only toward the center, and 486 nets had to leave
+one of them through 438 tracks; widening the channels to 160 um drew more
+logic in (793 nets through 619 tracks), and a placement blockage over the
+channels pushed that logic into the arm's middle instead (2,389 nets
+through 1,505 tracks). Alleys without cells between the SRAM columns and
+the die edge joined the channels and the middle on the far side: with
+40 um the route passed, and with 60 um (50 um free) and the tile's south
+pins within 100 um of the corner it left 3,238 edges in the reserve and
+-0.61 ns after repair.
+
+The worst paths after repair then ran through long top wires driven by
+one-drive buffers with slews near 3 ns, which the timing repair had left,
+and from each SRAM's clock through the read register's load enable. The
+flow now bounds slews at 1 ns for the repair on global routes and runs it
+twice, and the read register loads on every edge, since the macro holds
+``A_DOUT`` between reads. The SRAM clock lead now counts from the mean
+arrival at the top's flops: counted from the SRAM pin's own arrival, which
+the tree had put 0.33 ns after the read registers, it left the reads
+0.2 ns short even before routing.
+
+Result
+------
+
+The first build with all of these changes (the working tree of
+``87ea870``) routed with no overflow, 489 to 764 gcell edges using part of
+the 20% reserve, setup -0.18 ns and hold +0.07 ns on global routes after
+repair, and detailed routing ended with 0 violations and 0 antenna
+violations. Wire lengths: Metal2 1.25 m, Metal3 1.82 m, Metal4 1.49 m,
+Metal5 1.29 m; 801,419 vias.
+
+Not run in these experiments: the turned SRAMs of r08, and any change of
+the RTL beyond the read register.
