@@ -50,4 +50,7 @@ Test
 - ``test_mode`` is static in each test; scan shift runs both clocks at
   25 MHz. The block has 40 scan chains: 32 through the tiles and 8 in the
   top's own logic, chain 39 holding the ``clk_cfg`` flops.
-- TopMetal2 is free for the chip's own routing and power.
+- TopMetal2 is free for the chip's own routing and power. The block's
+  drop budget (1.5% a rail) assumes the chip's TopMetal2 supply rails that
+  the specification gives, one of each net every 200 um, crossing the
+  block's TopMetal1 straps; a sparser supply needs its own drop analysis.

@@ -499,3 +499,10 @@ Routing and power
   the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip.
 - Static IR drop of 3% a rail is shared out as 1.5% in the tile and 1.5% in
   the top, because the drops of the two levels add.
+- The chip feeds the top through TopMetal2 supply rails that run east-west,
+  one rail of each net every 200 um, VDD at 50 um plus a multiple of 200 um
+  from the south edge and VSS 100 um further; the top's feed points are the
+  crossings of these rails with its TopMetal1 straps of the same net. A tile
+  is fed where the top's TopMetal1 straps of a net cross its Metal5 straps
+  of that net. ``scripts/feed_points.py`` derives both sets of points from
+  the finished layouts for the sign-off's drop analysis.

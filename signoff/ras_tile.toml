@@ -1,4 +1,4 @@
-include = "signoff/ras_tile.limits.toml"
+include = ["signoff/ras_tile.limits.toml", "signoff/ras_tile.feeds.toml"]
 design = "designs/ras_tile.json"
 
 [vars]

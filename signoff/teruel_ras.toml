@@ -1,4 +1,4 @@
-include = "signoff/teruel_ras.limits.toml"
+include = ["signoff/teruel_ras.limits.toml", "signoff/teruel_ras.feeds.toml"]
 design = "designs/teruel_ras.json"
 related_clocks = [["clk_core", "clk_cfg"]]   # clk_cfg is clk_core divided by two outside, in phase
 
