@@ -42,7 +42,7 @@ COMMON_TCL := $(wildcard flow/common/*.tcl) flow/common/dont_use.txt
 
 # TARGETS
 .PHONY: all tile top tile-cts tile-route tile-finish top-cts top-route top-finish routed signoff ci \
-	own-checks own-check-faults route-check route-check-fault \
+	own-checks own-check-faults route-check route-check-fault feeds-check feeds-check-fault \
 	clean-tile clean-top check-floorplan check-floorplan-fault check-floorplan-fault-tile floorplan-numbers \
 	pictures routed-pictures FORCE
 all: tile top
@@ -264,7 +264,7 @@ signoff: routed
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) check-floorplan route-check
+	$(MAKE) check-floorplan route-check feeds-check
 	$(MAKE) xstate scan-shift equiv-tile
 	$(call own_check,equiv-top,equiv_top)
 	$(call own_check,flat-timing,flat_timing)
@@ -272,7 +272,7 @@ own-checks:
 	$(MAKE) own-check-faults
 
 own-check-faults:
-	$(MAKE) xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault route-check-fault
+	$(MAKE) xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault route-check-fault feeds-check-fault
 	$(call own_check,equiv-top-fault,equiv_top)
 	if $(MAKE) check-floorplan-fault; then echo "the floorplan check passed a macro in a halo"; exit 1; fi
 	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
@@ -285,6 +285,27 @@ own-check-faults:
 route-check: $(BUILD)/ras_tile/reports/final_slow_timing.txt $(BUILD)/teruel_ras/reports/final_slow_timing.txt
 	python3 scripts/check_route.py ras_tile --reports $(BUILD)/ras_tile/reports
 	python3 scripts/check_route.py teruel_ras --reports $(BUILD)/teruel_ras/reports
+
+# FEED POINTS of sign-off's drop analysis, generated into signoff/ from the
+# finished layouts: a rebuild must give the committed files again.
+# feeds-check-fault shifts one point of a copy and must see the check fail.
+FEEDS_DIR ?= signoff
+feeds-check: $(BUILD)/ras_tile/final.def $(BUILD)/teruel_ras/final.def
+	@mkdir -p $(BUILD)/checks
+	for level in $(LEVELS); do \
+	  python3 scripts/feed_points.py $$level --build $(BUILD) --out $(BUILD)/checks/$$level.feeds.toml; \
+	  cmp $(BUILD)/checks/$$level.feeds.toml $(FEEDS_DIR)/$$level.feeds.toml || \
+	    { echo "FAIL feeds-check: $(FEEDS_DIR)/$$level.feeds.toml is not what the layout gives"; exit 1; }; \
+	done
+
+feeds-check-fault:
+	@mkdir -p $(BUILD)/faults/feeds
+	cp signoff/ras_tile.feeds.toml $(BUILD)/faults/feeds/
+	sed '0,/"TopMetal1", /s//"TopMetal1", 1/' signoff/teruel_ras.feeds.toml > $(BUILD)/faults/feeds/teruel_ras.feeds.toml
+	test $$( { diff signoff/teruel_ras.feeds.toml $(BUILD)/faults/feeds/teruel_ras.feeds.toml || true; } | grep -c '^>') -eq 1
+	if $(MAKE) feeds-check FEEDS_DIR=$(BUILD)/faults/feeds > $(BUILD)/faults/feeds/check.txt 2>&1; then \
+	  echo "the feeds check passed a shifted point"; exit 1; fi
+	grep -q "^FAIL feeds-check: .*teruel_ras.feeds.toml" $(BUILD)/faults/feeds/check.txt
 
 route-check-fault:
 	@mkdir -p $(BUILD)/faults
