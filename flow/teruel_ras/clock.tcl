@@ -43,8 +43,13 @@ unset_case_analysis [get_ports {scan_en mbist_en}]
 set_propagated_clock [all_clocks]
 
 # Placement gave these two no port buffer while case analysis held them.
+# The later repairs took the one on mbist_en away again, since its path is
+# false for hold and short, so both are kept from them.
 foreach port {scan_en mbist_en} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_port
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
 }
 estimate_parasitics -placement
 report_clock_latency -scenes slow

@@ -78,9 +78,10 @@ set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
 # reads setup well below the extracted wires (run r09 gives both), so the
 # floor for going on to detailed routing is lower than the tile's.
 set route_slack_floor -0.75                 ;# worst setup slack on global routes
-# The ECO on the routed database keeps small margins: the extracted wires
-# are what sign-off reads.
-set eco_setup_margin 0.05
+# The ECO times the kit's nominal extraction, while sign-off's slow corner
+# takes 12% more wire capacitance, which cost the worst path 0.21 ns (run
+# r09); its setup margin covers that.
+set eco_setup_margin 0.25
 set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
