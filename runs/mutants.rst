@@ -16,7 +16,20 @@ teruel_ras  3ac75b4                         23 of 30     17 of 20      fail on a
 teruel_ras  5bd033e                         23 of 30     17 of 20      fail on all modules (pending)
 teruel_ras  working tree of 539fee4 plus    25 of 30     16 of 20      fail on all modules (pending)
             the new tests
+teruel_ras  cd295af                         26 of 30     16 of 20      pass
 ==========  ==============================  ===========  ============  =====================================
+
+At ``cd295af`` (CI's run on a clean checkout, and the top's whole sign-off
+of run r09) the top passes. The change that moved the figure is the SRAM
+read register of ``820f041``, which now loads on every edge: it was made
+for timing, because the load enable put a multiplexer between ``A_DOUT`` and
+the register, and with the enable the ``read_issued`` flop went too, so its
+survivor (never reset) is no longer drawn. The four survivors left are
+``u_root.step`` updated in every phase, the instance queue's entry 3 written
+on every push, ``list_col`` never reset and ``win_flying`` ignoring the kind
+of read, as above; none is proved. In control logic the survivors are a
+cache-way compare inverted and a walker stall constant inverted, besides the
+two of ``6bbaaf1`` (the clipper's empty test and the prefetch enable).
 
 Tile
 ----
