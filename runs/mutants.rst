@@ -27,9 +27,11 @@ the register, and with the enable the ``read_issued`` flop went too, so its
 survivor (never reset) is no longer drawn. The four survivors left are
 ``u_root.step`` updated in every phase, the instance queue's entry 3 written
 on every push, ``list_col`` never reset and ``win_flying`` ignoring the kind
-of read, as above; none is proved. In control logic the survivors are a
-cache-way compare inverted and a walker stall constant inverted, besides the
-two of ``6bbaaf1`` (the clipper's empty test and the prefetch enable).
+of read, as above; none is proved. The four survivors in control logic are
+the cache's hit compare inverted, a walker stall constant inverted, the
+clipper's empty test stuck at 0 (unreachable from the top since
+``6bbaaf1``, as ``bench_rate.rst`` says) and the BIST enable's mode match
+stuck at 1; they were read from the report only, not analysed further.
 
 Tile
 ----
