@@ -32,10 +32,10 @@ r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -     
 r07    teruel_ras  glob. route   -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
 r09    ras_tile    clock tree    +1.37     0.00      +0.05      -         -     961.44 x 514.08    16,187 synthesized
 r09    ras_tile    final         +1.31     0.00      +0.07      0         0     961.44 x 514.08    19,276 and 14,672 fill
-r09    teruel_ras  clock tree    +0.18     0.00      +0.09      -         -     2232.48 x 2203.74  66,488 synthesized
-r09    teruel_ras  glob. route   -0.55     -1.07     +0.04      0         -     2232.48 x 2203.74  after two repair rounds
-r09    teruel_ras  ECO, routed   -0.32     -1.23     -          -         0     2232.48 x 2203.74  before the ECO
-r09    teruel_ras  final         +0.05     0.00      +0.09      0         0     2232.48 x 2203.74  86,660 and 56,708 fill
+r09    teruel_ras  clock tree    +0.14     0.00      +0.09      -         -     2232.48 x 2203.74  66,488 synthesized
+r09    teruel_ras  glob. route   -0.32     -0.63     +0.07      0         -     2232.48 x 2203.74  after two repair rounds
+r09    teruel_ras  ECO, routed   -0.11     -0.11     -          -         0     2232.48 x 2203.74  before the ECO
+r09    teruel_ras  final         +0.19     0.00      +0.09      0         0     2232.48 x 2203.74  87,422 and 55,429 fill
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by

@@ -80,5 +80,44 @@ repair, and detailed routing ended with 0 violations and 0 antenna
 violations. Wire lengths: Metal2 1.25 m, Metal3 1.82 m, Metal4 1.49 m,
 Metal5 1.29 m; 801,419 vias.
 
+ECO and sign-off
+----------------
+
+The routed top missed setup by 0.14 ns at two walker registers on the
+flow's own extraction, so a scripted ECO stage (``flow/teruel_ras/eco.tcl``)
+now repairs the routed database on extracted wires, keeping the global
+routes of unchanged nets, and routes again; it took setup to +0.05 ns with
+no router violation. The first whole sign-off of the top on that layout
+failed four checks::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 26 unread inputs not listed under [[allow]] what = "unread_input": cfg_araddr[0], ...
+    FAIL  electrical   27 of 28 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: mbist_en
+    FAIL  slack        70 of 72 items passed
+            fail setup/func/slow_1p08V_125C: -0.16343 ns (at least 0), u_expander/u_walk/top_slot[0]$_DFFE_PP0P_/Q
+            to u_expander/u_walk/map_by[23]$_DFFE_PP0P_/D; 93 of 26489 endpoints miss, by 4.243 ns in all
+    FAIL  mutants      2 of 3 items passed
+            fail pending/*: nothing fails under the pending row teruel_ras:mutants: remove the row
+
+- The unread inputs are the AXI4-Lite address bits 1:0 and the write data
+  above bit 11 with its strobes, which no register uses; they are listed
+  with their reasons in the configuration.
+- The repairs after the clock tree had removed the port buffer on
+  ``mbist_en``; both test-pin buffers are now kept.
+- Sign-off's slow corner takes 12% more wire capacitance than the kit's
+  nominal rules that the ECO times, so the ECO now repairs to a setup margin
+  of 0.25 ns.
+- The mutants passed (26 of 30), so the pending row went.
+
+The flat timing of our own on that layout found a removal miss of 3 ps in
+shift mode at ``u_cfg_reset_sync``'s reset pins, which the functional repair
+does not see; the shift constraints now time ``rst_cfg_n`` against
+``clk_cfg`` and the ECO puts a delay cell ahead of those pins. The flat
+insertion check found the SRAM clock pins up to 0.49 ns before the tiles'
+mean; the clock lead now moves a pin only to a branch no more than 50 ps
+before its aim. The figures of the rebuilt layout are the r09 rows of the
+runs table.
+
 Not run in these experiments: the turned SRAMs of r08, and any change of
 the RTL beyond the read register.
