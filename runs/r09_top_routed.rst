@@ -119,5 +119,35 @@ mean; the clock lead now moves a pin only to a branch no more than 50 ps
 before its aim. The figures of the rebuilt layout are the r09 rows of the
 runs table.
 
+On the rebuilt layout (commit ``cd295af``) the whole sign-off of the top
+fails only the setup check at the slow corner::
+
+    FAIL  slack        70 of 72 items passed
+            fail setup/func/slow_1p08V_125C: -0.096877 ns (at least 0), u_expander/u_walk/cur_group[4]$_DFFE_PP0P_/Q
+            to u_cell_lib/g_bank[0].addr_q[4]$_DFFE_PP0P_/D; 5 of 26489 endpoints miss, by 0.2887 ns in all
+
+The path leaves the walker in the center and ends at the address register
+of the north-west cell-library bank. On the way, one ``sg13g2_inv_8`` drives
+572 fF of wire to the address registers of all four banks, and the far gate
+takes 0.97 ns. The flow's own extraction reads the path at +0.19 ns, because
+the kit's rules are nominal and sign-off adds 12% at the slow corner. Four
+ECO settings were tried:
+
+=================================================  ===================  ============
+ECO                                                own extraction (ns)  sign-off (ns)
+=================================================  ===================  ============
+setup margin 0.05 ns                               +0.05                -0.163
+setup margin 0.25 ns (the flow)                    +0.19                -0.097
+the same with a 600 um wire limit                  -1.53                not run
+repair on the extraction scaled by 1.12, margin    +0.19                -0.095
+0.05 ns (scratch copy, not in the flow)
+=================================================  ===================  ============
+
+None of them splits the 572 fF net, which is what the path needs: a buffer
+per bank near its address registers, or the bank address register moved
+toward the walker. The miss stays in ``signoff/pending`` with these figures.
+The flat timing of our own reads +0.194 ns, on the nominal wires, so it
+does not show this miss; it reads each level's SPEF as the views write it.
+
 Not run in these experiments: the turned SRAMs of r08, and any change of
 the RTL beyond the read register.
