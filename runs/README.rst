@@ -56,6 +56,15 @@ r09    teruel_ras  final         +0.19     0.00      +0.09      0         0     
 - ``r09_top_routed.rst``: the staggered arms, edge alleys and repair
   changes that took the top through detailed routing, the ECO, and the
   first whole sign-off of both levels.
+- ``signoff_r09.rst``: excerpts of the whole sign-off of both levels on the
+  layouts of run r09.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``820f041``, the last commit that changes
+``rtl/``; later changes need a reason from a report, a review or a failing
+test, recorded here.
 
 Bench records
 -------------
