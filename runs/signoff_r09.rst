@@ -69,11 +69,19 @@ Top
 The drop at the feed points was 0.03% on both rails (``ir/VDD.log`` and
 ``ir/VSS.log`` of the run).
 
-Both levels were judged on a build folder outside the project's
-(``-D build=DIR``), and the top's run looks for the tile's own report
-under that folder, where none was; the tile's passing report of the same
-GDS was under ``build/signoff``. That is why ``lvs`` (the tile's inside)
-and ``levels`` failed. A run of ``--only lvs,levels`` with the tile's
-report copied beside the layouts follows in the pending list. The setup
-miss is the one open item of the layout itself (``signoff/pending``,
-``r09_top_routed.rst``).
+That whole run judged the layouts in a build folder outside the project's
+(``-D build=DIR``), and looked for the tile's own report beside them, where
+none was; that is why ``lvs`` (the tile's inside) and ``levels`` failed.
+With the same layouts copied into the project's build folder, the tile
+judged whole again (SIGNOFF PASS) and the top run with ``--only
+lvs,levels``, both checks pass; their only failures were the pending rows
+that no longer had anything to hold::
+
+    FAIL  lvs          11 of 12 items passed
+            fail pending/*: nothing fails under the pending row teruel_ras:lvs: remove the row
+            note: black boxes, not checked inside: ras_tile (passed in .../build/signoff/ras_tile/report.json)
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row teruel_ras:levels: remove the row
+
+The rows are gone, so the setup miss is the one open item of the top's
+sign-off (``signoff/pending``, ``r09_top_routed.rst``).
