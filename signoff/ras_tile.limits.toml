@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.2]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"        # outline at 62% starting utilization, 0.494 mm2 at RTL freeze
+max = 500000
