@@ -13,7 +13,7 @@
   "bench": {"top": "teruel_ras_tb", "files": ["tb/teruel_ras_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=stripes", "+test=backpressure", "+test=reset_core", "+test=reset_cfg",
                          "+test=errors", "+test=corners", "+test=throttled", "+test=bist_pass", "+test=bist_fail",
-                         "+test=random +seed=1", "+test=random +seed=2"]},
+                         "+test=random +seed=1 +passes=2", "+test=conforming"]},
   "spec": "doc/specification.rst",
   "model": "model/ras_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "ras_tile"],

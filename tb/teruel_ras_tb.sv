@@ -184,6 +184,11 @@ module teruel_ras_tb;
       return low + int'(random_word() % 32'(high - low + 1));
     endfunction
 
+    static function void seed_random(input int seed);
+      rng = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+      if (rng == 0) rng = 1;
+    endfunction
+
     static function bit chance(input int percent);
       return int'(random_word() % 100) < percent;
     endfunction
@@ -668,6 +673,23 @@ module teruel_ras_tb;
       return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
     endfunction
 
+    // Every stripe of a case measured on its own; the lowest is returned with its stripe.
+    static task measure_stripes(output longint low_work, output longint low_taken, output int low_stripe);
+      longint work, taken;
+      low_work = 1;
+      low_taken = 0;
+      low_stripe = -1;
+      for (int s = 0; s < n_stripes; s++) begin
+        measure_rate(work, taken, s);
+        $display("rate: case %s stripe %0d reads %s%%", case_name, s, percent(work, taken));
+        if (low_stripe < 0 || work * low_taken < low_work * taken) begin
+          low_work = work;
+          low_taken = taken;
+          low_stripe = s;
+        end
+      end
+    endtask
+
     // RESET AND START
     static task drive_idle();
       rst_core_n = 0;
@@ -724,6 +746,7 @@ module teruel_ras_tb;
     // TESTS
     static task test_rate(input bit throttled);
       longint work, taken;
+      int lowest;
       string p;
       load_case(throttled ? "throttled" : "workload");
       pix_mode = READY_HIGH;
@@ -737,15 +760,30 @@ module teruel_ras_tb;
         // conforming stripes served from the record cache, at the full rate
         load_case("reuse");
         run_pipelined();
-        for (int s = 0; s < n_stripes; s++) begin
-          measure_rate(work, taken, s);
-          p = percent(work, taken);
-          $display("rate: case reuse stripe %0d reads %s%%", s, p);
-          if (work < taken) fail($sformatf("case reuse stripe %0d reads %s%%, a conforming stripe must read 100", s, p));
-        end
+        measure_stripes(work, taken, lowest);
+        if (work < taken)
+          fail($sformatf("case reuse stripe %0d reads %s%%, a conforming stripe must read 100", lowest,
+                         percent(work, taken)));
       end else begin
         $display("FIGURE rate_pct %s", p);
       end
+    endtask
+
+    // Random conforming stripes of leaf-heavy cells, each of which must read 100 on its own.
+    static task test_conforming();
+      longint work, taken;
+      int lowest;
+      string p;
+      load_case("conforming");
+      for (int s = 0; s < n_stripes; s++)
+        if (stripe_flags[s] != 0) fail($sformatf("case conforming: stripe %0d is not conforming", s));
+      pix_mode = READY_HIGH;
+      run_pipelined();
+      measure_stripes(work, taken, lowest);
+      p = percent(work, taken);
+      $display("FIGURE conforming_rate_pct %s", p);
+      if (work < taken)
+        fail($sformatf("case conforming stripe %0d reads %s%%, a conforming stripe must read 100", lowest, p));
     endtask
 
     static task test_stripes();
@@ -1445,7 +1483,7 @@ module teruel_ras_tb;
 
   // SEQUENCE
   initial begin
-    int seed;
+    int seed, passes;
     Bench::drive_idle();
     cycle = 0;
     monitor_on = 0;
@@ -1486,8 +1524,9 @@ module teruel_ras_tb;
     Bench::reset_counters();
     seed = 0;
     void'($value$plusargs("seed=%d", seed));
-    rng = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
-    if (rng == 0) rng = 1;
+    Bench::seed_random(seed);
+    passes = 1;
+    void'($value$plusargs("passes=%d", passes));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
     if (test_name == "bist_pass") Bench::test_bist(0);
@@ -1497,13 +1536,20 @@ module teruel_ras_tb;
       case (test_name)
         "workload": Bench::test_rate(0);
         "throttled": Bench::test_rate(1);
+        "conforming": Bench::test_conforming();
         "stripes": Bench::test_stripes();
         "backpressure": Bench::test_backpressure();
         "reset_core": Bench::test_reset_core();
         "reset_cfg": Bench::test_reset_cfg();
         "errors": Bench::test_errors();
         "corners": Bench::test_corners();
-        "random": Bench::test_random(seed);
+        // one pass a seed from the given one up, with the draws of that seed
+        "random": begin
+          for (int pass = 0; pass < passes; pass++) begin
+            if (pass > 0) Bench::seed_random(seed + pass);
+            Bench::test_random(seed + pass);
+          end
+        end
         default: Bench::fail($sformatf("unknown test %s", test_name));
       endcase
     end

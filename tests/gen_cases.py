@@ -238,6 +238,7 @@ class Case:
         self.description = description
         self.stripes = []       # (records, FRAMES value, expected flags)
         self.rules = {}         # stripe number: stripe rules it is meant to break
+        self.summaries = []     # structure of each stripe, printed where a case gives it
 
     def add(self, records, frames, flags=0, rules=()):
         if rules:
@@ -970,12 +971,106 @@ def case_random(width, number):
     return case
 
 
+def leafy_stripe(rng, frames, width, depth):
+    """Conforming stripe whose cells place several single-rectangle leaves, down to the given depth."""
+    frame_qp = 4 * width
+    layout = Layout()
+    orients = orient_cycle(rng)
+
+    # Leaves drawn from a small pool repeat within a cell, a large pool gives distinct ones
+    leaves = [layout.leaf(rng, 1, rng.randint(2, frame_qp // 4), rng.randint(2, frame_qp // 4))
+              for _ in range(rng.randint(1, 12))]
+    cells = []
+    below = None
+    for level in range(2, depth + 1):
+        limit = min(frame_qp, frame_qp // 4 + level * frame_qp // 10)
+        for _ in range(rng.randint(1, 3)):
+            kids = [rng.choice(leaves) for _ in range(rng.randint(2, 7))]
+            if below is not None:
+                kids.append(below)
+            cells.append(random_composite(layout, rng, kids, orients, limit, rng.randint(0, 1)))
+        below = cells[-1]
+    assert below.depth() == depth
+
+    # Wide root arrays first, up to W rectangles a frame, then single placements up to each frame's target
+    stripe_qp = frames * frame_qp
+    limit = 3 * width
+    counts = [0] * frames
+    for _ in range(rng.randint(0, 3)):
+        child, orient = rng.choice(cells), next(orients)
+        width_placed, height_placed = oriented_size(child, orient)
+        pitch_x = rng.randint(frame_qp // 2, 2 * frame_qp)
+        start = rng.randint(-width_placed // 2, stripe_qp // 2)
+        cols = rng.randint(2, max(2, (stripe_qp - start) // pitch_x))
+        rows = rng.randint(1, 2) if 2 * height_placed < model.FRAME_HEIGHT else 1
+        pitch_y = rng.randint(height_placed, model.FRAME_HEIGHT - height_placed) if rows > 1 else 0
+        top = rng.randint(-height_placed // 4, model.FRAME_HEIGHT - height_placed - pitch_y)
+        use = layout.root.place(child, orient, *offset_for(child, orient, start, top), cols, rows, pitch_x, pitch_y,
+                                array=True)
+        added = frame_counts(use, frames, width)
+        if any(count + extra > width for count, extra in zip(counts, added)):
+            layout.root.body.pop()
+            continue
+        counts = [count + extra for count, extra in zip(counts, added)]
+    targets = [rng.randint(width + 1, 2 * width + 8) if rng.random() < 0.4 else rng.randint(width // 3, width)
+               for _ in range(frames)]
+    placeable = cells + [below] * 2
+
+    for frame in range(frames):
+        for _ in range(60):
+            need = targets[frame] - counts[frame]
+            fitting = [cell for cell in placeable if cell.flat_count() <= need]
+            if need < 2 or not fitting:
+                break
+            cell, orient = rng.choice(fitting), next(orients)
+            width_placed, height_placed = oriented_size(cell, orient)
+            if frame + 1 < frames and rng.random() < 0.15:
+                x = (frame + 1) * frame_qp - width_placed // 2
+            else:
+                x = frame * frame_qp + rng.randint(0, frame_qp - width_placed)
+            y = rng.randint(-height_placed // 4, model.FRAME_HEIGHT - 3 * height_placed // 4)
+            use = layout.root.place(cell, orient, *offset_for(cell, orient, x, y))
+            added = frame_counts(use, frames, width)
+            if any(count + extra > limit for count, extra in zip(counts, added)):
+                layout.root.body.pop()
+                continue
+            counts = [count + extra for count, extra in zip(counts, added)]
+
+    # The deepest cell is placed at least once, so that the walk reaches the stripe's depth
+    if not any(use.child is below for use in layout.root.uses()):
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(below, orient)
+        layout.root.place(below, orient, *offset_for(below, orient, rng.randint(0, stripe_qp - width_placed),
+                                                     rng.randint(0, model.FRAME_HEIGHT - height_placed)))
+    assert layout.record_count() <= model.LIB_RECORDS
+    return layout, len(leaves), len(cells)
+
+
+def case_conforming(width):
+    rng = random.Random(8100)
+    stripes = max(7, 272 // width)              # about 11,000 pixel beats at any W, every depth at least once
+    depths = [2 + number % 7 for number in range(stripes)]
+    rng.shuffle(depths)
+    case = Case("conforming", "{} random conforming stripes of 16 to 24 frames (seed 8100), each of a depth "
+                "from 2 to 8, whose cells place 2 to 7 single-rectangle leaves and the cell of the level below. "
+                "The leaves of a stripe come from a pool of 1 to 12, so that some cells repeat a leaf and "
+                "others hold distinct ones. Up to three wide root arrays, and frames bound by rectangles "
+                "mixed with frames bound by columns. Each stripe must read 100 on its own.".format(stripes))
+    for depth in depths:
+        frames = rng.randint(16, 24)
+        layout, leaves, cells = leafy_stripe(rng, frames, width, depth)
+        case.add(layout.records(), frames)
+        case.summaries.append((frames, depth, leaves, cells, len(layout.root.uses()), layout.record_count()))
+    return case
+
+
 def all_cases(width):
     cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
              case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
              case_errors(width), case_visits(width), case_format(width),
              case_pinned(width), case_reuse(width)]
     cases += [case_random(width, number) for number in range(4)]
+    cases.append(case_conforming(width))
     return cases
 
 
@@ -1087,6 +1182,14 @@ def generate(target, width):
                   "ideal cycles {}".format(
                 sum(counts) / len(counts), min(counts), max(counts), sum(count > width for count in counts),
                 len(counts), ideal))
+        if case.name == "conforming":
+            for number, ((frames, depth, leaves, cells, placements, records), result) in enumerate(
+                    zip(case.summaries, results)):
+                counts = [frame.rects for frame in result.frames]
+                print("conforming stripe {:2}: {:2} frames, depth {}, {:2} leaves, {:2} cells, {:3} root "
+                      "placements, {:4} records, R_f {:.1f} mean, {} above W".format(
+                    number, frames, depth, leaves, cells, placements, records, sum(counts) / len(counts),
+                    sum(count > width for count in counts)))
     (target / "README.rst").write_text(readme(width, summaries))
 
 
