@@ -29,20 +29,30 @@ set mode [setting FLAT_MODE func]
 set sdc [setting FLAT_SDC flow/teruel_ras/$mode.sdc]
 set top_netlist [setting FLAT_TOP_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
-set tile_netlist [setting FLAT_TILE_NETLIST]
 set out_dir [setting FLAT_OUT]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
-# One tile's parasitics may be given apart (FLAT_TILE_SPEF_u_tile2), as the
-# planted faults do.
-foreach tile $tiles {
-    set tile_spef($tile) [setting FLAT_TILE_SPEF_$tile [setting FLAT_TILE_SPEF]]
+# FLAT_VIEW=model puts the tile's Liberty view in place of its netlist and
+# parasitics, as the top's sign-off times it.
+set view [setting FLAT_VIEW flat]
+if {$view ni {flat model}} {
+    puts "FAIL inputs: FLAT_VIEW is $view, not flat or model"
+    exit 1
 }
-set missing {}
-foreach file [list $sdc $top_netlist $top_spef $tile_netlist {*}[lmap tile $tiles {set tile_spef($tile)}]] {
-    if {![file readable $file]} {
-        lappend missing $file
+set files [list $sdc $top_netlist $top_spef]
+if {$view eq "flat"} {
+    set tile_netlist [setting FLAT_TILE_NETLIST]
+    lappend files $tile_netlist
+    # One tile's parasitics may be given apart (FLAT_TILE_SPEF_u_tile2), as
+    # the planted faults do.
+    foreach tile $tiles {
+        set tile_spef($tile) [setting FLAT_TILE_SPEF_$tile [setting FLAT_TILE_SPEF]]
+        lappend files $tile_spef($tile)
     }
+} else {
+    set tile_lib [setting FLAT_TILE_LIB]
+    lappend files $tile_lib
 }
+set missing [lmap file $files {expr {[file readable $file] ? [continue] : $file}}]
 if {![dict exists $cell_libs $corner]} {
     lappend missing "libraries of corner $corner"
 }
@@ -51,35 +61,51 @@ if {[llength $missing]} {
     exit 1
 }
 file mkdir $out_dir
-puts "inputs: mode $mode, corner $corner, SDC $sdc"
+puts "inputs: $view view, mode $mode, corner $corner, SDC $sdc"
 puts "inputs: top $top_netlist, $top_spef"
-puts "inputs: tile $tile_netlist"
-foreach tile $tiles {
-    puts "inputs: $tile $tile_spef($tile)"
+if {$view eq "flat"} {
+    puts "inputs: tile $tile_netlist"
+    foreach tile $tiles {
+        puts "inputs: $tile $tile_spef($tile)"
+    }
+} else {
+    puts "inputs: tile $tile_lib"
 }
 
 # LIBRARIES AND NETLISTS
-# The tile's timing view stays unread, so that ras_tile links to its netlist.
+# The tile's timing view from the corner's list is never read: the flat view
+# links ras_tile to its netlist, and the model view reads FLAT_TILE_LIB.
 foreach lib [dict get $cell_libs $corner] {
     if {[file tail $lib] ne "ras_tile_$corner.lib"} {
         read_liberty $lib
     }
 }
-read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design -hier teruel_ras
+if {$view eq "flat"} {
+    read_verilog $tile_netlist
+    read_verilog $top_netlist
+    link_design -hier teruel_ras
+} else {
+    read_liberty $tile_lib
+    read_verilog $top_netlist
+    link_design teruel_ras
+}
 
 set registers [all_registers -cells]
 set bad {}
 foreach tile $tiles {
     set cell [get_cells -quiet $tile]
     set count [llength [lmap register $registers {expr {[string match $tile/* [get_full_name $register]] ? 1 : [continue]}}]]
-    if {$cell eq "" || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "ras_tile" || $count == 0} {
-        lappend bad "$tile ([expr {$cell eq "" ? "missing" : "$count registers"}])"
+    if {$cell eq "" || [get_property $cell ref_name] ne "ras_tile"} {
+        lappend bad "$tile ([expr {$cell eq "" ? "missing" : [get_property $cell ref_name]}])"
+    } elseif {$view eq "flat" && (![get_property $cell is_hierarchical] || $count == 0)} {
+        lappend bad "$tile ($count registers)"
+    } elseif {$view eq "model" && [get_property $cell is_hierarchical]} {
+        lappend bad "$tile (hierarchical)"
     }
 }
+set linked [dict get {flat "the netlist of ras_tile" model "the Liberty view of ras_tile"} $view]
 check link [expr {[llength $bad] == 0}] \
-    [expr {[llength $bad] ? "not linked to the tile's netlist: [join $bad {, }]" : "four tiles linked to the netlist of ras_tile, [llength $registers] registers in all"}]
+    [expr {[llength $bad] ? "not linked to $linked: [join $bad {, }]" : "four tiles linked to $linked, [llength $registers] registers in all"}]
 if {[llength $bad]} {
     exit 1
 }
@@ -87,8 +113,10 @@ if {[llength $bad]} {
 # PARASITICS, ahead of the constraints, whose port budgets count from the
 # clock arrivals at the registers
 read_spef $top_spef
-foreach tile $tiles {
-    read_spef -path $tile $tile_spef($tile)
+if {$view eq "flat"} {
+    foreach tile $tiles {
+        read_spef -path $tile $tile_spef($tile)
+    }
 }
 
 # Every driven net with a load must have parasitics, whole. Tie cells are
@@ -131,7 +159,7 @@ foreach name $unannotated {
 }
 check parasitics [expr {[llength $unannotated] == 0}] \
     "[llength [dict get $lacking unannotated]] loaded nets without parasitics and [llength [dict get $lacking partial]] with them in part ([join [lmap {level count} $levels {list $level $count}] {, }])[expr {[llength $unannotated] ? ", first [lrange $unannotated 0 4]" : ""}]"
-set out [open $out_dir/unannotated_$corner.txt w]
+set out [open $out_dir/unannotated_${view}_$corner.txt w]
 puts $out [join $unannotated "\n"]
 close $out
 

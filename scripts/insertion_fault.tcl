@@ -1,10 +1,15 @@
 source flow/teruel_ras/setup.tcl
-set stage $::env(FAULT_STAGE)
+set def $::env(FAULT_DEF)
 set out_dir $::env(FAULT_OUT)
 foreach lib [dict get $cell_libs slow] {
     read_liberty $lib
 }
-read_db $build/$stage.odb
+# The layout is read as DEF, since sign-off writes its database in an older
+# schema than the layout tool reads.
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $def
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 
