@@ -252,20 +252,53 @@ equiv-top-fault: $(EQUIV_TOP_FAULT)/inputs/netlist.v $(EQUIV_TOP_FAULT)/inputs/r
 # FLAT TIMING AND CLOCK INSERTION
 # The top's netlist with the tile's netlist as a module of it, each level's
 # parasitics (the tile's by instance), one corner a session, as
-# scripts/flat_read.tcl reads them. The final run takes the views that the
-# Makefile writes from the finished levels. FLAT_STAGE=cts takes the top's
-# clock-tree database instead, on estimated wires, until the top is routed.
-FLAT := $(CHECKS)/flat
+# scripts/flat_read.tcl reads them. FLAT_SOURCE=signoff takes the final
+# netlists and the extracted parasitics that sign-off judged, from its out
+# folder of each level; it is the default, and make signoff runs it after
+# both whole runs. FLAT_SOURCE=flow takes the views that the Makefile writes
+# from the finished levels, as make ci does, which runs no whole sign-off.
+# With the flow's views, FLAT_STAGE=cts takes the top's clock-tree database
+# instead, on estimated wires, until the top is routed. The tile's Liberty
+# view is the one that the top's sign-off reads.
+FLAT ?= $(CHECKS)/flat
+FLAT_SOURCE ?= $(if $(filter ci,$(MAKECMDGOALS)),flow,signoff)
+export FLAT_SOURCE
 FLAT_STAGE ?= final
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := slow fast
-FLAT_RUN := $(FLAT)/$(FLAT_STAGE)
 TILE_VIEW_DIR := $(BUILD)/ras_tile/views
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_RUN := $(FLAT)/signoff
+FLAT_TOP_NETLIST := $(FLAT_SIGNOFF)/teruel_ras/layout/final.v
+FLAT_TILE_NETLIST := $(FLAT_SIGNOFF)/ras_tile/layout/final.v
+FLAT_TOP_DEF := $(FLAT_SIGNOFF)/teruel_ras/layout/final.def
+flat_top_spef = $(FLAT_SIGNOFF)/teruel_ras/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+flat_tile_spef = $(FLAT_SIGNOFF)/ras_tile/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+# Sign-off's outputs have no rule here: the scripts fail on a missing one.
+# The empty rule keeps the Makefile's pattern rules of the flow's stages
+# from taking sign-off's layout for one of them.
+FLAT_INPUTS :=
+$(FLAT_TOP_DEF): ;
+else ifeq ($(FLAT_SOURCE),flow)
+FLAT_RUN := $(FLAT)/$(FLAT_STAGE)
 FLAT_TOP_DIR := $(if $(filter final,$(FLAT_STAGE)),$(BUILD)/teruel_ras/views,$(FLAT)/teruel_ras_$(FLAT_STAGE))
-FLAT_INPUTS := $(FLAT_TOP_DIR)/teruel_ras.v $(TILE_VIEW_DIR)/ras_tile.v
+FLAT_TOP_NETLIST := $(FLAT_TOP_DIR)/teruel_ras.v
+FLAT_TILE_NETLIST := $(TILE_VIEW_DIR)/ras_tile.v
+FLAT_TOP_DEF := $(BUILD)/teruel_ras/$(FLAT_STAGE).def
+flat_top_spef = $(FLAT_TOP_DIR)/teruel_ras_$(1).spef
+flat_tile_spef = $(TILE_VIEW_DIR)/ras_tile_$(1).spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TILE_VIEW_DIR)/ras_tile_$(corner).lib)
+else
+$(error FLAT_SOURCE is '$(FLAT_SOURCE)', not signoff or flow)
+endif
 # $(1) corner
-flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/teruel_ras.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/teruel_ras_$(1).spef \
-	FLAT_TILE_NETLIST=$(TILE_VIEW_DIR)/ras_tile.v FLAT_TILE_SPEF=$(TILE_VIEW_DIR)/ras_tile_$(1).spef
+flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(1)) \
+	FLAT_TILE_LIB=$(TILE_VIEW_DIR)/ras_tile_$(1).lib
 
 .PHONY: flat-timing flat-timing-fault insertion insertion-fault
 
@@ -303,17 +336,31 @@ define flat_fault_session
 	fi
 endef
 
+# $(1) mode, $(2) corner: the flat session, then one with the tile's Liberty
+# view in place of its netlist, which compares the two pin by pin and judges
+# no slack.
+define flat_pair
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/flat_$(1)_$(2).log,FLAT_VIEW=flat FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2)) FLAT_OUT=$(FLAT_RUN),flat_timing $(1) $(2)); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/model_$(1)_$(2).log,FLAT_VIEW=model FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2)) FLAT_OUT=$(FLAT_RUN),flat_model $(1) $(2)); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1));
+endef
+
 # Every mode at both corners: setup at the slow one, hold at the fast one.
-# The figures of all sessions go into one summary.
+# The tables of all sessions go into one report.
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach view,flat model,$(FLAT_RUN)/report_$(mode)_$(corner)_$(view).txt)))
+
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_RUN)
-	@rm -f $(FLAT_RUN)/summary_*.txt $(FLAT_RUN)/flat_timing.txt
-	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  $(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/flat_$${mode}_$$corner.log,FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call flat_inputs,$$corner) FLAT_OUT=$(FLAT_RUN),flat_timing $$mode $$corner); \
-	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	done; done; \
-	cat $(FLAT_RUN)/summary_*.txt > $(FLAT_RUN)/flat_timing.txt; \
-	echo "flat-timing on $(FLAT_STAGE): $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) sessions failed (figures in $(FLAT_RUN)/flat_timing.txt)"; \
+	@rm -f $(FLAT_RUN)/report_*.txt $(FLAT_RUN)/pins_*.txt $(FLAT_RUN)/flat_timing.txt
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_pair,$(mode),$(corner)))) \
+	{ echo "Flat timing of teruel_ras with ras_tile as its module, on the $(FLAT_SOURCE) inputs:"; \
+	  $(foreach corner,$(FLAT_CORNERS),echo "  $(corner): $(FLAT_TOP_NETLIST), $(call flat_top_spef,$(corner)), $(FLAT_TILE_NETLIST), $(call flat_tile_spef,$(corner)), $(TILE_VIEW_DIR)/ras_tile_$(corner).lib";) \
+	  echo; \
+	  for file in $(FLAT_REPORTS); do cat $$file 2> /dev/null || echo "no report: $$file"; done; \
+	} > $(FLAT_RUN)/flat_timing.txt; \
+	echo "flat-timing on $(FLAT_SOURCE): $$failed of $(words $(FLAT_REPORTS)) sessions failed (tables in $(FLAT_RUN)/flat_timing.txt)"; \
 	[ $$failed -eq 0 ]
 
 insertion: $(FLAT_INPUTS)
@@ -325,9 +372,11 @@ insertion: $(FLAT_INPUTS)
 # PLANTED FAULTS
 # For the flat timing: a copy of the constraints with 0.6 ns of hold
 # uncertainty, which the fast corner must fail; u_tile2's parasitics ten
-# times over, which must fail setup inside u_tile2 at the slow corner; and
+# times over, which must fail setup inside u_tile2 at the slow corner;
 # u_tile2's parasitics with every other net dropped, which the annotation
-# must find in that tile.
+# must find in that tile; and a copy of the constraints with a false path
+# through u_tile2's carry-in pins, which leaves a third of the band carry's
+# last stage untimed.
 FLAT_FAULTS := $(FLAT_RUN)/faults
 
 $(FLAT_FAULTS)/hold.sdc: flow/teruel_ras/func.sdc
@@ -335,16 +384,20 @@ $(FLAT_FAULTS)/hold.sdc: flow/teruel_ras/func.sdc
 	sed 's/^set_clock_uncertainty -hold 0.05 /set_clock_uncertainty -hold 0.6 /' $< > $@
 	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
 
-$(FLAT_FAULTS)/ras_tile_scaled.spef: $(TILE_VIEW_DIR)/ras_tile_slow.spef
+$(FLAT_FAULTS)/cin_false.sdc: flow/teruel_ras/func.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo 'set_false_path -through [get_pins u_tile2/cin_data*]'; } > $@
+
+$(FLAT_FAULTS)/ras_tile_scaled.spef: $(call flat_tile_spef,slow)
 	@mkdir -p $(@D)
 	awk '/^\*D_NET/ { $$3 *= 10 } /^\*(CAP|RES)$$/ { scale = 1 } /^\*(CONN|END)$$/ { scale = 0 } \
 	  scale && /^[0-9]/ { $$NF *= 10 } { print }' $< > $@
 
-$(FLAT_FAULTS)/ras_tile_half.spef: $(TILE_VIEW_DIR)/ras_tile_slow.spef
+$(FLAT_FAULTS)/ras_tile_half.spef: $(call flat_tile_spef,slow)
 	@mkdir -p $(@D)
 	awk '/^\*D_NET/ { net++; drop = net % 2 == 0 } !drop { print } /^\*END$$/ { drop = 0 }' $< > $@
 
-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/ras_tile_scaled.spef $(FLAT_FAULTS)/ras_tile_half.spef
+flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/cin_false.sdc $(FLAT_FAULTS)/ras_tile_scaled.spef $(FLAT_FAULTS)/ras_tile_half.spef
 	@failed=0; \
 	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/hold.log,FLAT_CORNER=fast FLAT_SDC=$(FLAT_FAULTS)/hold.sdc $(call flat_inputs,fast) FLAT_OUT=$(FLAT_FAULTS)/hold,,hold_func_fast: ); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
@@ -352,14 +405,16 @@ flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/ras_til
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/half.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_half.spef FLAT_OUT=$(FLAT_FAULTS)/half,,parasitics: .*u_tile2 [1-9]); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/cin_false.log,FLAT_CORNER=slow FLAT_SDC=$(FLAT_FAULTS)/cin_false.sdc $(call flat_inputs,slow) FLAT_OUT=$(FLAT_FAULTS)/cin_false,,setup_func_slow_carry_cin: .*, 272 of 408 registers); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
 # For the insertion check: a copy of the top with four delay cells ahead of
 # u_tile2's clock pin, on estimated wires.
-$(FLAT_FAULTS)/tile2_clock/teruel_ras.v: $(BUILD)/teruel_ras/$(FLAT_STAGE).odb scripts/insertion_fault.tcl
+$(FLAT_FAULTS)/tile2_clock/teruel_ras.v: $(FLAT_TOP_DEF) scripts/insertion_fault.tcl
 	@mkdir -p $(@D)
-	FAULT_STAGE=$(FLAT_STAGE) FAULT_OUT=$(@D) $(CHECK_LAYOUT) scripts/insertion_fault.tcl > $(@D)/fault.log 2>&1
+	FAULT_DEF=$< FAULT_OUT=$(@D) $(CHECK_LAYOUT) scripts/insertion_fault.tcl > $(@D)/fault.log 2>&1
 
-insertion-fault: $(FLAT_FAULTS)/tile2_clock/teruel_ras.v $(TILE_VIEW_DIR)/ras_tile.v
-	@$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/tile2_clock/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=$(<D)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(TILE_VIEW_DIR)/ras_tile.v FLAT_TILE_SPEF=$(TILE_VIEW_DIR)/ras_tile_slow.spef FLAT_OUT=$(<D),,top_tree: ); \
+insertion-fault: $(FLAT_FAULTS)/tile2_clock/teruel_ras.v $(FLAT_INPUTS)
+	@$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/tile2_clock/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=$(<D)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,slow) FLAT_OUT=$(<D),,top_tree: ); \
 	[ $$passed -eq 1 ]
