@@ -313,6 +313,81 @@ route-check-fault:
 	  echo "the route check passed a router violation"; exit 1; fi
 	grep -q "^FAIL ras_tile drc" $(BUILD)/faults/route_check.txt
 
+# HAND-OFF
+# The finished levels as chip integration takes them, gathered into
+# $(HANDOFF_DIR) with a manifest: the layouts, the tile's abstract and timing
+# models, both netlists of each level, the parasitics of each corner, the
+# constraints of every mode, and the reports of sign-off and of the own
+# checks. It runs no sign-off, and the manifest gives the run that judged
+# each level. The physical netlists and the constraints are written in
+# sessions of their own, and each mode's constraints are read back alone in
+# a fresh one. A failed read-back is left to the manifest, which lists every
+# session's result and fails on it, on a missing file, and on two corners
+# whose parasitics are one extraction.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR).work
+HANDOFF_FAULTS = $(HANDOFF_DIR).faults
+HANDOFF_MODES := $(foreach level,$(LEVELS),$(addprefix $(level):,$(basename $(notdir $(wildcard flow/$(level)/*.sdc)))))
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def) $(TILE_VIEWS) \
+	$(BUILD)/ras_tile/views/ras_tile.v $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).spef) $(TOP_VIEWS)
+# $(1) level, $(2) mode, $(3) constraints file
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) HANDOFF_WORK=$(HANDOFF_WORK) \
+	$(CHECK_LAYOUT) scripts/write_handoff_sdc.tcl
+
+.PHONY: handoff handoff-sdc-fault handoff-spef-fault
+
+handoff: $(HANDOFF_INPUTS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,$(LEVELS)) $(HANDOFF_WORK)
+	for level in $(LEVELS); do \
+	  NETLIST_DB=$(BUILD)/$$level/final.odb NETLIST_OUT=$(HANDOFF_DIR)/$$level/$$level.pg.v NETLIST_POWER=1 \
+	    $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(HANDOFF_WORK)/$${level}_netlist.log 2>&1; \
+	done
+	for pair in $(HANDOFF_MODES); do \
+	  level=$${pair%%:*}; mode=$${pair#*:}; sdc=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc; \
+	  $(call handoff_sdc,$$level,$$mode,$$sdc) > $(HANDOFF_WORK)/$${level}_$$mode.write.log 2>&1; \
+	  HANDOFF_READBACK=1 $(call handoff_sdc,$$level,$$mode,$$sdc) > $(HANDOFF_WORK)/$${level}_$$mode.readback.log 2>&1 || true; \
+	done
+	python3 scripts/handoff_manifest.py --gather --build $(BUILD) --out $(HANDOFF_DIR) --work $(HANDOFF_WORK)
+
+# Planted faults, on the set that make handoff left. The tile's func
+# constraints with the sign-off procedures sourced again, with their output
+# delays dropped, and with ideal clocks: the read-back must fail on each,
+# the last on the slack that the outputs gain. A linked copy of the set
+# whose top has the slow parasitics as its fast ones: the manifest must
+# refuse it.
+HANDOFF_TILE_SDC = $(HANDOFF_DIR)/ras_tile/ras_tile_func.sdc
+
+handoff-sdc-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	{ echo "source $(SIGNOFF_HOME)/sdc.tcl"; cat $(HANDOFF_TILE_SDC); } > $(HANDOFF_FAULTS)/sourced.sdc
+	test $$(grep -c '^set_output_delay ' $(HANDOFF_TILE_SDC)) -gt 0
+	grep -v '^set_output_delay ' $(HANDOFF_TILE_SDC) > $(HANDOFF_FAULTS)/open_outputs.sdc
+	test $$(grep -c '^set_propagated_clock ' $(HANDOFF_TILE_SDC)) -gt 0
+	grep -v '^set_propagated_clock ' $(HANDOFF_TILE_SDC) > $(HANDOFF_FAULTS)/ideal_clocks.sdc
+	@failed=0; for fault in sourced:no_source open_outputs:unconstrained_endpoints ideal_clocks:setup_to_outputs; do \
+	  name=$${fault%%:*}; expect=$${fault#*:}; status=0; \
+	  HANDOFF_READBACK=1 $(call handoff_sdc,ras_tile,func,$(HANDOFF_FAULTS)/$$name.sdc) \
+	    > $(HANDOFF_FAULTS)/$$name.log 2>&1 || status=$$?; \
+	  grep "^FAIL " $(HANDOFF_FAULTS)/$$name.log || true; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL $$expect:" $(HANDOFF_FAULTS)/$$name.log; then \
+	    echo "$$name: the read-back failed on the fault, as it must"; \
+	  else \
+	    echo "$$name: the read-back did not fail on the fault, exit $$status (see $(HANDOFF_FAULTS)/$$name.log)"; failed=1; \
+	  fi; \
+	done; [ $$failed -eq 0 ]
+
+handoff-spef-fault:
+	rm -rf $(HANDOFF_FAULTS)/spef
+	@mkdir -p $(HANDOFF_FAULTS)
+	cp -as $(abspath $(HANDOFF_DIR)) $(HANDOFF_FAULTS)/spef
+	rm -f $(HANDOFF_FAULTS)/spef/MANIFEST.txt
+	ln -sf $(abspath $(HANDOFF_DIR))/teruel_ras/teruel_ras_slow.spef $(HANDOFF_FAULTS)/spef/teruel_ras/teruel_ras_fast.spef
+	if python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF_FAULTS)/spef --work $(HANDOFF_WORK) \
+	    > $(HANDOFF_FAULTS)/spef.txt; then \
+	  echo "the manifest passed a set with the slow parasitics as the fast ones"; exit 1; fi
+	grep "^FAIL parasitics teruel_ras: the fast corner's SPEF holds the slow corner's" $(HANDOFF_FAULTS)/spef.txt
+
 # CI
 # Sign-off's checks of the sources, benches, coverage and mutants; the model;
 # both levels at full size to GDS with the router's results checked; the
