@@ -72,7 +72,10 @@ Bench records
 - ``bench_rate.rst``: the workload's frame rate from the first expander at
   ``W = 32`` to the 92-frame workload at ``W = 17``, commit by commit.
 - ``conforming_rate.rst``: the conforming run over 16 random stripes whose
-  cells place many single-rectangle leaves, which reads 43.41 on the frozen
+  cells place many single-rectangle leaves, which reads 49.16 on the frozen
   RTL, and where the walker's cycles go.
+- ``conforming_fix.rst``: the per-frame bound of a walker that reads one
+  library group a cycle, and the leaf look-ahead that was tried and not
+  taken.
 - ``r07_routing.rst``: the clock trees, the tile routed to GDS with its views,
   and the top stopped at global routing by the congestion across the centre.

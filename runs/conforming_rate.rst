@@ -11,62 +11,113 @@ pixel against the reference model, measures each stripe on its own by the
 workload's formula, prints ``FIGURE conforming_rate_pct`` for the lowest
 stripe and fails below 100.
 
-The case is generated from seed 8100. Each stripe has 16 to 24 frames and a
-depth of 2 to 8, and every cell places 2 to 7 single-rectangle leaves and the
-cell of the level below. The leaves of a stripe come from a pool of 1 to 12,
-so some cells repeat a leaf and others hold distinct ones. The model gives no
-flag for any stripe, ``SLOW`` included.
+The case is generated from seed 8100. Each stripe has 16, 20 or 24 frames,
+so that it ends on a whole output pair, and a depth of 2 to 8. Every cell
+places 2 to 7 single-rectangle leaves and the cell of the level below. The
+leaves of a stripe come from a pool of 1 to 12, so some cells repeat a leaf
+and others hold distinct ones. The model gives no flag for any stripe,
+``SLOW`` included. The run fails at once if a stripe of the case holds a part
+pair.
 
 Result
 ------
 
-We ran the bench on the RTL of ``dc89cfb`` (unchanged since the freeze at
-``820f041``) with the bench and cases of this record. The conforming run
-fails. Every pixel of its 324 frames matched, and the other eleven runs pass.
-The workload still reads 100.00, the throttled run 12.68 and both reuse
-stripes 100.00.
-The simulator and Verilator print the same rates. Once built, the run takes
-0.3 to 0.6 s in Verilator, and 1.6 to 1.8 s in the simulator with its
-compile, against the bench's 40 s.
+We ran every bench run in the simulator on the RTL of ``d92adae`` (unchanged
+since the freeze at ``820f041``) with the bench and cases of this record. The
+conforming run fails. Every pixel of its 312 frames matched, and the other
+eleven runs pass. The workload still reads 100.00, the throttled run 12.68
+and both reuse stripes 100.00. The conforming run takes 0.9 to 1.4 s in the
+simulator with its compile.
 
 ::
 
-   FIGURE conforming_rate_pct 43.41
-   BENCH FAIL conforming: case conforming stripe 3 reads 43.41%, a conforming stripe must read 100 (cycle 27906)
+   FIGURE conforming_rate_pct 49.16
+   BENCH FAIL conforming: case conforming stripe 12 reads 49.16%, a conforming stripe must read 100 (cycle 24537)
 
 ``signoff run signoff/teruel_ras.toml --only design,bench`` gives::
 
    PASS  design       14 of 14 items passed, 2 s
-   FAIL  bench        15 of 16 items passed, 28 s
-           fail run/test=conforming: BENCH FAIL conforming: case conforming stripe 3 reads 43.41%, ...
+   OPEN  bench        15 of 16 items passed, 23 s
+           fail run/test=conforming: BENCH FAIL conforming: case conforming stripe 12 reads 49.16%, ...
+   figures: bench_rate_pct=100 bench_throttled_rate_pct=12.68
 
-======  ======  =====  ====  =====  ==========  =======  ========  ======
-stripe  frames  depth  leaf  cells  root        records  mean R_f  rate
-                       pool         placements
-======  ======  =====  ====  =====  ==========  =======  ========  ======
-0       17      6      2     8      53          130      17.9      81.58
-1       23      5      10    10     68          173      19.7      51.16
-2       18      3      10    5      29          95       14.5      55.20
-3       19      8      10    13     60          192      18.8      43.41
-4       24      3      3     5      29          87       15.0      93.40
-5       20      6      6     9      35          115      16.9      64.59
-6       19      4      6     5      32          81       16.6      77.25
-7       23      2      9     3      121         158      19.9      64.23
-8       24      2      6     3      84          120      19.0      61.99
-9       24      3      12    3      33          80       18.8      67.13
-10      22      7      12    10     34          147      17.4      49.43
-11      21      7      6     12     52          161      21.0      64.01
-12      17      8      4     16     36          171      15.7      48.94
-13      19      4      11    6      31          101      20.8      53.24
-14      18      5      6     6      20          95       12.0      81.44
-15      16      2      10    2      45          83       18.4      53.37
-======  ======  =====  ====  =====  ==========  =======  ========  ======
+A walker that reads one library group a cycle expands at most one instance a
+cycle, so full rate needs ``I_f <= max(2 R_f, 2W)`` in every frame, give or
+take what the 16-entry rectangle FIFO carries between frames (Conforming
+stripes below full rate, Bound). ``I_f`` is the number of instances the
+model's walk of frame ``f`` expands. The table gives, for each stripe, the
+frame where ``I_f`` comes closest to that budget or passes it furthest. The
+generator prints the same figures.
 
-No stripe reaches 100. ``W`` is 17, so a frame with more than 17 rectangles
-is bound by rectangles.
+======  ======  =====  ====  =====  ==========  =======  ========  =====  =====  ==========  ======
+stripe  frames  depth  leaf  cells  root        records  mean R_f  worst  I_f    max(2 R_f,  rate
+                       pool         placements                     frame         2W)
+======  ======  =====  ====  =====  ==========  =======  ========  =====  =====  ==========  ======
+0       16      6      2     8      61          138      16.6      10     23     34          97.14
+1       16      5      1     8      53          110      22.5      2      21     34          78.29
+2       16      3      12    4      18          86       13.3      14     21     36          63.54
+3       20      8      7     15     22          167      21.5      7      51     62          72.03
+4       20      3      12    4      18          82       14.9      10     17     34          72.13
+5       20      6      6     8      26          116      19.5      4      33     48          67.41
+6       24      4      8     6      30          98       13.2      2      19     34          64.47
+7       16      2      11    3      17          73       17.8      4      26     34          55.17
+8       16      2      12    1      17          52       9.4       8      18     36          85.34
+9       24      3      4     4      41          86       15.8      3      24     36          71.66
+10      20      7      11    9      25          123      15.2      17     37     36          52.97
+11      20      7      2     11     39          126      20.6      12     29     34          66.99
+12      16      8      3     13     40          133      21.9      1      26     36          49.16
+13      24      4      7     5      48          98       17.3      17     32     44          56.61
+14      24      5      5     9      97          188      17.1      1      25     34          64.64
+15      20      2      11    2      39          80       20.4      5      32     34          76.66
+======  ======  =====  ====  =====  ==========  =======  ========  =====  =====  ==========  ======
+
+``W`` is 17, so a frame with more than 17 rectangles is bound by rectangles.
+Only stripe 10 breaks the bound, by one instance in frame 17, which lies in
+its measured frames (8 to 19). The other 15 stripes keep it, and none of them
+reads 100 either. They read 49.16 to 97.14, so the walker, not the bound,
+sets the figure.
+
+Frame counts
+------------
+
+The first case (``f28dc36``) drew 16 to 24 frames a stripe, and 11 of its 16
+stripes ended in a part pair. The formula then times the stripe from the first
+beat of frame 4 to that of its last pair-opening frame ``b``, and frame ``b``
+can't stream until the pair before it has streamed all ``8W`` beats. The
+frames after ``b`` are credited with only their own work, so a part pair that
+needs fewer than ``8W`` cycles caps the figure whatever the design does. From
+the counts of ``rects.hex``, 8 of the 11 stripes were capped, at 80.3 to
+95.2. The other three, stripe 3 among them, had at least ``8W`` cycles of work
+in their last part pair, so the 43.41 of stripe 3 was the design's.
+
+The generator now draws 4, 5 or 6 whole pairs a stripe with the same seed,
+and the conforming run checks that every stripe's frame count is a multiple
+of ``PAIR_FRAMES``. That check failed on the first case's files (a scratch
+run), at stripe 0 of 17 frames. The stripes are therefore new, and their
+numbers don't match those of the first case. No other case changed, and
+``python3 tests/gen_cases.py --check`` passes. The workload (92 frames), the
+throttled case (12) and the reuse stripes (16 each) already held whole pairs.
+
+=================================  ============  ============
+figure                             first case    this case
+=================================  ============  ============
+frames                             324           312
+stripes ending in a part pair      11            0
+``conforming_rate_pct``            43.41         49.16
+lowest stripe                      3             12
+stripes above ``I_f`` budget       2 (3, 10)     1 (10)
+stripes at 100                     0             0
+mean of the 16 stripe rates        63.1          68.4
+=================================  ============  ============
+
+Both columns come from the simulator on the frozen RTL.
 
 Where the walker's cycles go
 ----------------------------
+
+The accounting in this section and the next two was made on the first case,
+and the stripe numbers are its own. It was not repeated on the present case.
+Its rate column includes the part-pair cap of stripes 10 and 12.
 
 We sampled the walker's state every cycle of each stripe's walk, from the
 stripe's start to its last frame end, with a monitor of our own bound into
@@ -207,7 +258,8 @@ cell of 4 distinct leaves, array elements across frame edges  16       43     72
   even when every group is cached, from the fixed cycles of each frame.
 - A cell whose body and leaves lie in more than four groups loses 16 to
   21%. The stripes of the ``conforming`` case hold several such cells a
-  frame, many of them deep, and lose 7 to 57%.
+  frame, many of them deep. Those of the first case lost 7 to 57%, and
+  those of the present case lose 3 to 51%.
 - Each level of one-REF cells above the leaves' cell costs a HEADER cycle an
   instance. At eight levels the groups of the stack also miss.
 - Many single root placements of one rectangle each are bound by the root
@@ -234,6 +286,12 @@ Not checked
 - The bounds above are estimates from the counts, not simulations of a
   changed design. No RTL change and no other cache size was tried.
 - The conforming case runs only with ``pix_ready`` held at 1, at ``W`` = 17.
+- The present case ran in the simulator only. Verilator and the monitor
+  were not run on it.
+- The ``I_f`` column comes from the model's counts. The walker's own cycles
+  in those frames were not traced.
+- The frame-count check was seen to fail once, on the first case's files in
+  a scratch folder. No make target plants that input.
 - Coverage, mutants and the gate-level runs were not run. They need every
   run to pass, and the conforming run fails on this RTL.
 - Sign-off allows twelve bench runs, so the two random runs are now one run

@@ -775,8 +775,15 @@ module teruel_ras_tb;
       int lowest;
       string p;
       load_case("conforming");
-      for (int s = 0; s < n_stripes; s++)
+
+      // A stripe that ends in a part pair would be timed over a whole pair's streaming and credited with
+      // the work of a part pair, so each stripe must hold whole pairs.
+      for (int s = 0; s < n_stripes; s++) begin
         if (stripe_flags[s] != 0) fail($sformatf("case conforming: stripe %0d is not conforming", s));
+        if (stripe_frames[s] % PAIR_FRAMES != 0)
+          fail($sformatf("case conforming: stripe %0d has %0d frames, not whole pairs of %0d", s, stripe_frames[s],
+                         PAIR_FRAMES));
+      end
       pix_mode = READY_HIGH;
       run_pipelined();
       measure_stripes(work, taken, lowest);

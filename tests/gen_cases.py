@@ -1051,13 +1051,14 @@ def case_conforming(width):
     stripes = max(7, 272 // width)              # about 11,000 pixel beats at any W, every depth at least once
     depths = [2 + number % 7 for number in range(stripes)]
     rng.shuffle(depths)
-    case = Case("conforming", "{} random conforming stripes of 16 to 24 frames (seed 8100), each of a depth "
+    case = Case("conforming", "{} random conforming stripes of 16, 20 or 24 frames (seed 8100), each of a depth "
                 "from 2 to 8, whose cells place 2 to 7 single-rectangle leaves and the cell of the level below. "
                 "The leaves of a stripe come from a pool of 1 to 12, so that some cells repeat a leaf and "
                 "others hold distinct ones. Up to three wide root arrays, and frames bound by rectangles "
                 "mixed with frames bound by columns. Each stripe must read 100 on its own.".format(stripes))
+    # Whole output pairs only, as a stripe's last pair-opening frame waits for the pair before it to stream out
     for depth in depths:
-        frames = rng.randint(16, 24)
+        frames = 4 * rng.randint(4, 6)
         layout, leaves, cells = leafy_stripe(rng, frames, width, depth)
         case.add(layout.records(), frames)
         case.summaries.append((frames, depth, leaves, cells, len(layout.root.uses()), layout.record_count()))
@@ -1186,10 +1187,15 @@ def generate(target, width):
             for number, ((frames, depth, leaves, cells, placements, records), result) in enumerate(
                     zip(case.summaries, results)):
                 counts = [frame.rects for frame in result.frames]
+
+                # One instance a walker cycle, so full rate needs I_f <= max(2 R_f, 2W) in every frame
+                budgets = [max(2 * frame.rects, 2 * width) for frame in result.frames]
+                worst = min(range(frames), key=lambda f: (budgets[f] - result.frames[f].instances, f))
                 print("conforming stripe {:2}: {:2} frames, depth {}, {:2} leaves, {:2} cells, {:3} root "
-                      "placements, {:4} records, R_f {:.1f} mean, {} above W".format(
+                      "placements, {:4} records, R_f {:.1f} mean, {} above W, I_f {} against {} in frame {}{}".format(
                     number, frames, depth, leaves, cells, placements, records, sum(counts) / len(counts),
-                    sum(count > width for count in counts)))
+                    sum(count > width for count in counts), result.frames[worst].instances, budgets[worst], worst,
+                    ", over" if result.frames[worst].instances > budgets[worst] else ""))
     (target / "README.rst").write_text(readme(width, summaries))
 
 
