@@ -1,8 +1,79 @@
 Integration notes
 =================
 
-Teruel-RAS is delivered as one hardened block, ``teruel_ras``, with the four
-tiles inside it. These notes give what the chip around it must provide.
+Teruel-RAS is delivered as one hardened block, ``teruel_ras``, of 2232.48 x
+2203.74 um in IHP SG13G2. It holds four placements of the tile
+(``ras_tile``, instances ``u_tile0`` to ``u_tile3``) and eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. These notes give what the chip
+around it must provide and what it can take from the hand-off. The figures
+are those of run r09 unless another source is named. The block is not
+signed off yet, and the items still open are listed at the end.
+
+Instantiation
+-------------
+
+The chip instantiates the module ``teruel_ras`` with the ports of the
+interface specification, Top ports, and its two supplies ``VDD`` and
+``VSS``. ``make handoff`` gathers the finished levels into
+``build/handoff`` with a ``MANIFEST.txt`` that names the commit and the
+sign-off run of each level, and fails on a missing file, on constraints that
+do not read back alone and on two corners whose parasitics are one
+extraction.
+
+=====================================  ==========================================
+file                                   contents
+=====================================  ==========================================
+``teruel_ras/teruel_ras.gds``,         layout in GDS, DEF and the layout
+``.def``, ``.odb``                     tool's database
+``teruel_ras/teruel_ras.v``            logical netlist, without fill
+``teruel_ras/teruel_ras.pg.v``         physical netlist, with fill and supply
+                                       connections
+``teruel_ras/teruel_ras_CORNER.spef``  parasitics at ``slow``, ``typ`` and
+                                       ``fast``
+``teruel_ras/teruel_ras_MODE.sdc``     stand-alone constraints of ``func``,
+                                       ``shift`` and ``mbist``
+``ras_tile/ras_tile.lef``              the tile's abstract
+``ras_tile/ras_tile_CORNER.lib``       the tile's timing models (see Tile
+                                       timing models)
+``ras_tile/...``                       the tile's GDS, DEF, database, both
+                                       netlists, parasitics and constraints
+``signoff/``, ``checks/``              reports of sign-off and of our own
+                                       checks
+=====================================  ==========================================
+
+No abstract or timing model of ``teruel_ras`` itself is written yet. The
+chip reads the block's DEF or database for its physical view and times it
+with its netlist and parasitics, with the tile's models or its netlist
+inside. The SRAM views come from the kit.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the
+north and south edges, as placed by ``flow/teruel_ras/pins.tcl``. The spans
+below are read from the final DEF of run r09, in um from the south-west
+corner.
+
+=====  ======  ====================================================  ===================
+edge   layer   ports                                                 span
+=====  ======  ====================================================  ===================
+west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 882.0 to 1101.7
+               ``layout_tlast``, ``layout_tready``
+west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 1102.1 to 1321.7
+east   Metal3  ``pix_data[39:0]``                                    y 865.2 to 881.6
+east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1322.2 to 1339.8
+               ``pix_ready``
+north  Metal4  ``clk_core``, ``rst_core_n``, ``test_mode``,          x 976.5 to 1256.2
+               ``scan_en``, ``scan_in[39:0]``
+south  Metal4  ``scan_out[39:0]``, ``mbist_en``, ``mbist_done``,     x 978.2 to 1251.6
+               ``mbist_fail``
+=====  ======  ====================================================  ===================
+
+The west pins leave in the middle of the cell-library arm, the layout
+stream in its lower half and the AXI4-Lite in its upper half. The east pins
+leave through the two channels of the buffer arm. The north and south pins
+lie on the ends of the vertical bar between the tiles. ``VDD`` and ``VSS``
+are the upright TopMetal1 straps over the whole block (see Power).
 
 Clocks
 ------
@@ -14,12 +85,55 @@ Clocks
   times the two clocks together, so the skew between the two clock ports
   must stay within 100 ps at every corner, in either direction. The
   constraints add those 100 ps to the setup and hold uncertainty of every
-  path between the clocks.
+  path between the clocks (0.3 ns setup and 0.15 ns hold against 0.2 and
+  0.05 ns within one clock). In scan shift both clocks run at 25 MHz in
+  phase, with the same 100 ps.
 - Port budgets count from the mean clock arrival at the block's port
   registers, not from the clock port. The neighbours' clocks (host receiver,
   beam driver, configuration master) must arrive at their own port
-  registers at that mean arrival, within the spread given by the sign-off
-  clock report of the release.
+  registers at that mean arrival, within the spread below.
+
+Mean clock arrival from the clock port, in ns:
+
+==========================================  =======  =======  =======  ===========================
+sinks                                       slow     typ      fast     source (run r09)
+==========================================  =======  =======  =======  ===========================
+top, ``clk_core``, 259 port registers       2.133    1.370    0.934    sign-off, clocks check
+top, ``clk_cfg``, 68 port registers         2.100    1.306    0.887    sign-off, clocks check
+top, ``clk_core``, all 12,309 flops         2.054    -        0.907    flow, final clock reports
+top, ``clk_cfg``, all 90 flops              2.178    -        0.920    flow, final clock reports
+tile, ``clk_core``, 347 port registers      1.183    0.761    0.518    sign-off, clocks check
+tile, ``clk_core``, all 3,478 flops         1.163    -        0.507    flow, final clock reports
+==========================================  =======  =======  =======  ===========================
+
+The flow's clock reports cover the slow and fast corners only. Sign-off's
+slow corner takes 12% more wire capacitance than the flow's extraction,
+which is why its arrivals are the later ones. Sign-off puts the
+farthest ``clk_core`` port register of the top 0.107, 0.117 and 0.121 ns
+from the mean at slow, typ and fast (limit 0.5 ns), and the farthest
+``clk_cfg`` one within 0.009 ns. In the tile the figure is 0.066 ns at most
+(limit 0.3 ns).
+
+The insertion delay is checked by our flat insertion check
+(``scripts/check_insertion.tcl``) on the whole hierarchy at the slow corner,
+in the functional mode:
+
+===============================  ===========  ==================  ==================
+figure                           limit (ns)   flow's extraction   sign-off's
+                                                                  extraction
+===============================  ===========  ==================  ==================
+latest flop or SRAM pin          4.6          2.12                2.37
+top's tree to the tile pins      2.2          0.88                0.99
+tile's own tree                  2.0          1.18 to 1.21        1.25 to 1.28
+top flops from the tiles' mean   within 0.3   -0.02 to +0.12      -0.02 to +0.20
+SRAM pins from the tiles' mean   within 0.3   -0.22 to +0.04      -0.22 to +0.06
+``clk_cfg`` flops from the       within 0.3   +0.15 to +0.16      -0.01 to +0.01
+``clk_core`` flops' mean
+===============================  ===========  ==================  ==================
+
+Both columns are of run r09, the first on the flow's views and the second on
+sign-off's netlists and parasitics. The SRAM clock pins are clocked
+0.25 ns ahead of the top's flops on purpose, for read slack.
 
 Port budgets
 ------------
@@ -34,23 +148,231 @@ interface          clock          outside delay, input and output
 ``mbist_fail``
 =================  =============  ==================================
 
+- Every input is timed as driven by an ``sg13g2_buf_4`` and every output
+  with a load of 20 fF.
+- The outside delays run from 0 ns for hold to the figure above for setup.
+- ``rst_core_n`` and ``rst_cfg_n`` are bounded at 3.2 ns from the port to
+  their synchronizers, with clock latency ignored, and have no hold
+  requirement.
+- In scan shift the tester drives and samples every port 10 ns from its
+  clock's edge, the AXI4-Lite ports and ``rst_cfg_n`` against ``clk_cfg``
+  and all others against ``clk_core``.
+
 Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously, low, and may
-be released at any time; each is synchronized inside the block. Either can
-be asserted alone. What each does alone is given in the specification,
-Clocks, resets and modes.
+be released at any time. Each is synchronized inside the block in its own
+domain, and each tile synchronizes ``rst_core_n`` again, so that all tiles
+leave reset on the same cycle. Either can be asserted alone:
 
-Test
-----
+==============  ===========================================================
+reset alone     effect
+==============  ===========================================================
+``rst_core_n``  Every ``clk_core`` flop clears, tiles included. The library
+                and output buffers hold nothing valid, ``layout_tready`` and
+                ``pix_valid`` are low, and sticky flags and counters clear.
+                The ``mbist_en`` synchronizer and the SRAMs' read-data
+                registers are not reset. ``ras_regs`` keeps its
+                configuration and answers an access to a core register with
+                SLVERR, with no effect, until the core is out of reset.
+``rst_cfg_n``   ``ras_regs`` returns to its reset values (``CTRL`` and
+                ``STRIPE`` zero) and its AXI4-Lite outputs are idle. The
+                core ignores commands while it sees ``clk_cfg`` in reset. A
+                stripe in progress runs to its end, and the next one waits
+                for ``CTRL.ENABLE``.
+==============  ===========================================================
 
-- ``mbist_en`` may change only while ``rst_core_n`` is low. BIST is left
-  through a core reset.
-- ``test_mode`` is static in each test; scan shift runs both clocks at
-  25 MHz. The block has 40 scan chains: 32 through the tiles and 8 in the
-  top's own logic, chain 39 holding the ``clk_cfg`` flops.
-- TopMetal2 is free for the chip's own routing and power. The block's
-  drop budget (1.5% a rail) assumes the chip's TopMetal2 supply rails that
-  the specification gives, one of each net every 200 um, crossing the
-  block's TopMetal1 straps; a sparser supply needs its own drop analysis.
+``test_mode`` bypasses both synchronizers, so in scan the tester drives
+every flop's reset directly.
+
+Modes and test
+--------------
+
+========  ======================  =========  ========================
+mode      test_mode / scan_en     mbist_en   clocks
+========  ======================  =========  ========================
+func      0 / 0                   0          both at their periods
+shift     1 / free                0          both at 40 ns (25 MHz)
+mbist     0 / 0                   1          both at their periods
+========  ======================  =========  ========================
+
+``test_mode`` is static in each test. Scan shift runs both clocks at 25 MHz,
+and ``scan_en`` is also the test enable of every clock gate. The block has
+40 scan chains, stitched by location after global placement:
+
+=========  ============================================  ==============
+chains     flops                                         length (flops)
+=========  ============================================  ==============
+0 to 31    tile ``k``'s, on chains ``8k`` to ``8k+7``    434 or 435
+32 to 38   the top's own ``clk_core`` flops              1,758 or 1,759
+39         the top's ``clk_cfg`` flops                   90
+=========  ============================================  ==============
+
+The lengths are from the chain list of our scan check, on the CI build of
+commit ``0ae4f79``, which runs the flow of run r09. They add up to the
+3,478 registers of each tile and 12,399 of the top that sign-off counts in
+run r09. The longest chain needs 1,759 shift cycles, 70.4 us at 25 MHz. In
+run r09 sign-off gives shift mode 9.51 ns of setup slack at slow and
+0.019 ns of hold slack at fast.
+
+Memory BIST runs a March C- on all eight SRAMs in parallel on ``clk_core``.
+
+- ``mbist_en`` may change only while ``rst_core_n`` is low. It passes a
+  two-flop synchronizer, so the mode holds through the core reset that
+  starts or ends BIST.
+- ``mbist_done`` rises when the March ends and stays high until a core
+  reset. ``mbist_fail`` rises with it if any read differed, and is valid
+  while ``mbist_done`` is high. ``CTRL.BIST_INVERT`` inverts the expected
+  words, so that the fail path can be seen to work on good memories.
+- In BIST the functional ports accept nothing. BIST is left through a core
+  reset, after which the library and output buffers hold nothing valid.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid uses no layer
+above TopMetal1, and TopMetal2 is free for the chip's own routing and power.
+
+=====  ==================================================  ====================
+level  grid                                                supply pins
+=====  ==================================================  ====================
+top    Metal1 rails, Metal5 straps of 2.0 um every         TopMetal1 straps,
+       52.92 um (2.2 um every 20.16 um over the SRAMs),    upright, over the
+       TopMetal1 straps of 6.0 um every 40 um              whole height
+tile   Metal1 rails, Metal4 straps of 1.6 um every         Metal5 straps
+       40.32 um, Metal5 straps of 4.0 um every 30.24 um
+=====  ==================================================  ====================
+
+The chip must feed the block through TopMetal2 supply rails that run
+east-west, one rail of each net every 200 um, with ``VDD`` at 50 um plus a
+multiple of 200 um from the block's south edge and ``VSS`` 100 um further.
+The block's feed points are the crossings of these rails with its
+TopMetal1 straps of the same net, 605 for ``VDD`` and 616 for ``VSS``
+(``signoff/teruel_ras.feeds.toml``). Each tile is fed where the top's
+TopMetal1 straps cross its Metal5 straps of the same net, 384 points for
+``VDD`` and 408 for ``VSS`` (``signoff/ras_tile.feeds.toml``). Both sets are
+derived from the finished layouts by ``scripts/feed_points.py``.
+
+The static drop of 3% a rail is shared out as 1.5% in the tile and 1.5% in
+the top, because the drops of the two levels add. Sign-off of run r09, with
+ideal supplies at those feed points:
+
+=====  ========  ================  ================
+level  limit     VDD               VSS
+=====  ========  ================  ================
+tile   1.5%      0.045% (0.54 mV)  0.036% (0.43 mV)
+top    1.5%      0.026% (0.31 mV)  0.030% (0.36 mV)
+=====  ========  ================  ================
+
+These budgets hold only for a chip supply as dense as the rails above, and
+a sparser one needs its own drop analysis. Dynamic drop is not yet
+measured.
+
+Halos and keep-outs
+-------------------
+
+Inside the block the floorplan keeps these spaces free
+(``flow/teruel_ras/setup.tcl`` and ``flow/teruel_ras/floorplan.tcl``):
+
+- a halo of 10 um around every SRAM and every tile, in which no cell is
+  placed;
+- an alley of 50 um without cells between each SRAM column and the west or
+  east die edge, across the height of the horizontal bar (60 um from the
+  core edge, the halo included);
+- a strip 20 um deep along each SRAM's pin edge, just outside the halo,
+  into which that SRAM's read registers are fenced.
+
+At the block's outline the tiles lie flush with the north and south edges,
+and the rows and Metal5 straps of the top stop 4.8 um short of the west and
+east edges. Signals use Metal1 to Metal5 and the grid Metal5 and TopMetal1
+over the whole outline, so the chip may route across the block on
+TopMetal2 alone. The project sets no halo for the chip around the block.
+
+Tile timing models
+------------------
+
+The tile's Liberty models come at slow, typ and fast. Each is to be built
+from that corner's own extraction, with the wire capacitance scaled by 1.12
+at slow and 0.88 at fast as in sign-off's corners. The models assume no
+driving cell, so every input edge is ideal, ``clk_core`` included, and a
+load of 0.020 pF on every output, as in the constraints that they are
+written with. In run r09 all three corners were written on the kit's
+nominal extraction, and the manifest of that hand-off set fails for it,
+because each level's three SPEF files hold one extraction.
+
+Our flat timing (``scripts/flat_timing.tcl``) compares the models with the
+tile's netlist in place, on sign-off's netlists and parasitics of run r09,
+pin by pin. The table gives flat slack minus model slack, in ns, so a
+negative figure means that the model is optimistic.
+
+=========================  ===================  ===================
+tile pins                  slow, setup          fast, hold
+=========================  ===================  ===================
+``tot_data`` (carry        -0.131 to -0.092     +0.023 to +0.034
+totals)
+``cin_data`` (carry-in)    +0.038 to +0.067     -0.050 to -0.039
+``bc_*`` (broadcast)       +0.007 to +0.049     -0.051 to -0.037
+``px_*`` (gather)          -0.145 to +0.026     -0.045 to +0.032
+``rst_core_n``             +0.062               no hold arc in the
+                                                model
+``scan_in``                +0.012 to +0.088     -0.059 to -0.045
+``scan_out``               -0.195 to -0.046     +0.017 to +0.083
+=========================  ===================  ===================
+
+In shift mode the model is 4.20 ns optimistic on ``rst_core_n`` and
+0.25 ns on ``scan_en`` (slow, setup). The models are written in the
+functional mode, where the reset reaches only the tile's synchronizer,
+while in shift ``test_mode`` takes it to every flop. At the 40 ns shift
+period the flat view still leaves 20.41 ns and 15.93 ns of setup slack on
+these pins. These figures are from run r09's layouts with the views on the
+nominal extraction, and will be renewed by the closing run.
+
+Stand-alone constraints
+-----------------------
+
+The hand-off's SDC files are the flow's constraints of each mode as read on
+the routed database at the slow corner, with every computed value written as
+a number, so that they need none of sign-off's procedures. In the set
+gathered on run r09's layouts, every file read back alone in a fresh session
+with the same worst setup and hold slack as the original. Port paths may
+show less slack in them, up to 0.207 ns at the top and 0.111 ns in the tile,
+because a number earns no common-path credit.
+
+Each port delay is its budget moved by the slow corner's clock arrival at a
+register near the mean (top ``clk_core`` early 1.858 ns and late 2.054 ns,
+``clk_cfg`` 1.970 and 2.177 ns, tile ``clk_core`` 1.052 and 1.163 ns). The
+files hold those slow-corner arrivals only. At the fast corner the
+registers' clock arrives about 0.65 ns earlier in the tile and 1.15 ns
+earlier at the top (flow's final clock reports, run r09), so fast-corner
+hold on port paths must be judged with propagated clocks through the
+block's netlist, not with these numbers.
+
+Open items
+----------
+
+``signoff/pending`` lists what still fails, each with its figure:
+
+- Setup at the slow corner: the top misses by 0.097 ns in the functional
+  and BIST modes, on 5 of 26,489 endpoints and 0.289 ns in all (sign-off,
+  run r09). The worst path runs from the walker to the address register of
+  the north-west cell-library bank, where one inverter drives 572 fF of wire
+  to the address registers of all four banks. The flow's own extraction
+  reads +0.19 ns there. None of the four ECO settings tried splits that net,
+  and the best reached -0.095 ns.
+- Our own equivalence proof of the top's final netlist ends undecided on
+  unmatched registers, because synthesis drops 16 bits of a walker register
+  that no output uses but the RTL still reads. With those reads rewritten
+  the proof stops at another register. Sign-off's own equivalence check of
+  the top passes (run r09).
+- The conforming bench run reads a frame rate of 43.41 on the frozen RTL
+  (conforming-rate record), where the workload run reads 100 (sign-off, run
+  r09). On stripes whose cells place many single-rectangle leaves, the
+  walker spends 4.7 to 5.6 cycles on each placed rectangle against the
+  clipper's 2, and the run fails until the expander is changed.
+- Coverage needs every bench run to pass, so it fails while the conforming
+  run does. The other runs reach 99.58% of lines and 99.49% of branches
+  (coverage record).
+- The mutant check fails for the same reason. Without the conforming run it
+  catches 26 of 30 mutants over all modules and 16 of 20 in control logic
+  (mutant record, commit ``cd295af``).
