@@ -111,3 +111,103 @@ Open
   candidates; the cache's data selection is on the walker's deepest path
   already, so either needs its depth counted first.
 - The mutant check was not run, since the RTL is unchanged.
+
+Third attempt
+-------------
+
+We combined the leaf look-ahead of the change above with a larger record
+cache (``WAYS`` of 16) in a scratch copy of the RTL of ``547ae61``, and ran
+every bench run of the top in the simulator on the case of ``63d1818``. Each
+part was also run alone. Since the combination left stripes 3, 10 and 11
+below 100, we counted the walker's cycles frame by frame with a monitor of
+our own bound into the walker (scratch, not committed). Waits for record
+groups were still the largest loss in the heavy frames: 35 cycles in the
+measured frames of stripe 3 and 58 in those of stripe 10. Both stripes hold
+more groups than 16 ways (42 and 31). The next limit was therefore still
+the cache's size, and we ran the combination once more with 32 ways. With 64
+ways every stripe read the same as with 32. None of these changes is
+committed.
+
+Every pixel of the 312 frames matched in all five builds, and the other
+eleven runs passed in each, with the workload at 100.00 and the throttled
+run at 12.68. The figures below come from those runs and from synthesis of
+the top as the ``Makefile`` runs it, with the tile's views of the current
+build. The look-ahead column's cells and levels are those of the change
+above, on the same RTL.
+
+=====================================  ========  ==========  ========  ==========  ==========
+figure                                 frozen    look-ahead  16 ways   both,       both,
+                                       RTL                             16 ways     32 ways
+=====================================  ========  ==========  ========  ==========  ==========
+``conforming_rate_pct``                49.16     54.23       86.69     90.34       96.16
+lowest stripe                          12        12          12        10          10
+stripes at 100, of 16                  0         0           9         13          13
+``rate_pct`` (workload)                100.00    100.00      100.00    100.00      100.00
+expander cells (its five units)        49,630    52,650      69,509    74,961      102,022
+walker cells (without its cache)       16,498    19,240      25,230    30,226      42,602
+record cache cells                     3,605     n/a         14,650    14,627      29,464
+top cells                              66,488    69,561      86,861    92,219      119,949
+logic levels into a walker register    43        47          48        50          54
+worst path, synthesis estimate         +0.03 ns  +0.128 ns   +0.04 ns  +0.14 ns    -0.06 ns
+=====================================  ========  ==========  ========  ==========  ==========
+
+The worst path of the top lies in the walker in every column. With 32 ways
+it runs from ``level`` to ``top_y`` and misses the clock by 0.06 ns in the
+estimate. The top's cell area grows from 3.74 mm2 to 4.13 mm2 for the
+combination with 16 ways and to 4.56 mm2 with 32, against an outline of
+5.1 mm2.
+
+======  ========  ==========  =======  ==========  ==========
+stripe  frozen    look-ahead  16 ways  both,       both,
+        RTL                            16 ways     32 ways
+======  ========  ==========  =======  ==========  ==========
+0       97.14     95.77       100.00   100.00      100.00
+1       78.29     86.10       98.43    100.00      100.00
+2       63.54     68.05       100.00   100.00      100.00
+3       72.03     69.91       93.81    94.46       98.91
+4       72.13     75.10       100.00   100.00      100.00
+5       67.41     69.21       99.63    100.00      100.00
+6       64.47     71.20       100.00   100.00      100.00
+7       55.17     54.51       100.00   100.00      100.00
+8       85.34     90.71       100.00   100.00      100.00
+9       71.66     78.04       100.00   100.00      100.00
+10      52.97     54.98       87.34    90.34       96.16
+11      66.99     70.24       93.06    99.81       99.81
+12      49.16     54.23       86.69    100.00      100.00
+13      56.61     56.84       100.00   100.00      100.00
+14      64.64     69.91       100.00   100.00      100.00
+15      76.66     76.66       96.84    100.00      100.00
+======  ========  ==========  =======  ==========  ==========
+
+With 32 ways the waits are almost gone. Over the measured frames they come to
+0 cycles in stripe 3, 8 in stripe 10 and 1 in stripe 11. What is left is the
+walker's own rate. A leaf that the look-ahead doesn't catch still costs a
+push and a header cycle, two in all, which is exactly the clipper's rate.
+Only 14 of the 214 rectangles of stripe 3 went by the look-ahead, and we did
+not find out why it catches so few there. Cull cycles (18, 37 and 10 in the
+three stripes), the take and the frame end come on top and are never made up
+in a frame bound by rectangles. Stripe 10 also breaks the bound of frame 17
+by one instance, and no walker of one instance a cycle can bring it to 100.
+
+We don't expect more ways to reach 100 on this case. The cache has stopped
+being the limit at 32 ways. The combination at that size costs 52 k cells
+in the expander and 11 more levels into the walker's registers, and it
+misses the clock. The next step is more walker work a cycle, not a larger
+cache:
+
+- A look-ahead that catches every single-rectangle leaf, so that a leaf costs
+  one cycle and the culls and fixed cycles fit in the slack. This needs the
+  reason for the few catches first.
+- A second walker that takes every other root instance, each with its own
+  cache. This is the only step of those here that passes the ``I_f`` bound,
+  since it doubles the instances a cycle. It costs about a second walker and
+  cache, and needs the two rectangle streams merged in order.
+- Two group reads a cycle help the waits only. With a cache that holds the
+  stripe they add nothing.
+
+Not checked in this attempt: the mutant run, coverage and the gate-level
+runs, the tile bench (its RTL is untouched), and any case other than
+``conforming``. The monitor is ours, and its categories come from our
+reading of the changed walker. The 64-way build ran the conforming run only
+and was not synthesized. The cell area is the synthesis figure, not a
+placement.
