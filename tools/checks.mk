@@ -198,17 +198,33 @@ equiv-tile-fault: $(EQUIV)/ras_tile_fault/inputs/netlist.v $(EQUIV)/ras_tile_fau
 	$(call equiv_fault_run,$(EQUIV)/ras_tile_fault,ras_tile_fault)
 
 # EQUIVALENCE OF THE TOP
-# The top's netlist against its RTL in the same way, with ras_tile a black
-# box on both sides and the SRAM macros compared at their pins. The whole of
-# scan_out leaves both sides, because the RTL ties the top's own eight chains
-# low and the remover takes no part of a port; the tiles' chains to the pins
-# are therefore not compared here. mbist_en stays free, so the BIST logic and
-# the macros' BIST pins are compared too. With two clocks the control rule is
-# off, so glitches and crossings go unchecked. EQUIV_TOP_STAGE=cts or routed
-# takes an earlier database of the top, each in a run folder of its own.
+# The top's netlist against its RTL in two proofs, with ras_tile a black box
+# on every side and the SRAM macros compared at their pins. The first takes
+# the RTL to synth.v with registers free (not paired one to one), from the
+# first frame. The second takes synth.v to the layout's netlist register by
+# register, so a fault that placement, scan, the clock tree or the ECO brings
+# in fails it at once.
+# A single proof cannot pair the RTL's registers with a netlist's. The six
+# that reset to 1 (u_root.sorted, u_walk.abort_pop_level[0] and bits 2 and 6
+# of both frame_right) get flops with a clear that hold the complement,
+# because the only flop with a set, sg13g2_sdfbbp_1, is on the don't-use
+# list. The checker pairs a complement only under controls: plain, which the
+# test-mode multiplexers behind the reset synchronizers fail. synth.v and the
+# layout's netlist hold the same complements.
+# scan_en and test_mode are held at 0, the functional mode, because the scan
+# shift is checked by scan-shift and test mode takes the resets straight from
+# the pins. The whole of scan_out leaves every side, because the RTL ties the
+# top's own eight chains low and the remover takes no part of a port; the
+# tiles' chains to the pins are therefore not compared here. mbist_en stays
+# free, so the BIST logic and the macros' BIST pins are compared too. With
+# two clocks the control rule is off, so glitches and crossings go unchecked.
+# EQUIV_TOP_STAGE=cts or routed takes an earlier database of the top, each in
+# a run folder of its own.
 EQUIV_TOP_STAGE ?= final
 EQUIV_TOP := $(EQUIV)/teruel_ras/$(EQUIV_TOP_STAGE)
 EQUIV_TOP_FAULT := $(EQUIV)/teruel_ras/$(EQUIV_TOP_STAGE)_fault
+EQUIV_TOP_SYNTH := $(EQUIV)/teruel_ras/synth
+EQUIV_TOP_SYNTH_FAULT := $(EQUIV)/teruel_ras/synth_fault
 
 .PHONY: equiv-top equiv-top-fault
 
@@ -223,15 +239,33 @@ $(EQUIV_TOP)/inputs/netlist.v: $(EQUIV_TOP)/inputs/$(EQUIV_TOP_STAGE).v tools/ch
 	  -e 's/^ *output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' $< > $@
 	test $$( { diff $< $@ || true; } | grep -c '^[<>]') -eq 5
 
-$(EQUIV_TOP)/inputs/ref.v: $(teruel_ras_RTL) $(CELL_LIB_slow) $(SRAM_LIB_slow) tools/checks.mk
+# synth.v lists several ports a line: two changed lines, four in the diff.
+$(EQUIV_TOP_SYNTH)/inputs/netlist.v: $(BUILD)/teruel_ras/synth.v tools/checks.mk
+	@mkdir -p $(@D)
+	sed -e '/^module teruel_ras(/,/);$$/s/\<scan_out, //' \
+	  -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/\1wire \2scan_out;/' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^[<>]') -eq 4
+
+$(EQUIV_TOP_SYNTH)/inputs/ref.v: $(teruel_ras_RTL) $(CELL_LIB_slow) $(SRAM_LIB_slow) tools/checks.mk
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) ref --top teruel_ras --lib $(CELL_LIB_slow) --lib $(SRAM_LIB_slow) --blackbox ras_tile \
 	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(teruel_ras_RTL) > $(@D)/ref.log 2>&1
+
+$(EQUIV_TOP_SYNTH)/job.yaml $(EQUIV_TOP_SYNTH_FAULT)/job.yaml: tools/equiv/teruel_ras_synth.yaml
+	@mkdir -p $(@D)
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_slow)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_slow)|' \
+	  -e 's|@THREADS@|$(CHECK_THREADS)|' $< > $@
 
 $(EQUIV_TOP)/job.yaml $(EQUIV_TOP_FAULT)/job.yaml: tools/equiv/teruel_ras.yaml
 	@mkdir -p $(@D)
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_slow)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_slow)|' \
 	  -e 's|@THREADS@|$(CHECK_THREADS)|' $< > $@
+
+# The second proof's golden side.
+$(EQUIV_TOP)/inputs/synth.v: $(EQUIV_TOP_SYNTH)/inputs/netlist.v $(EQUIV_TOP_SYNTH)/inputs/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(EQUIV_TOP_SYNTH)/inputs/ref.v.boxes $(@D)/
 
 # A copy of the netlist with its first NAND2 made a NOR2.
 $(EQUIV_TOP_FAULT)/inputs/netlist.v: $(EQUIV_TOP)/inputs/netlist.v
@@ -239,14 +273,33 @@ $(EQUIV_TOP_FAULT)/inputs/netlist.v: $(EQUIV_TOP)/inputs/netlist.v
 	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $< > $@
 	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
 
-$(EQUIV_TOP_FAULT)/inputs/ref.v: $(EQUIV_TOP)/inputs/ref.v
+$(EQUIV_TOP_FAULT)/inputs/synth.v: $(EQUIV_TOP)/inputs/synth.v
+	@mkdir -p $(@D)
+	cp $< $(<D)/ref.v.boxes $(@D)/
+
+# A copy of synth.v with the first NAND2 of ras_regs made a NOR2. With free
+# registers the proof refutes a fault only by a run from reset that reaches
+# it within the budget, and the first NAND2 of the whole netlist lies in the
+# expander's cache, which only a layout stream reaches. Such a fault ends
+# INCONCLUSIVE, which fails equiv-top all the same.
+$(EQUIV_TOP_SYNTH_FAULT)/inputs/netlist.v: $(EQUIV_TOP_SYNTH)/inputs/netlist.v
+	@mkdir -p $(@D)
+	awk '/^module ras_regs\(/ { inside = 1 } /^endmodule/ { inside = 0 } \
+	  inside && !done && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+$(EQUIV_TOP_SYNTH_FAULT)/inputs/ref.v: $(EQUIV_TOP_SYNTH)/inputs/ref.v
 	@mkdir -p $(@D)
 	cp $< $<.boxes $(@D)/
 
-equiv-top: $(EQUIV_TOP)/inputs/netlist.v $(EQUIV_TOP)/inputs/ref.v $(EQUIV_TOP)/job.yaml
+equiv-top: $(EQUIV_TOP_SYNTH)/inputs/netlist.v $(EQUIV_TOP_SYNTH)/inputs/ref.v $(EQUIV_TOP_SYNTH)/job.yaml \
+	  $(EQUIV_TOP)/inputs/netlist.v $(EQUIV_TOP)/inputs/synth.v $(EQUIV_TOP)/job.yaml
+	$(call equiv_run,$(EQUIV_TOP_SYNTH),teruel_ras_synth)
 	$(call equiv_run,$(EQUIV_TOP),teruel_ras_$(EQUIV_TOP_STAGE))
 
-equiv-top-fault: $(EQUIV_TOP_FAULT)/inputs/netlist.v $(EQUIV_TOP_FAULT)/inputs/ref.v $(EQUIV_TOP_FAULT)/job.yaml
+equiv-top-fault: $(EQUIV_TOP_SYNTH_FAULT)/inputs/netlist.v $(EQUIV_TOP_SYNTH_FAULT)/inputs/ref.v $(EQUIV_TOP_SYNTH_FAULT)/job.yaml \
+	  $(EQUIV_TOP_FAULT)/inputs/netlist.v $(EQUIV_TOP_FAULT)/inputs/synth.v $(EQUIV_TOP_FAULT)/job.yaml
+	$(call equiv_fault_run,$(EQUIV_TOP_SYNTH_FAULT),teruel_ras_synth_fault)
 	$(call equiv_fault_run,$(EQUIV_TOP_FAULT),teruel_ras_$(EQUIV_TOP_STAGE)_fault)
 
 # FLAT TIMING AND CLOCK INSERTION
