@@ -264,7 +264,7 @@ signoff: routed
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) check-floorplan route-check feeds-check
+	$(MAKE) check-floorplan route-check feeds-check tile-gds-check
 	$(MAKE) xstate scan-shift equiv-tile
 	$(call own_check,equiv-top,equiv_top)
 	$(call own_check,flat-timing,flat_timing)
@@ -272,7 +272,8 @@ own-checks:
 	$(MAKE) own-check-faults
 
 own-check-faults:
-	$(MAKE) xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault route-check-fault feeds-check-fault
+	$(MAKE) xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault route-check-fault feeds-check-fault \
+	  tile-gds-check-fault
 	$(call own_check,equiv-top-fault,equiv_top)
 	if $(MAKE) check-floorplan-fault; then echo "the floorplan check passed a macro in a halo"; exit 1; fi
 	grep -q "^FAIL halos" $(BUILD)/faults/check_macro_in_halo.txt
@@ -306,6 +307,37 @@ feeds-check-fault:
 	if $(MAKE) feeds-check FEEDS_DIR=$(BUILD)/faults/feeds > $(BUILD)/faults/feeds/check.txt 2>&1; then \
 	  echo "the feeds check passed a shifted point"; exit 1; fi
 	grep -q "^FAIL feeds-check: .*teruel_ras.feeds.toml" $(BUILD)/faults/feeds/check.txt
+
+# TILE GDS CHECK of the finished top: exactly one tile structure, equal to the
+# GDS that passed the tile's own sign-off, placed four times in the
+# floorplan's orientations, and taken as that block by sign-off's top LVS.
+# Sign-off writes its report to build/signoff whatever BUILD is. A job with
+# no whole sign-off run sets TILE_GDS_LVS=skip.
+# tile-gds-check-fault plants each fault (before the colon) in a copy of the
+# top's GDS, and the check must fail on it with its own FAIL line (after it).
+TILE_GDS_LVS ?= on
+TILE_GDS_SIGNOFF ?= build/signoff/teruel_ras
+TILE_GDS_FAULTS := fifth_reference:tile_references rotated_reference:tile_placements \
+	renamed_copy:tile_structure moved_shape:tile_content
+tile_gds_check = klayout -zz -r scripts/check_tile_gds.py -rd top_gds=$(1) -rd tile_gds=$(BUILD)/ras_tile/final.gds \
+	-rd top_def=$(BUILD)/teruel_ras/final.def -rd lvs=$(2) -rd signoff_run=$(TILE_GDS_SIGNOFF)
+
+.PHONY: tile-gds-check tile-gds-check-fault
+tile-gds-check: $(BUILD)/teruel_ras/final.gds $(BUILD)/ras_tile/final.gds $(BUILD)/teruel_ras/final.def
+	@mkdir -p $(BUILD)/checks
+	$(call tile_gds_check,$(BUILD)/teruel_ras/final.gds,$(TILE_GDS_LVS)) 2>&1 | tee $(BUILD)/checks/tile_gds.txt
+
+tile-gds-check-fault: $(BUILD)/teruel_ras/final.gds $(BUILD)/ras_tile/final.gds $(BUILD)/teruel_ras/final.def
+	@mkdir -p $(BUILD)/faults
+	for pair in $(TILE_GDS_FAULTS); do \
+	  fault=$${pair%:*}; check=$${pair#*:}; \
+	  klayout -zz -r scripts/tile_gds_fault.py -rd fault=$$fault -rd gds=$(BUILD)/teruel_ras/final.gds \
+	    -rd out=$(BUILD)/faults/tile_$$fault.gds > $(BUILD)/faults/tile_$$fault.log 2>&1; \
+	  if $(call tile_gds_check,$(BUILD)/faults/tile_$$fault.gds,skip) > $(BUILD)/faults/check_tile_$$fault.txt 2>&1; then \
+	    echo "the tile GDS check passed the fault $$fault"; exit 1; fi; \
+	  grep "^FAIL $$check:" $(BUILD)/faults/check_tile_$$fault.txt || \
+	    { echo "the tile GDS check failed on $$fault without FAIL $$check"; exit 1; }; \
+	done
 
 route-check-fault:
 	@mkdir -p $(BUILD)/faults
@@ -402,7 +434,7 @@ ci:
 	$(MAKE) routed
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --early $(BUILD)/ras_tile/placed.def --out $(BUILD)/signoff/ras_tile.early
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
-	$(MAKE) own-checks
+	$(MAKE) own-checks TILE_GDS_LVS=skip
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only mutants --out $(BUILD)/signoff/teruel_ras.mutants
 	@echo "ci: all steps passed"
