@@ -420,6 +420,45 @@ handoff-spef-fault:
 	  echo "the manifest passed a set with the slow parasitics as the fast ones"; exit 1; fi
 	grep "^FAIL parasitics teruel_ras: the fast corner's SPEF holds the slow corner's" $(HANDOFF_FAULTS)/spef.txt
 
+# SLACK COMPARISON
+# The flow's slack against sign-off's on sign-off's 20 worst endpoints of
+# each level in mode func: setup at the slow corner, hold at the fast one.
+# The flow's side is the finished database with the views' parasitics. Both
+# sides are read as they stand and nothing is rebuilt, so a missing database,
+# view or sign-off report fails the run. The tables report the differences
+# and judge none of them.
+SLACK_DIR ?= $(BUILD)/checks/slack
+SLACK_SIGNOFF ?= build/signoff
+SLACK_FAULT := $(SLACK_DIR)/fault
+slack_compare = python3 scripts/compare_slack.py --level $(1) --signoff $(2) --layout '$(CHECK_LAYOUT)' \
+	--work $(3) --out $(3).txt
+
+.PHONY: slack-compare slack-compare-fault
+slack-compare: scripts/compare_slack.py scripts/compare_slack.tcl
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(call slack_compare,$$level,$(SLACK_SIGNOFF)/$$level,$(SLACK_DIR)/$$level) || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the tile's sign-off timing with its worst setup endpoint renamed,
+# which the flow's side must miss.
+$(SLACK_FAULT)/timing/func/slow_1p08V_125C/sta.tsv: $(SLACK_SIGNOFF)/ras_tile/timing/func/slow_1p08V_125C/sta.tsv
+	@mkdir -p $(@D)
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$3 == "setup" && (worst == "" || $$5 + 0 < worst)) \
+	  { worst = $$5 + 0; endpoint = $$6 }; next } $$1 == "slack" && $$3 == "setup" && $$6 == endpoint { $$6 = $$6 "_moved" } \
+	  { print }' $< $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -eq 1
+
+$(SLACK_FAULT)/timing/func/fast_1p32V_m40C/sta.tsv: $(SLACK_SIGNOFF)/ras_tile/timing/func/fast_1p32V_m40C/sta.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+slack-compare-fault: $(SLACK_FAULT)/timing/func/slow_1p08V_125C/sta.tsv $(SLACK_FAULT)/timing/func/fast_1p32V_m40C/sta.tsv
+	if $(call slack_compare,ras_tile,$(SLACK_FAULT),$(SLACK_FAULT)/ras_tile) > $(SLACK_FAULT)/compare.txt; then \
+	  echo "the slack comparison passed a renamed endpoint"; exit 1; fi
+	grep '^FAIL slack-compare ras_tile: .*no flow slack for .*_moved' $(SLACK_FAULT)/compare.txt
+
 # CI
 # Sign-off's checks of the sources, benches, coverage and mutants; the model;
 # both levels at full size to GDS with the router's results checked; the
