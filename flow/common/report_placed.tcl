@@ -5,6 +5,6 @@ foreach lib [dict get $cell_libs slow] {
 }
 read_db $build/placed.odb
 read_sdc flow/$level/func.sdc
-source $platform/setRC.tcl
+set_corner_rc $platform slow
 set_routing_layers -signal $signal_layers
 report_timing $build placed

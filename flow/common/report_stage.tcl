@@ -9,14 +9,15 @@ read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_corner_rc $platform $corner
 set_routing_layers -signal $signal_layers
 
 # Placed wires are estimated, routed ones extracted.
 if {$stage eq "cts"} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $build/parasitics
+    extract_corners $platform $build/parasitics/$stage.spef $corner
 }
 report_timing $build ${stage}_$corner ""
 report_clock_arrival $build/reports/${stage}_${corner}_clock.txt

@@ -8,7 +8,7 @@ foreach lef $lefs {
 read_verilog $build/synth.v
 link_design $design
 read_sdc flow/ras_tile/func.sdc
-source $platform/setRC.tcl
+set_corner_rc $platform slow
 set_dont_use [read_dont_use]
 report_units $build/reports/synth_units.txt
 set synth_area [cell_area]

@@ -3,7 +3,7 @@ read_liberty [dict get $cell_libs slow]
 
 read_db $build/floorplan.odb
 read_sdc flow/ras_tile/func.sdc
-source $platform/setRC.tcl
+set_corner_rc $platform slow
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 

@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 read_sdc flow/ras_tile/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+foreach corner {slow fast} {
+    set_corner_rc $platform $corner $corner
+}
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 

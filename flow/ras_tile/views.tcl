@@ -23,14 +23,13 @@ close $out
 set ::clock_tree_built 1
 read_sdc $build/views/views.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_corner_rc $platform $corner
 
 # HAND-OFF for flat timing at the top
-# The kit's rules hold one model, so the corners' files come out alike; each
-# corner keeps its own name all the same. Fill cells carry no logic and are
-# left out of the netlist.
-write_spef $build/views/ras_tile_$corner.spef
+# The corner's own extraction, as sign-off makes it, which the timing model
+# below is built on too. Fill cells carry no logic and are left out of the
+# netlist.
+extract_corners $platform $build/views/ras_tile.spef $corner
 if {$corner eq "slow"} {
     write_verilog -remove_cells $fill_cells $build/views/ras_tile.v
 }

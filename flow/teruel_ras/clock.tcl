@@ -4,7 +4,9 @@ read_corners $cell_libs {slow fast}
 
 read_db $build/placed.odb
 read_sdc flow/teruel_ras/func.sdc
-source $platform/setRC.tcl
+foreach corner {slow fast} {
+    set_corner_rc $platform $corner $corner
+}
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 

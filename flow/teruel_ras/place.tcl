@@ -8,7 +8,7 @@ source $build/floorplan.vars
 set synth_area $synth_area_um2
 source flow/teruel_ras/geometry.tcl
 read_sdc flow/teruel_ras/func.sdc
-source $platform/setRC.tcl
+set_corner_rc $platform slow
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 

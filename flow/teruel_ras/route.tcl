@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_sdc flow/teruel_ras/func.sdc
 unset_case_analysis [get_ports {scan_en mbist_en}]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+foreach corner {slow fast} {
+    set_corner_rc $platform $corner $corner
+}
 set_dont_use [read_dont_use]
 set_routing_layers -signal $signal_layers
 
@@ -32,9 +34,12 @@ report_timing $build global_route ""
 # the timing repair then could not recover; a 1 ns slew bound for repair
 # alone gives them drivers first. Legalizing the repairs moves cells and the
 # routes that follow move too, so the repair runs twice.
+# Wires over 800 um get buffers here too: long nets that placement left
+# whole, or that repair made, cost the carry prefix stage and the scan
+# outputs up to 1.6 ns of wire delay on extracted wires (run r10).
 set_max_transition 1.0 [current_design]
 foreach round {1 2} {
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
     unset_dont_use $hold_cells
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin

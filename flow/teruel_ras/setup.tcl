@@ -66,7 +66,10 @@ set clock_match_tolerance 0.05
 # REPAIR
 # Delay cells are barred from synthesis and freed for hold repair alone.
 # The SRAMs' inputs ask up to 0.95 ns of hold, so hold keeps a wider margin.
-set setup_margin 0.10
+# On the corner's wires setup lost 0.3 to 0.6 ns from the clock tree's
+# estimate to the extracted top (run r10), so the repairs after the tree
+# and on global routes aim that far ahead.
+set setup_margin 0.35
 set hold_margin 0.10
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -78,10 +81,7 @@ set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
 # reads setup well below the extracted wires (run r09 gives both), so the
 # floor for going on to detailed routing is lower than the tile's.
 set route_slack_floor -0.75                 ;# worst setup slack on global routes
-# The ECO times the kit's nominal extraction, while sign-off's slow corner
-# takes 12% more wire capacitance, which cost the worst path 0.21 ns (run
-# r09); its setup margin covers that.
-set eco_setup_margin 0.25
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

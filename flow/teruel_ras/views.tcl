@@ -10,16 +10,15 @@ foreach lib [dict get $cell_libs $corner] {
     read_liberty $lib
 }
 read_db $build/$stage.odb
-source $platform/setRC.tcl
+set_corner_rc $platform $corner
 set_routing_layers -signal $signal_layers
 
 # PARASITICS
-# Routed wires are extracted with the kit's rules, as in the tile. Before
-# routing only the placement estimate exists, which is written instead and
-# serves development alone.
+# Routed wires are extracted for the corner, as in the tile. Before routing
+# only the placement estimate exists, which is written instead and serves
+# development alone.
 if {$stage eq "final"} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/teruel_ras_$corner.spef
+    extract_corners $platform $views/teruel_ras.spef $corner
 } else {
     estimate_parasitics -placement -spef_file $views/teruel_ras_$corner.spef
 }
