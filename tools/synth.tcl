@@ -28,6 +28,12 @@ set_keep_hierarchy -all -across
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
+# The estimate takes the constraints' 5% late derate, which it leaves out
+# by default, and aims at 97% of the period: from the placed tree to the
+# extracted one the top's flops spread by about 0.2 ns more (runs r09 and
+# r10), which the deep paths of the walker could not make up in repair.
+set_layout_estimate -figures {derate 0.05 aim 0.97}
+
 # Instantiated clock gates stay, also those whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
