@@ -256,11 +256,13 @@ routed-pictures: $(BUILD)/ras_tile/final.def $(BUILD)/teruel_ras/final.def
 # then the project's own checks. A failing own check that signoff/pending
 # lists under its key is reported and passed over; any other stops the run.
 SIGNOFF_RUN = signoff run -j $(THREADS)
+# SIGNOFF_RECORD=--record writes the whole runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 own_check = $(MAKE) $(1) || { grep -q '^$(2) ' signoff/pending && echo "$(1): failed, listed in signoff/pending as $(2)"; }
 
 signoff: routed
-	$(SIGNOFF_RUN) signoff/ras_tile.toml -D build=$(BUILD)
-	$(SIGNOFF_RUN) signoff/teruel_ras.toml -D build=$(BUILD)
+	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) signoff/ras_tile.toml -D build=$(BUILD)
+	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) signoff/teruel_ras.toml -D build=$(BUILD)
 	$(MAKE) own-checks
 
 own-checks:
