@@ -2,12 +2,13 @@ Integration notes
 =================
 
 Teruel-RAS is delivered as one hardened block, ``teruel_ras``, of 2232.48 x
-2203.74 um in IHP SG13G2. It holds four placements of the tile
+2211.30 um in IHP SG13G2. It holds four placements of the tile
 (``ras_tile``, instances ``u_tile0`` to ``u_tile3``) and eight
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. These notes give what the chip
 around it must provide and what it can take from the hand-off. The figures
-are those of run r09 unless another source is named. The block is not
-signed off yet, and the items still open are listed at the end.
+are those of run r10 (``make signoff`` on a clean checkout of ``12db7ac``)
+unless another source is named. The block is not signed off yet, and the
+items still open are listed at the end.
 
 Instantiation
 -------------
@@ -51,17 +52,17 @@ Pins
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 north and south edges, as placed by ``flow/teruel_ras/pins.tcl``. The spans
-below are read from the final DEF of run r09, in um from the south-west
-corner.
+below are the pins' centres in the final DEF of run r10, in um from the
+south-west corner.
 
 =====  ======  ====================================================  ===================
 edge   layer   ports                                                 span
 =====  ======  ====================================================  ===================
-west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 882.0 to 1101.7
+west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 882.0 to 987.8
                ``layout_tlast``, ``layout_tready``
-west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 1102.1 to 1321.7
-east   Metal3  ``pix_data[39:0]``                                    y 865.2 to 881.6
-east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1322.2 to 1339.8
+west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 1105.9 to 1329.3
+east   Metal3  ``pix_data[39:0]``                                    y 716.5 to 851.3
+east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1329.7 to 1434.3
                ``pix_ready``
 north  Metal4  ``clk_core``, ``rst_core_n``, ``test_mode``,          x 976.5 to 1256.2
                ``scan_en``, ``scan_in[39:0]``
@@ -96,44 +97,40 @@ Clocks
 Mean clock arrival from the clock port, in ns:
 
 ==========================================  =======  =======  =======  ===========================
-sinks                                       slow     typ      fast     source (run r09)
+sinks                                       slow     typ      fast     source (run r10)
 ==========================================  =======  =======  =======  ===========================
-top, ``clk_core``, 259 port registers       2.133    1.370    0.934    sign-off, clocks check
-top, ``clk_cfg``, 68 port registers         2.100    1.306    0.887    sign-off, clocks check
-top, ``clk_core``, all 12,309 flops         2.054    -        0.907    flow, final clock reports
-top, ``clk_cfg``, all 90 flops              2.178    -        0.920    flow, final clock reports
-tile, ``clk_core``, 347 port registers      1.183    0.761    0.518    sign-off, clocks check
-tile, ``clk_core``, all 3,478 flops         1.163    -        0.507    flow, final clock reports
+top, ``clk_core``, 259 port registers       2.123    1.348    0.910    sign-off, clocks check
+top, ``clk_cfg``, 69 port registers         2.165    1.348    0.918    sign-off, clocks check
+top, ``clk_core``, all 12,309 flops         2.224    -        0.952    flow, final clock reports
+top, ``clk_cfg``, all 90 flops              2.282    -        0.967    flow, final clock reports
+tile, ``clk_core``, 347 port registers      1.187    0.763    0.520    sign-off, clocks check
+tile, ``clk_core``, all 3,478 flops         1.249    -        0.546    flow, final clock reports
 ==========================================  =======  =======  =======  ===========================
 
-The flow's clock reports cover the slow and fast corners only. Sign-off's
-slow corner takes 12% more wire capacitance than the flow's extraction,
-which is why its arrivals are the later ones. Sign-off puts the
-farthest ``clk_core`` port register of the top 0.107, 0.117 and 0.121 ns
-from the mean at slow, typ and fast (limit 0.5 ns), and the farthest
-``clk_cfg`` one within 0.009 ns. In the tile the figure is 0.066 ns at most
-(limit 0.3 ns).
+The flow's clock reports cover the slow and fast corners only; both the
+flow and sign-off time the corner's own wires. Sign-off puts the farthest
+``clk_core`` port register of the top 0.085, 0.079 and 0.090 ns from the
+mean at slow, typ and fast (limit 0.5 ns), and the farthest ``clk_cfg`` one
+within 0.012 ns. In the tile the figure is 0.051 ns at most (limit 0.3 ns).
 
 The insertion delay is checked by our flat insertion check
 (``scripts/check_insertion.tcl``) on the whole hierarchy at the slow corner,
-in the functional mode:
+in the functional mode, on sign-off's netlists and parasitics:
 
-===============================  ===========  ==================  ==================
-figure                           limit (ns)   flow's extraction   sign-off's
-                                                                  extraction
-===============================  ===========  ==================  ==================
-latest flop or SRAM pin          4.6          2.12                2.37
-top's tree to the tile pins      2.2          0.88                0.99
-tile's own tree                  2.0          1.18 to 1.21        1.25 to 1.28
-top flops from the tiles' mean   within 0.3   -0.02 to +0.12      -0.02 to +0.20
-SRAM pins from the tiles' mean   within 0.3   -0.22 to +0.04      -0.22 to +0.06
-``clk_cfg`` flops from the       within 0.3   +0.15 to +0.16      -0.01 to +0.01
+===============================  ===========  ==================
+figure                           limit (ns)   run r10
+===============================  ===========  ==================
+latest flop or SRAM pin          4.6          2.355
+top's tree to the tile pins      2.2          0.971
+tile's own tree                  2.0          1.238 to 1.241
+top flops from the tiles' mean   within 0.3   -0.010 to +0.214
+SRAM pins from the tiles' mean   within 0.3   -0.207 to +0.044
+``clk_cfg`` flops from the       within 0.3   +0.086 to +0.103
 ``clk_core`` flops' mean
-===============================  ===========  ==================  ==================
+===============================  ===========  ==================
 
-Both columns are of run r09, the first on the flow's views and the second on
-sign-off's netlists and parasitics. The SRAM clock pins are clocked
-0.25 ns ahead of the top's flops on purpose, for read slack.
+The SRAM clock pins are clocked 0.25 ns ahead of the top's flops on
+purpose, for read slack.
 
 Port budgets
 ------------
@@ -209,12 +206,11 @@ chains     flops                                         length (flops)
 39         the top's ``clk_cfg`` flops                   90
 =========  ============================================  ==============
 
-The lengths are from the chain list of our scan check, on the CI build of
-commit ``0ae4f79``, which runs the flow of run r09. They add up to the
-3,478 registers of each tile and 12,399 of the top that sign-off counts in
-run r09. The longest chain needs 1,759 shift cycles, 70.4 us at 25 MHz. In
-run r09 sign-off gives shift mode 9.51 ns of setup slack at slow and
-0.019 ns of hold slack at fast.
+The lengths are from the chain list of our scan check on run r10. They add
+up to the 3,478 registers of each tile and 12,399 of the top that sign-off
+counts. The longest chain needs 1,759 shift cycles, 70.4 us at 25 MHz.
+Sign-off gives shift mode 9.02 ns of setup slack at slow and 0.046 ns of
+hold slack at fast at the top.
 
 Memory BIST runs a March C- on all eight SRAMs in parallel on ``clk_core``.
 
@@ -255,14 +251,14 @@ TopMetal1 straps cross its Metal5 straps of the same net, 384 points for
 derived from the finished layouts by ``scripts/feed_points.py``.
 
 The static drop of 3% a rail is shared out as 1.5% in the tile and 1.5% in
-the top, because the drops of the two levels add. Sign-off of run r09, with
+the top, because the drops of the two levels add. Sign-off of run r10, with
 ideal supplies at those feed points:
 
 =====  ========  ================  ================
 level  limit     VDD               VSS
 =====  ========  ================  ================
-tile   1.5%      0.045% (0.54 mV)  0.036% (0.43 mV)
-top    1.5%      0.026% (0.31 mV)  0.030% (0.36 mV)
+tile   1.5%      0.042% (0.50 mV)  0.041% (0.49 mV)
+top    1.5%      0.043% (0.52 mV)  0.031% (0.37 mV)
 =====  ========  ================  ================
 
 These budgets hold only for a chip supply as dense as the rails above, and
@@ -292,41 +288,40 @@ TopMetal2 alone. The project sets no halo for the chip around the block.
 Tile timing models
 ------------------
 
-The tile's Liberty models come at slow, typ and fast. Each is to be built
-from that corner's own extraction, with the wire capacitance scaled by 1.12
-at slow and 0.88 at fast as in sign-off's corners. The models assume no
+The tile's Liberty models come at slow, typ and fast. Each is built from
+that corner's own extraction, with the wire capacitance scaled by 1.12 at
+slow and 0.88 at fast as in sign-off's corners. The models assume no
 driving cell, so every input edge is ideal, ``clk_core`` included, and a
 load of 0.020 pF on every output, as in the constraints that they are
-written with. In run r09 all three corners were written on the kit's
-nominal extraction, and the manifest of that hand-off set fails for it,
-because each level's three SPEF files hold one extraction.
+written with.
 
 Our flat timing (``scripts/flat_timing.tcl``) compares the models with the
-tile's netlist in place, on sign-off's netlists and parasitics of run r09,
-pin by pin. The table gives flat slack minus model slack, in ns, so a
+tile's netlist in place, on sign-off's netlists and parasitics, pin by pin
+(run r10). The table gives flat slack minus model slack, in ns, so a
 negative figure means that the model is optimistic.
 
 =========================  ===================  ===================
 tile pins                  slow, setup          fast, hold
 =========================  ===================  ===================
-``tot_data`` (carry        -0.131 to -0.092     +0.023 to +0.034
+``tot_data`` (carry        -0.005 to +0.017     -0.005 to +0.001
 totals)
-``cin_data`` (carry-in)    +0.038 to +0.067     -0.050 to -0.039
-``bc_*`` (broadcast)       +0.007 to +0.049     -0.051 to -0.037
-``px_*`` (gather)          -0.145 to +0.026     -0.045 to +0.032
-``rst_core_n``             +0.062               no hold arc in the
+``cin_data`` (carry-in)    -0.010 to +0.008     -0.001 to +0.003
+``bc_*`` (broadcast)       -0.005 to +0.008     -0.001 to +0.002
+``px_*`` (gather)          -0.007 to +0.011     -0.003 to +0.003
+``rst_core_n``             0.000                no hold arc in the
                                                 model
-``scan_in``                +0.012 to +0.088     -0.059 to -0.045
-``scan_out``               -0.195 to -0.046     +0.017 to +0.083
+``scan_in``                +0.040 to +0.049     -0.006 to -0.004
+``scan_out``               -0.043 to +0.095     +0.003 to +0.048
 =========================  ===================  ===================
 
-In shift mode the model is 4.20 ns optimistic on ``rst_core_n`` and
-0.25 ns on ``scan_en`` (slow, setup). The models are written in the
+In shift mode the model is 4.48 ns optimistic on ``rst_core_n`` and reads
+``scan_en`` 0.11 ns late (slow, setup). The models are written in the
 functional mode, where the reset reaches only the tile's synchronizer,
 while in shift ``test_mode`` takes it to every flop. At the 40 ns shift
-period the flat view still leaves 20.41 ns and 15.93 ns of setup slack on
-these pins. These figures are from run r09's layouts with the views on the
-nominal extraction, and will be renewed by the closing run.
+period the flat view still leaves 20.90 ns and 12.85 ns of setup slack on
+these pins. In run r09, whose models were all written on the nominal
+extraction, the carry totals and the gather read up to 0.145 ns
+optimistic.
 
 Stand-alone constraints
 -----------------------
@@ -343,8 +338,8 @@ Each port delay is its budget moved by the slow corner's clock arrival at a
 register near the mean (top ``clk_core`` early 1.858 ns and late 2.054 ns,
 ``clk_cfg`` 1.970 and 2.177 ns, tile ``clk_core`` 1.052 and 1.163 ns). The
 files hold those slow-corner arrivals only. At the fast corner the
-registers' clock arrives about 0.65 ns earlier in the tile and 1.15 ns
-earlier at the top (flow's final clock reports, run r09), so fast-corner
+registers' clock arrives about 0.70 ns earlier in the tile and 1.27 ns
+earlier at the top (flow's final clock reports, run r10), so fast-corner
 hold on port paths must be judged with propagated clocks through the
 block's netlist, not with these numbers.
 
@@ -353,26 +348,19 @@ Open items
 
 ``signoff/pending`` lists what still fails, each with its figure:
 
-- Setup at the slow corner: the top misses by 0.097 ns in the functional
-  and BIST modes, on 5 of 26,489 endpoints and 0.289 ns in all (sign-off,
-  run r09). The worst path runs from the walker to the address register of
-  the north-west cell-library bank, where one inverter drives 572 fF of wire
-  to the address registers of all four banks. The flow's own extraction
-  reads +0.19 ns there. None of the four ECO settings tried splits that net,
-  and the best reached -0.095 ns.
-- Our own equivalence proof of the top's final netlist ends undecided on
-  unmatched registers, because synthesis drops 16 bits of a walker register
-  that no output uses but the RTL still reads. With those reads rewritten
-  the proof stops at another register. Sign-off's own equivalence check of
-  the top passes (run r09).
-- The conforming bench run reads a frame rate of 43.41 on the frozen RTL
-  (conforming-rate record), where the workload run reads 100 (sign-off, run
-  r09). On stripes whose cells place many single-rectangle leaves, the
-  walker spends 4.7 to 5.6 cycles on each placed rectangle against the
-  clipper's 2, and the run fails until the expander is changed.
-- Coverage needs every bench run to pass, so it fails while the conforming
-  run does. The other runs reach 99.58% of lines and 99.49% of branches
-  (coverage record).
-- The mutant check fails for the same reason. Without the conforming run it
-  catches 26 of 30 mutants over all modules and 16 of 20 in control logic
-  (mutant record, commit ``cd295af``).
+- The conforming bench run reads a frame rate of 49.16 on the frozen RTL
+  (conforming-rate record), where the workload run reads 100. On stripes
+  whose cells place many single-rectangle leaves the walker takes about a
+  cycle per instance and one per rectangle, plus record-cache misses,
+  against the clipper's two cycles per rectangle. Three changes were
+  measured and not taken (conforming-fix record); the best reads 96.16 for
+  53,000 more cells.
+- Coverage, the mutant check and the gate-level runs need every bench run
+  to pass, so the top's are open while the conforming run fails. The other
+  runs pass on the RTL and both netlists, and on the frozen RTL reached
+  99.58% of lines and 99.49% of branches and caught 26 of 30 and 16 of 20
+  mutants (coverage and mutant records, commit ``cd295af``).
+- Flat timing misses setup by 0.047 ns on two scan outputs in the
+  functional and BIST modes at the slow corner, where the top on the tile's
+  model passes sign-off at +0.075 ns; the model reads those outputs
+  0.043 ns early (r10 record).

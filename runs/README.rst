@@ -3,8 +3,8 @@ Run records
 
 Each record below tells what a run decided, with lines from its reports. The
 pictures show each level of run r09 placed (``make pictures``),
-``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and finished
-(``make routed-pictures``), ``ras_tile.final.png`` and
+``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and of run r10
+finished (``make routed-pictures``), ``ras_tile.final.png`` and
 ``teruel_ras.final.png``, reduced to 32 colours.
 
 Up to r06, slacks are at the slow corner with ideal clocks, on the estimate
@@ -12,8 +12,11 @@ of the placed wires, and hold is from the same estimate before any hold
 repair. From r07 on, clocks are propagated: a clock-tree row is setup at the
 slow corner and hold at the fast one on placed wires, a global-route row is
 the same on global routes, and a final row is from extracted wires, one
-corner a session (setup slow, hold fast). Overflow is in tracks over the
-adjusted capacity of global routing, and DRC is the router's count.
+corner a session (setup slow, hold fast). From r10 on, every stage times
+the corner's own wires (capacitance scaled by 1.12 at slow and 0.88 at
+fast, the LEF's via resistance in extraction), as sign-off does. Overflow is
+in tracks over the adjusted capacity of global routing, and DRC is the
+router's count.
 
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 run    level       stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
@@ -36,6 +39,12 @@ r09    teruel_ras  clock tree    +0.14     0.00      +0.09      -         -     
 r09    teruel_ras  glob. route   -0.32     -0.63     +0.07      0         -     2232.48 x 2203.74  after two repair rounds
 r09    teruel_ras  ECO, routed   -0.11     -0.11     -          -         0     2232.48 x 2203.74  before the ECO
 r09    teruel_ras  final         +0.19     0.00      +0.09      0         0     2232.48 x 2203.74  87,422 and 55,429 fill
+r10    ras_tile    clock tree    +1.13     0.00      +0.05      -         -     961.44 x 514.08    16,190 synthesized
+r10    ras_tile    final         +1.05     0.00      +0.07      0         0     961.44 x 514.08    18,248 placed
+r10    teruel_ras  clock tree    +0.17     0.00      +0.09      -         -     2232.48 x 2211.30  67,628 synthesized
+r10    teruel_ras  glob. route   -0.05     -0.46     +0.03      0         -     2232.48 x 2211.30  after two repair rounds
+r10    teruel_ras  ECO, routed   -0.14     -0.89     +0.09      -         0     2232.48 x 2211.30  before the ECO
+r10    teruel_ras  final         0.00      0.00      +0.09      0         0     2232.48 x 2211.30  82,754 placed
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -58,6 +67,12 @@ r09    teruel_ras  final         +0.19     0.00      +0.09      0         0     
   first whole sign-off of both levels.
 - ``signoff_r09.rst``: excerpts of the whole sign-off of both levels on the
   layouts of run r09.
+- ``r10_closure.rst``: the flow timed on sign-off's corners, the experiments
+  that closed the top's setup on them, the long nets, the flat timing and
+  the tile models' accuracy, and the flow's slack against sign-off's.
+- ``signoff_r10.rst``: excerpts of ``make signoff`` on a clean checkout of
+  ``12db7ac``: the tile PASS, the top OPEN on the conforming run alone, and
+  the own checks.
 
 RTL freeze
 ----------

@@ -1,29 +1,29 @@
 name,figure,value
-ras_tile,cell_area_um2,373759
+ras_tile,cell_area_um2,376034
 ras_tile,core_area_um2,474930
 ras_tile,die_area_um2,494257
 ras_tile,excepted_endpoints,6
 ras_tile,exceptions,5
-ras_tile,hold_slack_ns,0.057024
+ras_tile,hold_slack_ns,0.068676
 ras_tile,max_delays_ns,3.5
 ras_tile,period_ns,6.45
-ras_tile,power_mw,16.6294
-ras_tile,setup_slack_ns,1.27916
-ras_tile,synth_cells,16187
+ras_tile,power_mw,16.6151
+ras_tile,setup_slack_ns,1.08936
+ras_tile,synth_cells,16190
 ras_tile,timed_endpoints,24726
-ras_tile,wire_length_um,785274
+ras_tile,wire_length_um,781321
 teruel_ras,bench_rate_pct,100
 teruel_ras,bench_throttled_rate_pct,12.68
-teruel_ras,cell_area_um2,1.46142e+06
-teruel_ras,core_area_um2,4.89865e+06
-teruel_ras,die_area_um2,4.91981e+06
+teruel_ras,cell_area_um2,1.49583e+06
+teruel_ras,core_area_um2,4.91545e+06
+teruel_ras,die_area_um2,4.93668e+06
 teruel_ras,excepted_endpoints,26
 teruel_ras,exceptions,13
-teruel_ras,hold_slack_ns,0.018519
+teruel_ras,hold_slack_ns,0.046087
 teruel_ras,max_delays_ns,13.2
 teruel_ras,period_ns,6.45
-teruel_ras,power_mw,130.79
-teruel_ras,setup_slack_ns,-0.096877
-teruel_ras,synth_cells,66476
+teruel_ras,power_mw,198.769
+teruel_ras,setup_slack_ns,0.075293
+teruel_ras,synth_cells,67616
 teruel_ras,timed_endpoints,127503
-teruel_ras,wire_length_um,5.81029e+06
+teruel_ras,wire_length_um,6.28117e+06
