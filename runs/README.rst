@@ -72,7 +72,10 @@ r10    teruel_ras  final         0.00      0.00      +0.09      0         0     
   the tile models' accuracy, and the flow's slack against sign-off's.
 - ``signoff_r10.rst``: excerpts of ``make signoff`` on a clean checkout of
   ``12db7ac``: the tile PASS, the top OPEN on the conforming run alone, and
-  the own checks.
+  the own checks, and the release run on ``9dfe95c`` (``v1.0``), which gave
+  the same figures.
+- ``handoff_r10.rst``: the manifest of ``make handoff`` on run r10's
+  layouts, and the read-back of every stand-alone constraint file.
 
 RTL freeze
 ----------

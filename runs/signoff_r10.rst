@@ -160,3 +160,24 @@ copies are those whose FAIL lines the fault targets look for:
    build/checks/flat/signoff/faults/tile2_clock/insertion.log: the check failed on the fault, as it must
    EQUIV PASS teruel_ras_synth_fault: the proof failed on the fault, as it must (NOT-EQUIVALENT, exit 1, 29 s)
    EQUIV PASS teruel_ras_final_fault: the proof failed on the fault, as it must (NOT-EQUIVALENT, exit 1, 4 s)
+
+Release run
+-----------
+
+``make signoff`` (without ``--record``) on a clean checkout of ``9dfe95c``,
+the commit tagged ``v1.0``, rebuilt both levels with the same results: the
+record check now compares the figures with ``runs/signoff.csv`` and passes,
+so the top counts 26 checks passed. Its figures equal those above to the
+last digit (setup +0.075293 ns, hold +0.046087 ns, 198.77 mW), and the own
+checks give the same lines.
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ras_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   OPEN  bench        15 of 16 items passed, 19 s
+   OPEN  coverage     1 of 2 items passed, 20 s
+   OPEN  mutants      0 of 1 items passed, 506 s
+   OPEN  gatesim      22 of 24 items passed, 512 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN teruel_ras (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, faults
