@@ -27,7 +27,7 @@ Lines from the synthesis log::
 Four tiles came to 148,744 cells before the top's own logic, against the
 plan's 100,000. ``u_band`` held 30,270 cells for its 4,096 delta flops, about
 946 cells a column, so we estimated that a tile of 25,000 cells needs ``W`` of
-21 to 22 (build/flow/CELLS.txt went to the lead with these figures). The
+21 to 22. The
 first placement of this tile, in a frame sized at 62%, met the slow corner
 with 0.85 ns to spare.
 
