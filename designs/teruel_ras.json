@@ -3,7 +3,7 @@
   "files": ["rtl/ras_pkg.sv", "rtl/ras_clock_gate.sv", "rtl/ras_reset_sync.sv", "rtl/ras_sync.sv", "rtl/ras_sram_256x64.sv",
             "rtl/ras_tile_decode.sv", "rtl/ras_tile_band.sv", "rtl/ras_tile_totals.sv", "rtl/ras_tile_drain.sv", "rtl/ras_tile.sv",
             "rtl/ras_layout_in.sv", "rtl/ras_cell_lib.sv", "rtl/ras_expander_search.sv", "rtl/ras_expander_root.sv",
-            "rtl/ras_expander_cache.sv", "rtl/ras_expander_walk.sv", "rtl/ras_expander.sv", "rtl/ras_clipper.sv", "rtl/ras_carry.sv",
+            "rtl/ras_expander_cache.sv", "rtl/ras_expander_leaf.sv", "rtl/ras_expander_walk.sv", "rtl/ras_expander.sv", "rtl/ras_clipper.sv", "rtl/ras_carry.sv",
             "rtl/ras_gather.sv", "rtl/ras_status.sv", "rtl/ras_regs.sv", "rtl/ras_mbist.sv", "rtl/teruel_ras.sv"],
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 6.45, "target_ns": 6.45},

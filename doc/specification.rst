@@ -215,11 +215,46 @@ stripe's last frame.
   2 is broken, when the walk runs to the end of the root).
 - Array elements whose box lies outside the frame in x are not expanded,
   and a placed rectangle that lies wholly outside the frame is not written
-  to the FIFO. A small cache holds the body of the current array's child, so
-  repeated elements don't read the library again.
+  to the FIFO.
 - The order of rectangles within a frame is free. Coverage doesn't depend on
   it, and neither does ``R_f``, the number of rectangles broadcast for frame
   ``f``.
+
+The walker handles one record a cycle. It reads library groups through a
+record cache and places single-rectangle leaves from a leaf table:
+
+- Record cache: 16 fully associative ways of one group (four records)
+  each, cleared at stripe start. The walker's window holds two groups, and
+  each of the seven saved stack levels with work left holds the group it
+  resumes in and, for an array, the group of the array's child, so at most
+  16 groups are held. A held group is never replaced. A fill takes an empty
+  way, else a way that is neither held nor recently hit, else any way that
+  is not held. When every way is held the fill is not kept, and only the
+  window that asked for the group takes it from the read. Fills are not
+  marked as recently hit, so that a walk over more groups than the cache
+  holds keeps some of them instead of none. Each way's storage is written
+  through its own clock gate.
+- Leaf table: 16 entries, cleared at stripe start. A cell whose HEADER has
+  LENGTH 1 and whose one body record is a RECT is learned, with that RECT,
+  in the HEADER cycle of its first opening in the stripe. Entries are
+  replaced in turn, and a leaf already held is not learned again. A REF
+  with ARRAY clear, at level 7 or less, whose CHILD is a learned leaf, is
+  retired in its own cycle: the leaf's rectangle is placed under the REF's
+  composed placement and nothing is pushed. A leaf's first opening, and
+  every REF with ARRAY set, still pushes and costs a HEADER cycle.
+- Emit: a rectangle's corners and placement are registered first, from the
+  body or from the leaf table, and placed in the cycle after. Each stage
+  keeps the frame edges of its own entry, and the FIFO credit counts both.
+
+The walker's cycles in a frame are about one for each record of a visited
+body (REF, ARRAY, RECT, with or without a rectangle in the frame), one for
+each HEADER opened, and the waits for groups that miss in the cache. A
+frame bound by rectangles needs them within ``2 R_f``, give or take the lead
+that the FIFO carries in from the frame before (15 rectangles at most). A
+conforming stripe that walks many bodies whose rectangles lie outside the
+frame, or more groups than the cache keeps, can stay below full rate. The
+conforming run of the top testbench measures it, and the run records give
+the figure of each release.
 
 Transformer and clipper (``ras_clipper``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,7 @@ module ras_expander
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // STRIPE
   input  logic               stripe_start,
@@ -155,6 +156,7 @@ module ras_expander
     .rst_n         (rst_n),
     .stripe_start  (stripe_start),
     .root_addr     (root_held),
+    .scan_en       (scan_en),
     .inst_valid    (queue_count != 3'd0),
     .inst_end      (queue_head[INST_BITS-1]),
     .inst_last     (queue_head[INST_BITS-2]),

@@ -1,13 +1,15 @@
 // Record cache of the walker: fully associative groups of four records.
 module ras_expander_cache #(
-  parameter int WAYS = 4,
+  parameter int WAYS = 16,
   parameter int CUR_CANDIDATES = 4,
   parameter int NEXT_CANDIDATES = 5,
-  parameter int PROBES = 5
+  parameter int PROBES = 5,
+  parameter int HELD = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
+  input  logic         scan_en,
 
   // DATA PORTS
   // Tags are compared for every candidate group; the walk picks one, late.
@@ -24,6 +26,10 @@ module ras_expander_cache #(
   input  logic [7:0]   probe_group [PROBES],
   output logic [PROBES-1:0] probe_hit,
 
+  // GROUPS HELD BY THE WALK
+  input  logic [7:0]   held_group [HELD],
+  input  logic [HELD-1:0] held_valid,
+
   // FILL FROM THE LIBRARY
   input  logic         fill_valid,
   input  logic [7:0]   fill_group,
@@ -34,6 +40,7 @@ module ras_expander_cache #(
   logic [7:0]      way_group [WAYS];
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_recent;
+  logic [WAYS-1:0] way_held;
 
   logic [WAYS-1:0] cur_match [CUR_CANDIDATES];
   logic [WAYS-1:0] next_match [NEXT_CANDIDATES];
@@ -112,33 +119,58 @@ module ras_expander_cache #(
     end
   end
 
-  // REPLACEMENT
-  // Not recently used: the first way that is empty or not marked.
-  assign write_fill = fill_valid && !(|match_fill);
+  // HELD GROUPS
+  // A group that the window or a stack level holds is never the victim. The
+  // marks are a cycle old, which costs at most a read again, never a record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way_held <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        way_held[way] <= 1'b0;
+        for (int entry = 0; entry < HELD; entry++) begin
+          if (held_valid[entry] && way_group[way] == held_group[entry]) begin
+            way_held[way] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
 
+  // REPLACEMENT
+  // An empty way first, then one neither held nor recently used, then any
+  // that is not held. When every way is held the fill is not kept: the
+  // window that asked for it takes it from the bus all the same.
   always_comb begin
     victim = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (!way_valid[way] || !way_recent[way]) begin
+      if (!way_held[way]) begin
         victim = '0;
         victim[way] = 1'b1;
       end
     end
-    if (victim == '0) begin
-      victim[0] = 1'b1;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (!way_held[way] && !way_recent[way]) begin
+        victim = '0;
+        victim[way] = 1'b1;
+      end
+    end
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (!way_valid[way]) begin
+        victim = '0;
+        victim[way] = 1'b1;
+      end
     end
   end
 
-  assign recent_set = cur_way | next_way | (write_fill ? victim : '0);
+  assign write_fill = fill_valid && !(|match_fill) && (|victim);
+
+  assign recent_set = cur_way | next_way;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       way_valid <= '0;
       way_recent <= '0;
-      for (int way = 0; way < WAYS; way++) begin
-        way_group[way] <= '0;
-        way_data[way] <= '0;
-      end
     end else if (flush) begin
       way_valid <= '0;
       way_recent <= '0;
@@ -151,11 +183,38 @@ module ras_expander_cache #(
       for (int way = 0; way < WAYS; way++) begin
         if (write_fill && victim[way]) begin
           way_valid[way] <= 1'b1;
-          way_group[way] <= fill_group;
-          way_data[way] <= fill_data;
         end
       end
     end
+  end
+
+  // WAY STORAGE
+  // Each way's group and records are clocked only when a fill writes them.
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic way_clock;
+
+    ras_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_fill && victim[way]),
+      .scan_en   (scan_en),
+      .gated_clk (way_clock)
+    );
+
+    logic [7:0]   group_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge way_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        group_q <= '0;
+        data_q <= '0;
+      end else begin
+        group_q <= fill_group;
+        data_q <= fill_data;
+      end
+    end
+
+    assign way_group[way] = group_q;
+    assign way_data[way] = data_q;
   end
 
 endmodule

@@ -2,12 +2,13 @@
 module ras_expander_walk
   import ras_pkg::*;
 #(
-  parameter int WAYS = 4
+  parameter int WAYS = 16
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               stripe_start,
   input  logic [9:0]         root_addr,
+  input  logic               scan_en,
 
   // ROOT INSTANCES
   input  logic               inst_valid,
@@ -50,6 +51,7 @@ module ras_expander_walk
   localparam int SAVED = STACK_LEVELS - 1;     // level 8 is never saved
   localparam int INFLIGHT = 4;
   localparam int PROBES = 6;
+  localparam int HELD = 2 + 2 * SAVED;         // window, then each saved level's resume and array child
   localparam logic signed [23:0] FRAME_BOTTOM = 24'(4 * FRAME_ROWS);   // in quarter pixels
 
   typedef enum logic [1:0] {
@@ -147,9 +149,23 @@ module ras_expander_walk
   logic signed [23:0] box_xb;                // and of its second
 
   // EMIT PIPELINE
+  logic              form_valid;
+  logic              form_end;
+  logic              form_last;
+  logic [8:0]        form_ax;                // record corners in the order of the placed axes
+  logic [8:0]        form_bx;
+  logic [8:0]        form_ay;
+  logic [8:0]        form_by;
+  logic              form_negate_x;
+  logic              form_negate_y;
+  logic              form_nonempty;
+  logic signed [23:0] form_x;
+  logic signed [23:0] form_y;
   logic              map_valid;
   logic              map_end;
   logic              map_last;
+  logic signed [23:0] map_left;
+  logic signed [23:0] map_right;
   logic signed [23:0] map_ax;
   logic signed [23:0] map_bx;
   logic signed [23:0] map_ay;
@@ -205,6 +221,10 @@ module ras_expander_walk
   logic [9:0]        body_end;
   logic              last0;
   logic              last1;
+  logic [7:0]        leaf_slot;              // window records whose child is a known leaf
+  logic              leaf_hit;
+  logic [35:0]       leaf_rect;
+  logic              leaf_ahead;             // the same for the record after
 
   assign rec0_type = rec0[63:62];
   assign rec1_type = rec1[63:62];
@@ -221,6 +241,9 @@ module ras_expander_walk
   assign body_end = (mode == HEAD) ? head_end : top_end;
   assign last0 = (mode == HEAD) ? (head_length == 10'd1) : (top_ptr == top_end);
   assign last1 = (mode == HEAD) ? (head_length == 10'd2) : (top_ptr + 10'd1 == top_end);
+
+  assign leaf_hit = leaf_slot[head_slot + 3'd1];
+  assign leaf_ahead = leaf_slot[head_slot + 3'd2];
 
   // CHILD PLACEMENT
   logic [2:0]        child_orient;
@@ -250,6 +273,7 @@ module ras_expander_walk
   logic              stall;
   logic              do_emit_rect;
   logic              do_emit_end;
+  logic              do_leaf;
   logic              do_take;
   logic              do_push;
   logic              do_advance1;
@@ -268,12 +292,14 @@ module ras_expander_walk
   logic              rec_advance1;
   logic              rec_advance2;
   logic              rec_push;
+  logic              rec_leaf;
   logic              rec_format;
   logic              rec_depth;
 
   always_comb begin
     rec_stall = 1'b0;
     rec_emit = 1'b0;
+    rec_leaf = 1'b0;
     rec_advance1 = 1'b0;
     rec_advance2 = 1'b0;
     rec_push = 1'b0;
@@ -300,6 +326,10 @@ module ras_expander_walk
       rec_depth = 1'b1;
       rec_advance1 = !ref_array;
       rec_advance2 = ref_array;
+    end else if (!ref_array && !ref_child_bad && leaf_hit) begin
+      rec_stall = !can_emit;
+      rec_leaf = 1'b1;
+      rec_advance1 = 1'b1;
     end else begin
       rec_push = 1'b1;
     end
@@ -309,6 +339,7 @@ module ras_expander_walk
     stall = 1'b0;
     do_emit_rect = 1'b0;
     do_emit_end = 1'b0;
+    do_leaf = 1'b0;
     do_take = 1'b0;
     do_push = 1'b0;
     do_advance1 = 1'b0;
@@ -339,6 +370,7 @@ module ras_expander_walk
       stall = rec_stall;
       do_cull = mode == HEAD && top_element && !inside_now && !rec_stall;
       do_emit_rect = rec_emit;
+      do_leaf = rec_leaf;
       do_push = rec_push;
       flag_format = rec_format;
       flag_depth = rec_depth;
@@ -435,7 +467,7 @@ module ras_expander_walk
   end
 
   // EMIT CREDIT
-  assign can_emit = ({1'b0, fifo_count} + 6'(map_valid)) < 6'd16;
+  assign can_emit = ({1'b0, fifo_count} + 6'(map_valid) + 6'(form_valid)) < 6'd16;
 
   // INSTANCE TAKEN
   // A root instance opens as soon as the previous one has ended.
@@ -517,15 +549,36 @@ module ras_expander_walk
   assign shift_next = !keep_cur && ((|(pick & candidate_is_next)) || (advance && advance_is_next));
   assign keep_next = !target_change || (|(pick & candidate_follows)) || (advance && advance_follows);
 
+  // HELD GROUPS
+  // The window's groups, and for each saved level with work left the group
+  // it resumes in and its array's child, are kept in the cache.
+  logic [7:0]        held_group [HELD];
+  logic [HELD-1:0]   held_valid;
+
+  always_comb begin
+    held_group[0] = cur_group;
+    held_valid[0] = cur_tagged;
+    held_group[1] = next_group;
+    held_valid[1] = next_tagged;
+    for (int k = 1; k <= SAVED; k++) begin
+      held_group[2*k] = saved_prev[k][9:2];
+      held_valid[2*k] = 4'(k) < level && body_more[k];
+      held_group[2*k + 1] = array_child[k][9:2];
+      held_valid[2*k + 1] = 4'(k) < level && array_more[k];
+    end
+  end
+
   ras_expander_cache #(
     .WAYS            (WAYS),
     .CUR_CANDIDATES  (TARGETS),
     .NEXT_CANDIDATES (TARGETS + 1),
-    .PROBES          (PROBES)
+    .PROBES          (PROBES),
+    .HELD            (HELD)
   ) u_cache (
     .clk            (clk),
     .rst_n          (rst_n),
     .flush          (stripe_start),
+    .scan_en        (scan_en),
     .cur_candidate  (candidate),
     .cur_pick       (pick),
     .cur_hit        (cur_hit),
@@ -536,9 +589,40 @@ module ras_expander_walk
     .next_data      (next_lookup_data),
     .probe_group    (probe_group),
     .probe_hit      (probe_hit),
+    .held_group     (held_group),
+    .held_valid     (held_valid),
     .fill_valid     (rsp_valid),
     .fill_group     (rsp_group),
     .fill_data      (rsp_data)
+  );
+
+  // LEAF TABLE
+  // A cell whose body is one RECT is learned when it is first opened, and
+  // from then on its REFs place that rectangle in their own cycle.
+  logic              learn_valid;
+
+  assign learn_valid = !stall && mode == HEAD && cur_valid && !dropping && !top_child_bad
+                       && head_is_header && head_length == 10'd1 && rec0_ready && rec0_type == REC_RECT;
+
+  logic [9:0]        slot_child [8];
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_child[slot] = window[slot][58:49];
+    end
+  end
+
+  ras_expander_leaf u_leaf (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (stripe_start),
+    .slot_child   (slot_child),
+    .slot_hit     (leaf_slot),
+    .lookup_child (ref_child),
+    .lookup_rect  (leaf_rect),
+    .learn_valid  (learn_valid),
+    .learn_child  (top_ptr - 10'd1),
+    .learn_rect   (rec0[35:0])
   );
 
   // IN FLIGHT
@@ -585,11 +669,11 @@ module ras_expander_walk
 
   always_comb begin
     probe_group[0] = rec0[58:51];
-    probe_want[0] = mode != IDLE && rec0_ready && rec0_type == REC_REF && ref_child <= root_addr;
+    probe_want[0] = mode != IDLE && rec0_ready && rec0_type == REC_REF && ref_child <= root_addr && !leaf_hit;
     probe_group[1] = pop_element ? array_child[pop_level][9:2] : saved_prev[pop_level][9:2];
     probe_want[1] = mode == BODY && (top_ptr == top_end || top_ptr + 10'd1 == top_end) && pop_found;
     probe_group[2] = rec1[58:51];
-    probe_want[2] = mode != IDLE && rec1_ready && rec1_type == REC_REF && rec1[58:49] <= root_addr;
+    probe_want[2] = mode != IDLE && rec1_ready && rec1_type == REC_REF && rec1[58:49] <= root_addr && !leaf_ahead;
     probe_group[3] = inst_child[9:2];
     probe_want[3] = inst_valid && !inst_end;
     probe_group[4] = coming_child[9:2];
@@ -894,7 +978,49 @@ module ras_expander_walk
   end
 
   // EMIT PIPELINE
-  // Corners placed from the record, then ordered into the FIFO entry.
+  // The record and the placement it goes under are registered first, from
+  // the body or from the leaf table, and the corners are placed in the stage
+  // after. Each stage ends with the frame edges of its own entry.
+  logic              leaf_taken;
+  logic [35:0]       emit_rect;
+  logic [2:0]        emit_orient;
+
+  assign leaf_taken = !stall && do_leaf;
+  assign emit_rect = do_leaf ? leaf_rect : rec0[35:0];
+  assign emit_orient = do_leaf ? child_orient : top_orient;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      form_valid <= 1'b0;
+      form_end <= 1'b0;
+      form_last <= 1'b0;
+      form_ax <= '0;
+      form_bx <= '0;
+      form_ay <= '0;
+      form_by <= '0;
+      form_negate_x <= 1'b0;
+      form_negate_y <= 1'b0;
+      form_nonempty <= 1'b0;
+      form_x <= '0;
+      form_y <= '0;
+    end else begin
+      form_valid <= !stall && (do_emit_rect || do_leaf || do_emit_end);
+      form_end <= do_emit_end;
+      form_last <= do_emit_end && inst_last;
+      if (!stall && (do_emit_rect || do_leaf)) begin
+        form_ax <= emit_orient[0] ? emit_rect[26:18] : emit_rect[35:27];
+        form_bx <= emit_orient[0] ? emit_rect[8:0] : emit_rect[17:9];
+        form_ay <= emit_orient[0] ? emit_rect[35:27] : emit_rect[26:18];
+        form_by <= emit_orient[0] ? emit_rect[17:9] : emit_rect[8:0];
+        form_negate_x <= negate_x(emit_orient);
+        form_negate_y <= negate_y(emit_orient);
+        form_nonempty <= (emit_rect[35:27] < emit_rect[17:9]) && (emit_rect[26:18] < emit_rect[8:0]);
+        form_x <= do_leaf ? child_x : top_x;
+        form_y <= do_leaf ? child_y : top_y;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_valid <= 1'b0;
@@ -904,27 +1030,35 @@ module ras_expander_walk
       map_bx <= '0;
       map_ay <= '0;
       map_by <= '0;
+      map_left <= '0;
+      map_right <= 24'(FRAME_QP);
     end else begin
-      map_valid <= !stall && (do_emit_rect || do_emit_end);
-      map_end <= do_emit_end;
-      map_last <= do_emit_end && inst_last;
-      if (!stall && do_emit_rect) begin
-        map_ax <= add_or_sub(top_x, 24'(top_orient[0] ? rec0[26:18] : rec0[35:27]), negate_x(top_orient));
-        map_bx <= add_or_sub(top_x, 24'(top_orient[0] ? rec0[8:0] : rec0[17:9]), negate_x(top_orient));
-        map_ay <= add_or_sub(top_y, 24'(top_orient[0] ? rec0[35:27] : rec0[26:18]), negate_y(top_orient));
-        map_by <= add_or_sub(top_y, 24'(top_orient[0] ? rec0[17:9] : rec0[8:0]), negate_y(top_orient));
+      map_valid <= form_valid && (form_end || form_nonempty);
+      map_end <= form_end;
+      map_last <= form_last;
+      if (form_valid && !form_end) begin
+        map_ax <= add_or_sub(form_x, 24'(form_ax), form_negate_x);
+        map_bx <= add_or_sub(form_x, 24'(form_bx), form_negate_x);
+        map_ay <= add_or_sub(form_y, 24'(form_ay), form_negate_y);
+        map_by <= add_or_sub(form_y, 24'(form_by), form_negate_y);
+      end
+      if (stripe_start) begin
+        map_left <= '0;
+        map_right <= 24'(FRAME_QP);
+      end else if (map_valid && map_end) begin
+        map_left <= map_left + 24'(FRAME_QP);
+        map_right <= map_right + 24'(FRAME_QP);
       end
     end
   end
 
   // A rectangle wholly outside the frame is not written to the FIFO. The
   // clipper would drop it too, but at one entry a cycle, so a run of them
-  // leaves the broadcast idle. The frame edges still belong to the mapped
-  // rectangle here, because they move on only with its frame's end.
+  // leaves the broadcast idle.
   logic              map_outside;
 
-  assign map_outside = (map_ax <= frame_left && map_bx <= frame_left)
-                       || (map_ax >= frame_right && map_bx >= frame_right)
+  assign map_outside = (map_ax <= map_left && map_bx <= map_left)
+                       || (map_ax >= map_right && map_bx >= map_right)
                        || (map_ay <= 24'sd0 && map_by <= 24'sd0)
                        || (map_ay >= FRAME_BOTTOM && map_by >= FRAME_BOTTOM);
 

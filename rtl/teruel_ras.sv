@@ -199,6 +199,7 @@ module teruel_ras
   ras_expander u_expander (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .stripe_start (stripe_start),
     .root_addr    (root_addr),
     .frames       (frames),

@@ -112,11 +112,6 @@ text = ["if (wait_count == 3'd0) begin"]
 reason = "IDLE clears wait_count on the edge that enters ENABLE, so ENABLE's first cycle always sees 0 and moves to MARCH; ENABLE never sees another count"
 
 [[coverage.exclude]]
-module = "ras_expander_cache"
-text = ["if (victim == '0) begin"]
-reason = "way_recent is loaded with recent_set whenever the OR of the two would set every way, and recent_set has at most three of the four bits set (one way from the one-hot current pick, one from the one-hot next pick, one victim), so way_recent never holds all ones and some way is always empty or not recent"
-
-[[coverage.exclude]]
 module = "ras_expander_search"
 text = ["if (first_index > last_index) begin"]
 reason = "STEP_SEARCH starts at index 0, and STEP_NEXT starts at the column after the last one pushed only when that column was not the array's last (final_exhausted clear), so first_index never exceeds last_index"
