@@ -312,13 +312,14 @@ equiv-top-fault: $(EQUIV_TOP_SYNTH_FAULT)/inputs/netlist.v $(EQUIV_TOP_SYNTH_FAU
 # from the finished levels, as make ci does, which runs no whole sign-off.
 # With the flow's views, FLAT_STAGE=cts takes the top's clock-tree database
 # instead, on estimated wires, until the top is routed. The tile's Liberty
-# view is the one that the top's sign-off reads.
+# view is the one that the top's sign-off reads, and its shift view in
+# shift mode.
 FLAT ?= $(CHECKS)/flat
 FLAT_SOURCE ?= $(if $(filter ci,$(MAKECMDGOALS)),flow,signoff)
 export FLAT_SOURCE
 FLAT_STAGE ?= final
 FLAT_MODES := func shift mbist
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typ fast
 TILE_VIEW_DIR := $(BUILD)/ras_tile/views
 FLAT_SIGNOFF ?= $(BUILD)/signoff
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -344,14 +345,16 @@ FLAT_TILE_NETLIST := $(TILE_VIEW_DIR)/ras_tile.v
 FLAT_TOP_DEF := $(BUILD)/teruel_ras/$(FLAT_STAGE).def
 flat_top_spef = $(FLAT_TOP_DIR)/teruel_ras_$(1).spef
 flat_tile_spef = $(TILE_VIEW_DIR)/ras_tile_$(1).spef
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TILE_VIEW_DIR)/ras_tile_$(corner).lib)
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
+	$(foreach corner,$(FLAT_CORNERS),$(TILE_VIEW_DIR)/ras_tile_$(corner).lib $(TILE_VIEW_DIR)/ras_tile_shift_$(corner).lib)
 else
 $(error FLAT_SOURCE is '$(FLAT_SOURCE)', not signoff or flow)
 endif
-# $(1) corner
+# $(1) corner, $(2) mode
+flat_tile_lib = $(TILE_VIEW_DIR)/ras_tile_$(if $(filter shift,$(2)),shift_)$(1).lib
 flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(1)) \
-	FLAT_TILE_LIB=$(TILE_VIEW_DIR)/ras_tile_$(1).lib
+	FLAT_TILE_LIB=$(call flat_tile_lib,$(1),$(2))
 
 .PHONY: flat-timing flat-timing-fault insertion insertion-fault
 
@@ -389,17 +392,18 @@ define flat_fault_session
 	fi
 endef
 
-# $(1) mode, $(2) corner: the flat session, then one with the tile's Liberty
-# view in place of its netlist, which compares the two pin by pin and judges
-# no slack.
+# $(1) mode, $(2) corner: a session with the tile's Liberty view in place of
+# its netlist, as sign-off times the top, then the flat session, which takes
+# the registers that the first picked for the port budgets, compares the two
+# pin by pin and fails where the view is optimistic.
 define flat_pair
-	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/flat_$(1)_$(2).log,FLAT_VIEW=flat FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2)) FLAT_OUT=$(FLAT_RUN),flat_timing $(1) $(2)); \
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/model_$(1)_$(2).log,FLAT_VIEW=model FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2),$(1)) FLAT_OUT=$(FLAT_RUN),flat_model $(1) $(2)); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/model_$(1)_$(2).log,FLAT_VIEW=model FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2)) FLAT_OUT=$(FLAT_RUN),flat_model $(1) $(2)); \
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_RUN)/flat_$(1)_$(2).log,FLAT_VIEW=flat FLAT_MODE=$(1) FLAT_CORNER=$(2) $(call flat_inputs,$(2),$(1)) FLAT_OUT=$(FLAT_RUN),flat_timing $(1) $(2)); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1));
 endef
 
-# Every mode at both corners: setup at the slow one, hold at the fast one.
+# Every mode at every corner: setup at slow, hold at fast, both at typ.
 # The tables of all sessions go into one report.
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach view,flat model,$(FLAT_RUN)/report_$(mode)_$(corner)_$(view).txt)))
 
@@ -409,7 +413,7 @@ flat-timing: $(FLAT_INPUTS)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_pair,$(mode),$(corner)))) \
 	{ echo "Flat timing of teruel_ras with ras_tile as its module, on the $(FLAT_SOURCE) inputs:"; \
-	  $(foreach corner,$(FLAT_CORNERS),echo "  $(corner): $(FLAT_TOP_NETLIST), $(call flat_top_spef,$(corner)), $(FLAT_TILE_NETLIST), $(call flat_tile_spef,$(corner)), $(TILE_VIEW_DIR)/ras_tile_$(corner).lib";) \
+	  $(foreach corner,$(FLAT_CORNERS),echo "  $(corner): $(FLAT_TOP_NETLIST), $(call flat_top_spef,$(corner)), $(FLAT_TILE_NETLIST), $(call flat_tile_spef,$(corner)), $(call flat_tile_lib,$(corner),func), $(call flat_tile_lib,$(corner),shift)";) \
 	  echo; \
 	  for file in $(FLAT_REPORTS); do cat $$file 2> /dev/null || echo "no report: $$file"; done; \
 	} > $(FLAT_RUN)/flat_timing.txt; \
@@ -418,7 +422,7 @@ flat-timing: $(FLAT_INPUTS)
 
 insertion: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_RUN)
-	@$(call flat_session,scripts/check_insertion.tcl,$(FLAT_RUN)/insertion.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_OUT=$(FLAT_RUN),check_insertion func slow); \
+	@$(call flat_session,scripts/check_insertion.tcl,$(FLAT_RUN)/insertion.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_REFERENCE=none FLAT_OUT=$(FLAT_RUN),check_insertion func slow); \
 	sed -n '/^group /,/^$$/p' $(FLAT_RUN)/insertion.log; \
 	[ $$passed -eq 1 ]
 
@@ -429,7 +433,9 @@ insertion: $(FLAT_INPUTS)
 # u_tile2's parasitics with every other net dropped, which the annotation
 # must find in that tile; and a copy of the constraints with a false path
 # through u_tile2's carry-in pins, which leaves a third of the band carry's
-# last stage untimed.
+# last stage untimed; and a copy of the tile's slow view whose clock-to-output
+# arcs of tot_data[9] are 0.1 ns short, which the comparison with the flat
+# view must find optimistic.
 FLAT_FAULTS := $(FLAT_RUN)/faults
 
 $(FLAT_FAULTS)/hold.sdc: flow/teruel_ras/func.sdc
@@ -450,15 +456,34 @@ $(FLAT_FAULTS)/ras_tile_half.spef: $(call flat_tile_spef,slow)
 	@mkdir -p $(@D)
 	awk '/^\*D_NET/ { net++; drop = net % 2 == 0 } !drop { print } /^\*END$$/ { drop = 0 }' $< > $@
 
-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/cin_false.sdc $(FLAT_FAULTS)/ras_tile_scaled.spef $(FLAT_FAULTS)/ras_tile_half.spef
+$(FLAT_FAULTS)/ras_tile_short.lib: $(TILE_VIEW_DIR)/ras_tile_slow.lib
+	@mkdir -p $(@D)
+	awk '/^ *pin\("/ { inside = $$0 ~ /pin\("tot_data\[9\]"\)/ } \
+	  inside && /^ *cell_(rise|fall)\(/ { table = 1 } table && /^ *}/ { table = 0 } \
+	  table && /"/ { count = split($$0, parts, "\""); line = parts[1]; \
+	    for (part = 2; part <= count; part++) { \
+	      if (part % 2 == 0) { size = split(parts[part], values, ","); text = ""; \
+	        for (item = 1; item <= size; item++) text = text (item > 1 ? "," : "") sprintf("%.5f", values[item] - 0.1); \
+	        parts[part] = text } \
+	      line = line "\"" parts[part] } \
+	    $$0 = line } { print }' $< > $@
+	test $$( { diff $< $@ || true; } | grep -c '^>') -gt 0
+
+flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/cin_false.sdc $(FLAT_FAULTS)/ras_tile_scaled.spef $(FLAT_FAULTS)/ras_tile_half.spef \
+	  $(FLAT_FAULTS)/ras_tile_short.lib
 	@failed=0; \
-	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/hold.log,FLAT_CORNER=fast FLAT_SDC=$(FLAT_FAULTS)/hold.sdc $(call flat_inputs,fast) FLAT_OUT=$(FLAT_FAULTS)/hold,,hold_func_fast: ); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/hold.log,FLAT_CORNER=fast FLAT_SDC=$(FLAT_FAULTS)/hold.sdc $(call flat_inputs,fast) FLAT_REFERENCE=$(FLAT_RUN)/reference_func_fast.txt FLAT_OUT=$(FLAT_FAULTS)/hold,,hold_func_fast: ); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/scaled.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_scaled.spef FLAT_OUT=$(FLAT_FAULTS)/scaled,,setup_func_slow: .* at u_tile2/); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/scaled.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_scaled.spef FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/scaled,,setup_func_slow: .* at u_tile2/); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/half.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_half.spef FLAT_OUT=$(FLAT_FAULTS)/half,,parasitics: .*u_tile2 [1-9]); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/half.log,FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_SPEF_u_tile2=$(FLAT_FAULTS)/ras_tile_half.spef FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/half,,parasitics: .*u_tile2 [1-9]); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/cin_false.log,FLAT_CORNER=slow FLAT_SDC=$(FLAT_FAULTS)/cin_false.sdc $(call flat_inputs,slow) FLAT_OUT=$(FLAT_FAULTS)/cin_false,,setup_func_slow_carry_cin: .*, 272 of 408 registers); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/cin_false.log,FLAT_CORNER=slow FLAT_SDC=$(FLAT_FAULTS)/cin_false.sdc $(call flat_inputs,slow) FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/cin_false,,setup_func_slow_carry_cin: .*, 272 of 408 registers); \
+	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
+	FLAT_VIEW=flat FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/short $(CHECK_LAYOUT) scripts/flat_timing.tcl \
+	  > $(FLAT_FAULTS)/short_flat.log 2>&1 || true; \
+	test -s $(FLAT_FAULTS)/short/pins_setup_func_slow_flat.txt || failed=$$((failed + 1)); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/short.log,FLAT_VIEW=model FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_LIB=$(FLAT_FAULTS)/ras_tile_short.lib FLAT_OUT=$(FLAT_FAULTS)/short,,model_setup_func_slow_carry_tot: .* at u_tile[0-3]/tot_data\[9\]); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
@@ -469,5 +494,5 @@ $(FLAT_FAULTS)/tile2_clock/teruel_ras.v: $(FLAT_TOP_DEF) scripts/insertion_fault
 	FAULT_DEF=$< FAULT_OUT=$(@D) $(CHECK_LAYOUT) scripts/insertion_fault.tcl > $(@D)/fault.log 2>&1
 
 insertion-fault: $(FLAT_FAULTS)/tile2_clock/teruel_ras.v $(FLAT_INPUTS)
-	@$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/tile2_clock/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=$(<D)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,slow) FLAT_OUT=$(<D),,top_tree: ); \
+	@$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/tile2_clock/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$< FLAT_TOP_SPEF=$(<D)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,slow) FLAT_REFERENCE=none FLAT_OUT=$(<D),,top_tree: ); \
 	[ $$passed -eq 1 ]
