@@ -36,6 +36,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 include flow/ras_tile/config.mk
 include flow/teruel_ras/config.mk
+# The tile's shift views time scan shift at the top; no stage of the top reads them.
+TILE_SHIFT_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_shift_$(corner).lib)
 
 LEVELS := ras_tile teruel_ras
 COMMON_TCL := $(wildcard flow/common/*.tcl) flow/common/dont_use.txt
@@ -153,19 +155,22 @@ $(BUILD)/%/reports/final_slow_timing.txt: $(BUILD)/%/final.def flow/common/repor
 	    > $(BUILD)/$*/logs/report_final_$$corner.log 2>&1; \
 	done
 
-# TILE VIEWS for the top, from the finished tile: the abstract and one
-# timing view per corner, each written in a session of its own
+# TILE VIEWS for the top, from the finished tile: the abstract and a timing
+# view per corner for the functional modes and one for scan shift, each
+# written in a session of its own, func first
 $(BUILD)/ras_tile/views.sum: FORCE
 	$(call stamp,$(CORNERS))
 
 $(BUILD)/ras_tile/views/ras_tile.lef: $(BUILD)/ras_tile/views.sum
 	@mkdir -p $(@D) $(BUILD)/ras_tile/logs
 	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner $(LAYOUT) flow/ras_tile/views.tcl > $(BUILD)/ras_tile/logs/views_$$corner.log 2>&1; \
+	  for mode in func shift; do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/ras_tile/views.tcl > $(BUILD)/ras_tile/logs/views_$${mode}_$$corner.log 2>&1; \
+	  done; \
 	done
 
 $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).lib $(BUILD)/ras_tile/views/ras_tile_$(corner).spef) \
-  $(BUILD)/ras_tile/views/ras_tile.v: $(BUILD)/ras_tile/views/ras_tile.lef
+  $(TILE_SHIFT_VIEWS) $(BUILD)/ras_tile/views/ras_tile.v: $(BUILD)/ras_tile/views/ras_tile.lef
 
 # TOP VIEWS for hand-off and flat timing: the netlist, written in the slow
 # session, and the extracted parasitics of each corner
@@ -188,7 +193,8 @@ $(BUILD)/ras_tile/cts.sum: $(BUILD)/ras_tile/placed.def $(ras_tile_CTS_TCL) $(CO
 $(BUILD)/ras_tile/route.sum: $(BUILD)/ras_tile/cts.def $(ras_tile_ROUTE_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES)
 $(BUILD)/ras_tile/finish.sum: $(BUILD)/ras_tile/routed.def $(ras_tile_FINISH_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES)
 $(BUILD)/ras_tile/gds.sum: $(BUILD)/ras_tile/final.def scripts/def_to_gds.py $(GDS_MAP) $(ras_tile_GDS_LEFS) $(ras_tile_GDS_FILES)
-$(BUILD)/ras_tile/views.sum: $(BUILD)/ras_tile/final.def flow/ras_tile/views.tcl flow/ras_tile/setup.tcl flow/ras_tile/func.sdc $(COMMON_TCL)
+$(BUILD)/ras_tile/views.sum: $(BUILD)/ras_tile/final.def flow/ras_tile/views.tcl flow/ras_tile/setup.tcl flow/ras_tile/func.sdc \
+	flow/ras_tile/shift.sdc $(COMMON_TCL)
 $(BUILD)/teruel_ras/synth.sum: $(teruel_ras_RTL) $(teruel_ras_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/floorplan.sum: $(BUILD)/teruel_ras/synth.v $(teruel_ras_FLOORPLAN_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
 $(BUILD)/teruel_ras/place.sum: $(BUILD)/teruel_ras/floorplan.def $(teruel_ras_PLACE_TCL) $(COMMON_TCL) $(KIT_FILES) $(TILE_VIEWS)
@@ -349,10 +355,11 @@ route-check-fault:
 
 # HAND-OFF
 # The finished levels as chip integration takes them, gathered into
-# $(HANDOFF_DIR) with a manifest: the layouts, the tile's abstract and timing
-# models, both netlists of each level, the parasitics of each corner, the
-# constraints of every mode, and the reports of sign-off and of the own
-# checks. It runs no sign-off, and the manifest gives the run that judged
+# $(HANDOFF_DIR) with a manifest: the layouts, the abstract and timing models
+# of each level, both netlists of each level, the parasitics of each corner,
+# the constraints of every mode, and the reports of sign-off and of the own
+# checks. The top's timing models are written here, each corner in a
+# session of its own, on the parasitics of its views. It runs no sign-off, and the manifest gives the run that judged
 # each level. The physical netlists and the constraints are written in
 # sessions of their own, and each mode's constraints are read back alone in
 # a fresh one. A failed read-back is left to the manifest, which lists every
@@ -362,13 +369,13 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR).work
 HANDOFF_FAULTS = $(HANDOFF_DIR).faults
 HANDOFF_MODES := $(foreach level,$(LEVELS),$(addprefix $(level):,$(basename $(notdir $(wildcard flow/$(level)/*.sdc)))))
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def) $(TILE_VIEWS) \
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def) $(TILE_VIEWS) $(TILE_SHIFT_VIEWS) \
 	$(BUILD)/ras_tile/views/ras_tile.v $(foreach corner,$(CORNERS),$(BUILD)/ras_tile/views/ras_tile_$(corner).spef) $(TOP_VIEWS)
 # $(1) level, $(2) mode, $(3) constraints file
 handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) HANDOFF_WORK=$(HANDOFF_WORK) \
 	$(CHECK_LAYOUT) scripts/write_handoff_sdc.tcl
 
-.PHONY: handoff handoff-sdc-fault handoff-spef-fault
+.PHONY: handoff handoff-sdc-fault handoff-spef-fault handoff-model-fault
 
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -376,6 +383,10 @@ handoff: $(HANDOFF_INPUTS)
 	for level in $(LEVELS); do \
 	  NETLIST_DB=$(BUILD)/$$level/final.odb NETLIST_OUT=$(HANDOFF_DIR)/$$level/$$level.pg.v NETLIST_POWER=1 \
 	    $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(HANDOFF_WORK)/$${level}_netlist.log 2>&1; \
+	done
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_MODEL=$(HANDOFF_DIR)/teruel_ras $(CHECK_LAYOUT) flow/teruel_ras/views.tcl \
+	    > $(HANDOFF_WORK)/teruel_ras_model_$$corner.log 2>&1; \
 	done
 	for pair in $(HANDOFF_MODES); do \
 	  level=$${pair%%:*}; mode=$${pair#*:}; sdc=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc; \
@@ -388,8 +399,8 @@ handoff: $(HANDOFF_INPUTS)
 # constraints with the sign-off procedures sourced again, with their output
 # delays dropped, and with ideal clocks: the read-back must fail on each,
 # the last on the slack that the outputs gain. A linked copy of the set
-# whose top has the slow parasitics as its fast ones: the manifest must
-# refuse it.
+# whose top has the slow parasitics as its fast ones, and one without the
+# top's typ timing model: the manifest must refuse each.
 HANDOFF_TILE_SDC = $(HANDOFF_DIR)/ras_tile/ras_tile_func.sdc
 
 handoff-sdc-fault:
@@ -421,6 +432,16 @@ handoff-spef-fault:
 	    > $(HANDOFF_FAULTS)/spef.txt; then \
 	  echo "the manifest passed a set with the slow parasitics as the fast ones"; exit 1; fi
 	grep "^FAIL parasitics teruel_ras: the fast corner's SPEF holds the slow corner's" $(HANDOFF_FAULTS)/spef.txt
+
+handoff-model-fault:
+	rm -rf $(HANDOFF_FAULTS)/model
+	@mkdir -p $(HANDOFF_FAULTS)
+	cp -as $(abspath $(HANDOFF_DIR)) $(HANDOFF_FAULTS)/model
+	rm $(HANDOFF_FAULTS)/model/MANIFEST.txt $(HANDOFF_FAULTS)/model/teruel_ras/teruel_ras_typ.lib
+	if python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF_FAULTS)/model --work $(HANDOFF_WORK) \
+	    > $(HANDOFF_FAULTS)/model.txt; then \
+	  echo "the manifest passed a set without the top's typ timing model"; exit 1; fi
+	grep "^FAIL files: .*teruel_ras/teruel_ras_typ.lib is missing" $(HANDOFF_FAULTS)/model.txt
 
 # SLACK COMPARISON
 # The flow's slack against sign-off's on sign-off's 20 worst endpoints of

@@ -33,19 +33,26 @@ file                                   contents
                                        ``fast``
 ``teruel_ras/teruel_ras_MODE.sdc``     stand-alone constraints of ``func``,
                                        ``shift`` and ``mbist``
+``teruel_ras/teruel_ras.lef``          the block's abstract
+``teruel_ras/teruel_ras_CORNER.lib``   the block's timing models of the
+                                       functional mode, with the tiles'
+                                       models inside
 ``ras_tile/ras_tile.lef``              the tile's abstract
-``ras_tile/ras_tile_CORNER.lib``       the tile's timing models (see Tile
-                                       timing models)
+``ras_tile/ras_tile_CORNER.lib``       the tile's timing models of ``func``
+                                       and ``mbist`` (see Tile timing models)
+``ras_tile/ras_tile_shift_CORNER.lib`` the tile's timing models of scan shift
 ``ras_tile/...``                       the tile's GDS, DEF, database, both
                                        netlists, parasitics and constraints
 ``signoff/``, ``checks/``              reports of sign-off and of our own
                                        checks
 =====================================  ==========================================
 
-No abstract or timing model of ``teruel_ras`` itself is written yet. The
-chip reads the block's DEF or database for its physical view and times it
-with its netlist and parasitics, with the tile's models or its netlist
-inside. The SRAM views come from the kit.
+The block's own abstract and timing models are written by ``make handoff``
+from the finished database, one session a corner, with the functional
+constraints less their driving cells and the tiles' models of the corner
+inside. They hold no test-mode arcs, so scan shift is timed with the
+block's netlist and parasitics. The manifest refuses a set in which any of
+them is missing. The SRAM views come from the kit.
 
 Pins
 ----
@@ -288,40 +295,89 @@ TopMetal2 alone. The project sets no halo for the chip around the block.
 Tile timing models
 ------------------
 
-The tile's Liberty models come at slow, typ and fast. Each is built from
-that corner's own extraction, with the wire capacitance scaled by 1.12 at
-slow and 0.88 at fast as in sign-off's corners. The models assume no
-driving cell, so every input edge is ideal, ``clk_core`` included, and a
-load of 0.020 pF on every output, as in the constraints that they are
-written with.
+The tile's Liberty models come at slow, typ and fast, one for ``func`` and
+``mbist`` and one for scan shift, each written in a session of its own.
+Each is built from that corner's own extraction, with the wire capacitance
+scaled by 1.12 at slow and 0.88 at fast as in sign-off's corners. The
+models assume no driving cell, so every input edge is ideal, ``clk_core``
+included, and a load of 0.020 pF on every output, as in the constraints
+that they are written with. The functional models hold ``test_mode`` at 0
+and leave ``scan_en`` free. The shift models hold ``test_mode`` at 1, so
+``rst_core_n`` reaches every flop's reset through the bypass. Both carry
+the removal arc of ``rst_core_n``, which the top's synchronizer drives.
 
-Our flat timing (``scripts/flat_timing.tcl``) compares the models with the
-tile's netlist in place, on sign-off's netlists and parasitics, pin by pin
-(run r10). The table gives flat slack minus model slack, in ns, so a
-negative figure means that the model is optimistic.
+A model must never read a port more favourably than the tile's netlist
+does. Our flat timing (``scripts/flat_timing.tcl``) compares the two at
+the same timing nodes of the top: an output by the arrival at the top's
+loads of its net, an input by the required time at the input of the top's
+cell that drives it, without common-path credit. It fails on a tile port
+where the model is optimistic, or where the netlist is timed and the model
+is not. Slack is no measure for this, because each port budget of the top
+counts from the register nearest the mean clock arrival, and the flat view
+counts the tiles' registers too, so it picks another register. That was
+the 0.043 ns of ``scan_out`` in run r10: the arrival at ``scan_out[8]`` is
+4.900 ns in both views, and the flat view's budget counts from a register
+in ``u_tile2`` 0.042 ns ahead of the top's register that the model view
+takes.
 
-=========================  ===================  ===================
-tile pins                  slow, setup          fast, hold
-=========================  ===================  ===================
-``tot_data`` (carry        -0.005 to +0.017     -0.005 to +0.001
-totals)
-``cin_data`` (carry-in)    -0.010 to +0.008     -0.001 to +0.003
-``bc_*`` (broadcast)       -0.005 to +0.008     -0.001 to +0.002
-``px_*`` (gather)          -0.007 to +0.011     -0.003 to +0.003
-``rst_core_n``             0.000                no hold arc in the
-                                                model
-``scan_in``                +0.040 to +0.049     -0.006 to -0.004
-``scan_out``               -0.043 to +0.095     +0.003 to +0.048
-=========================  ===================  ===================
+On sign-off's parasitics the release 1.0 models read up to 0.010 ns
+optimistic at some pins, and the shift model without margins read
+``rst_core_n`` 0.012 ns optimistic on hold at typ. On the flow's own
+parasitics the same models agree within 0.002 ns, so the rest comes from
+sign-off's extraction of the tile's own port wires and clock tree, which
+no top changes. The views therefore add a margin for each port class, the
+worst figure plus 0.002 ns for the slew and load that a top may present
+between the points of the tables, rounded up to 5 ps:
 
-In shift mode the model is 4.48 ns optimistic on ``rst_core_n`` and reads
-``scan_en`` 0.11 ns late (slow, setup). The models are written in the
-functional mode, where the reset reaches only the tile's synchronizer,
-while in shift ``test_mode`` takes it to every flop. At the 40 ns shift
-period the flat view still leaves 20.90 ns and 12.85 ns of setup slack on
-these pins. In run r09, whose models were all written on the nominal
-extraction, the carry totals and the gather read up to 0.145 ns
-optimistic.
+==========================================  ==========
+tile pins                                   margin (ns)
+==========================================  ==========
+``tot_data``, ``cin_data`` (band carry)     0.015
+``bc_*`` (broadcast)                        0.010
+``px_*`` (gather)                           0.010
+``scan_in``, ``scan_out``                   0.010
+``rst_core_n``                              0.015
+``scan_en``, ``test_mode``, ``band_id``     0.005
+==========================================  ==========
+
+Late arcs and checks grow by the margin, early arcs shrink by it. With the
+margins, flat timing on sign-off's parasitics of the release 1.0 layouts
+reads the models on the safe side at every port, in every mode and at
+every corner. The table gives the least margin of model over flat, in ns;
+a negative figure would be optimistic. ``clk_core`` is shown as model minus
+flat arrival at the top's buffer that drives it, +0.001 ns at every
+corner, and its effect is part of every other figure.
+
+==================  ========  ========  ========  ========
+tile pins           slow,     typ,      typ,      fast,
+                    setup     setup     hold      hold
+==================  ========  ========  ========  ========
+``tot_data``        +0.012    +0.014    +0.006    +0.009
+``cin_data``        +0.005    +0.009    +0.012    +0.014
+``bc_*``            +0.005    +0.007    +0.008    +0.009
+``px_*``            +0.003    +0.006    +0.003    +0.006
+``rst_core_n``      +0.015    +0.014    +0.016    +0.016
+``scan_in``         +0.003    +0.006    +0.010    +0.010
+``scan_out``        +0.011    +0.011    +0.003    +0.006
+``rst_core_n``,     +0.047    +0.032    +0.003    +0.008
+shift
+``scan_en``, shift  +0.062    +0.037    +0.006    +0.006
+==================  ========  ========  ========  ========
+
+The figures are from ``make flat-timing`` on a copy of the release 1.0
+build with the views rewritten, ``func`` and ``mbist`` alike (shift mode in
+the last two rows, and the other pins in shift within 0.001 ns of func).
+Before, the functional model read ``rst_core_n`` 4.40 ns optimistic in
+shift mode (setup, slow) and had no removal arc, and the flat view left
+20.90 ns of setup slack on it at the 40 ns shift period.
+
+The top's sign-off reads one Liberty model of the tile per corner in every
+mode: its configuration gives ``[[macro]]`` a library for each corner only,
+and ``[[mode]]`` takes no libraries. Sign-off's shift mode therefore times
+the tile with the functional model, which leaves out the reset bypass. The
+shift models are checked against the netlist by our flat timing, which
+reads them in shift mode, and the flat view of shift mode is the reference
+for the tile's test-mode paths.
 
 Stand-alone constraints
 -----------------------
@@ -362,5 +418,8 @@ Open items
   mutants (coverage and mutant records, commit ``cd295af``).
 - Flat timing misses setup by 0.047 ns on two scan outputs in the
   functional and BIST modes at the slow corner, where the top on the tile's
-  model passes sign-off at +0.075 ns; the model reads those outputs
-  0.043 ns early (r10 record).
+  model passes sign-off at +0.075 ns (r10 record). The tile's model is not
+  the cause (see Tile timing models): the output budget of the flat view
+  counts from a register inside a tile. The top has not been laid out again
+  on the views with margins, on which the flow reads ``scan_out[5]`` at
+  -0.009 ns.

@@ -164,6 +164,59 @@ puts $out [join $unannotated "\n"]
 close $out
 
 # CONSTRAINTS
+# Port budgets count from the register nearest the mean clock arrival. The
+# top's sign-off sees the tiles as macros, so it takes the mean over the
+# top's own registers, as the model view does here. The flat view would
+# count the tiles' registers too and pick another register, whose clock
+# arrives up to 0.04 ns off, and every port path would move by that. The
+# model session therefore writes the registers it picked, and the flat
+# session of the same mode and corner takes them in its copy of the
+# constraints.
+set reference [setting FLAT_REFERENCE $out_dir/reference_${mode}_$corner.txt]
 set ::clock_tree_built 1
-read_sdc $sdc
+if {$reference eq "none"} {
+    # Clock arrivals only, for which the port budgets don't matter.
+    read_sdc $sdc
+} elseif {$view eq "flat"} {
+    if {![file readable $reference]} {
+        puts "FAIL reference: no registers of the model session in $reference"
+        exit 1
+    }
+    set in [open $reference]
+    set picked [string trim [read $in]]
+    close $in
+    set in [open $sdc]
+    set text [read $in]
+    close $in
+    set replaced 0
+    foreach {clock register} $picked {
+        incr replaced [regsub -all "\\\[at_mean_arrival $clock\\\]" $text \
+            "\[list -clock $clock -reference_pin \[get_pins {$register}\]\]" text]
+    }
+    if {$replaced == 0 || [regexp {\[at_mean_arrival } $text]} {
+        puts "FAIL reference: $replaced calls of at_mean_arrival in $sdc replaced from $reference"
+        exit 1
+    }
+    set copy $out_dir/flat_${mode}_$corner.sdc
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    puts "reference: $picked"
+    read_sdc $copy
+} else {
+    read_sdc $sdc
+    set in [open $sdc]
+    set clocks [lsort -unique [lmap {all clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} [read $in]] {set clock}]]
+    close $in
+    set out [open $reference w]
+    foreach clock $clocks {
+        set words [at_mean_arrival $clock]
+        if {[llength $words] != 4} {
+            puts "FAIL reference: no register of $clock near its mean arrival"
+            exit 1
+        }
+        puts $out "$clock {[get_full_name [lindex $words 3]]}"
+    }
+    close $out
+}
 set_propagated_clock [all_clocks]

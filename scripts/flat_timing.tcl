@@ -40,35 +40,6 @@ proc any_path {pins} {
     return [expr {![string match "*No paths found*" $text]}]
 }
 
-# Worst slack of the paths through one tile pin, or "" where none is timed.
-# The flat view takes it where the paths leave the pin: at the tile's own
-# loads of an input and at the top's loads of an output, since a
-# hierarchical pin has no timing node of its own. The model view takes the
-# Liberty view's pin itself, an endpoint or a startpoint.
-proc pin_slack {pin side} {
-    if {[get_property $pin is_hierarchical]} {
-        set input [expr {[get_property $pin direction] eq "input"}]
-        set net [expr {$input ? [get_nets -quiet [get_full_name $pin]] : [get_nets -quiet -of_objects $pin]}]
-        if {$net eq ""} {
-            error "no net beyond [get_full_name $pin]"
-        }
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
-        if {!$input} {
-            lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
-        }
-    } else {
-        set loads [list $pin]
-    }
-    set least ""
-    foreach load $loads {
-        set slack [get_property $load slack_$side]
-        if {[string is double -strict $slack] && abs($slack) < 1e20 && ($least eq "" || $slack < $least)} {
-            set least $slack
-        }
-    }
-    return $least
-}
-
 proc ns {value} {
     if {$value eq ""} {
         return -
@@ -209,148 +180,311 @@ proc judge_flat {check side key} {
     return $table
 }
 
-# PIN SLACKS
-# One line a tile pin: class, pin and worst slack, "-" where no path is timed.
-proc pin_slacks {side} {
+# PIN FIGURES
+# The model and the flat view are compared at timing nodes that both views
+# share, so that the hierarchical pin, which has no node in the flat view,
+# stays out: an output by the arrival at the top's loads of its net, an
+# input by the required time at the input of the top's cell that drives it
+# (of the worst path through the pin, each edge), and clk_core by the
+# arrival at the output of the top's buffer that drives it.
+# Slack is no measure here: every port budget of the top counts from the
+# register nearest the mean clock arrival, and the flat view counts the
+# tiles' registers too, so it picks another register, and a path to or from
+# a port moves by the clock arrival at the two registers. For the same
+# reason the required times leave out the common-path credit.
+proc top_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        error "no net outside [get_full_name $pin]"
+    }
+    return $net
+}
+
+proc top_loads {pin} {
+    set net [top_net $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+    return $loads
+}
+
+proc top_driver {pin} {
+    set net [top_net $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    lappend drivers {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1} {
+        error "[llength $drivers] drivers of the net outside [get_full_name $pin]"
+    }
+    return [lindex $drivers 0]
+}
+
+proc usable {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# {point edge time} for each node and edge that has a time.
+proc output_arrivals {pin side} {
     set found {}
-    dict for {class pins} $::class_pins {
-        foreach pin $pins {
-            if {[catch {pin_slack $pin $side} slack]} {
-                check pins 0 $slack
-                set slack ""
+    foreach load [top_loads $pin] {
+        foreach edge {rise fall} {
+            set time [get_property $load arrival_${side}_$edge]
+            if {[usable $time]} {
+                lappend found [list [get_full_name $load] $edge $time]
             }
-            dict set found [get_full_name $pin] [list $class $slack]
         }
     }
     return $found
 }
 
-proc write_pins {file slacks} {
+# The worst path through the pin enters the tile after its last point
+# outside the tile. The driver's input is taken, so that the driver's delay
+# into the tile's pin counts too; a port drives with no cell. The path is
+# read from its report: path objects of find_timing_paths lose their points
+# after about a thousand calls in one session.
+proc input_required {tile pin side} {
+    set found {}
+    foreach edge {rise fall} {
+        with_output_to_variable text {
+            report_checks -${edge}_through $pin -path_delay $side -format full -fields {input_pins} -digits 6 \
+                -group_path_count 1 -endpoint_path_count 1
+        }
+        if {[string match "*No paths found*" $text]} continue
+        set names {}
+        set arrivals {}
+        foreach line [split $text "\n"] {
+            if {[string match "*data arrival time*" $line]} break
+            if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)} $line -> time name]} {
+                lappend names $name
+                lappend arrivals $time
+            }
+        }
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack] || ![llength $names]} {
+            error "unparsed report of the worst path through [get_full_name $pin]"
+        }
+        set entry -1
+        for {set index 0} {$index < [llength $names] - 1} {incr index} {
+            if {![string match $tile/* [lindex $names $index]] && [string match $tile/* [lindex $names $index+1]]} {
+                set entry $index
+            }
+        }
+        if {$entry < 0} {
+            error "the worst path through [get_full_name $pin] has no point ahead of $tile"
+        }
+        if {$entry > 0 && [get_ports -quiet [lindex $names $entry]] eq ""} {
+            incr entry -1
+        }
+        set arrival [lindex $arrivals $entry]
+        set time [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        lappend found [list [lindex $names $entry] $edge $time]
+    }
+    return $found
+}
+
+proc clock_arrival {pin side} {
+    set driver [top_driver $pin]
+    set time [get_property $driver arrival_${side}_rise]
+    return [expr {[usable $time] ? [list [list [get_full_name $driver] rise $time]] : {}}]
+}
+
+# One line for each tile pin, node and edge: kind, class, pin, node, edge,
+# time. A pin with no time at all gets a line with "-" as its node.
+proc pin_figures {side} {
+    set found {}
+    foreach tile $::tiles {
+        lappend found [list clock clock [get_pins $tile/clk_core]]
+    }
+    dict for {class pins} $::class_pins {
+        foreach pin $pins {
+            lappend found [list [get_property $pin direction] $class $pin]
+        }
+    }
+    set lines {}
+    foreach entry $found {
+        lassign $entry kind class pin
+        set name [get_full_name $pin]
+        set tile [lindex [split $name /] 0]
+        switch $kind {
+            clock   {set command [list clock_arrival $pin $side]}
+            output  {set command [list output_arrivals $pin $side]}
+            input   {set command [list input_required $tile $pin $side]}
+            default {error "$name is neither an input nor an output"}
+        }
+        if {[catch $command times]} {
+            check pins 0 $times
+            set times {}
+        }
+        if {![llength $times]} {
+            lappend lines [list $kind $class $name - - -]
+        }
+        foreach time $times {
+            lappend lines [list $kind $class $name {*}$time]
+        }
+    }
+    return $lines
+}
+
+proc write_pins {file lines} {
     set out [open $file w]
     set wns [lindex $::design_wns 0]
-    puts $out "design - [expr {$wns eq "" ? "-" : $wns}]"
-    dict for {pin entry} $slacks {
-        lassign $entry class slack
-        puts $out "$class $pin [expr {$slack eq "" ? "-" : $slack}]"
+    puts $out [list design [expr {$wns eq "" ? "-" : $wns}]]
+    foreach line $lines {
+        puts $out $line
     }
     close $out
 }
 
+# {design wns} and {pin {kind class times}}, times a dict of "node edge" to time.
 proc read_pins {file} {
     set found {}
     set in [open $file]
-    foreach line [split [read $in] "\n"] {
+    set lines [split [read $in] "\n"]
+    close $in
+    if {[llength [lindex $lines 0]] != 2 || [lindex $lines 0 0] ne "design"} {
+        error "$file: no design line first"
+    }
+    dict set found design [lindex $lines 0 1]
+    foreach line [lrange $lines 1 end] {
         if {$line eq ""} continue
-        if {[llength $line] != 3} {
-            close $in
+        if {[catch {llength $line} count] || $count != 6} {
             error "$file: unparsed line '$line'"
         }
-        lassign $line class pin slack
-        dict set found $pin [list $class [expr {$slack eq "-" ? "" : $slack}]]
+        lassign $line kind class pin node edge time
+        if {![dict exists $found pins $pin]} {
+            dict set found pins $pin [list $kind $class {}]
+        }
+        if {$node ne "-"} {
+            dict set found pins $pin [list $kind $class [dict merge [lindex [dict get $found pins $pin] 2] [list [list $node $edge] $time]]]
+        }
     }
-    close $in
     return $found
 }
 
 # MODEL VIEW
-# Flat minus the Liberty view's slack, pin by pin, and per class the least
-# and the largest difference with its pin. For an output the endpoint of the
-# Liberty view's worst path is named too. Shown, never judged.
-proc compare_model {side flat model} {
+# For every pin, how far the model is on the safe side of flat timing at
+# the same node and edge, the least over its nodes and edges: an output's
+# arrival later (setup) or earlier (hold), an input's required time earlier
+# (setup) or later (hold). A negative figure is optimistic and fails, as
+# does a pin that flat timing times and the model does not; half the last
+# printed digit is let pass. clk_core is shown as model minus flat arrival
+# and not judged, since the model's arcs count from that pin and every other
+# pin's figure holds it.
+set margin_sign [dict create output,max 1 output,min -1 input,max -1 input,min 1 clock,max 1 clock,min 1]
+set optimism_allowed 0.0005
+
+proc compare_model {side key flat model} {
     set table {}
-    set untimed {}
-    foreach class [dict keys $::classes] {
-        if {![dict exists $::class_pins $class]} continue
-        set pins [dict get $::class_pins $class]
-        set both 0
-        set apart {}
-        set flat_worst ""
-        set model_worst ""
+    set classes [concat clock [dict keys $::classes]]
+    foreach class $classes {
+        set rows {}
+        dict for {pin entry} [dict get $flat pins] {
+            lassign $entry kind pin_class flat_times
+            if {$pin_class ne $class} continue
+            if {![dict exists $model pins $pin]} {
+                check compare 0 "$pin is missing from the model view's figures"
+                continue
+            }
+            set model_times [lindex [dict get $model pins $pin] 2]
+            lappend rows [list $pin $kind $flat_times $model_times]
+        }
+        if {![llength $rows]} continue
+        set compared 0
+        set flat_only {}
+        set model_only {}
         set least {}
         set largest {}
-        foreach pin $pins {
-            set name [get_full_name $pin]
-            if {![dict exists $flat $name]} {
-                check compare 0 "$name is missing from the flat view's pin slacks"
+        foreach row $rows {
+            lassign $row pin kind flat_times model_times
+            set sign [dict get $::margin_sign $kind,$side]
+            set figure ""
+            dict for {node time} $flat_times {
+                if {![dict exists $model_times $node]} continue
+                set difference [expr {$sign * ([dict get $model_times $node] - $time)}]
+                if {$figure eq "" || $difference < [lindex $figure 0]} {
+                    set figure [list $difference [lindex $node 0]]
+                }
+            }
+            if {$figure eq ""} {
+                if {[dict size $flat_times]} {
+                    lappend flat_only $pin
+                } elseif {[dict size $model_times]} {
+                    lappend model_only $pin
+                }
                 continue
             }
-            set a [lindex [dict get $flat $name] 1]
-            set b [lindex [dict get $model $name] 1]
-            if {$a eq "" && $b eq ""} continue
-            if {$a eq "" || $b eq ""} {
-                lappend apart "$name ([expr {$a eq "" ? "model [ns $b]" : "flat [ns $a]"}])"
-                continue
-            }
-            incr both
-            set difference [expr {$a - $b}]
-            if {$flat_worst eq "" || $a < $flat_worst} {set flat_worst $a}
-            if {$model_worst eq "" || $b < $model_worst} {set model_worst $b}
-            if {![llength $least] || $difference < [lindex $least 0]} {set least [list $difference $pin]}
-            if {![llength $largest] || $difference > [lindex $largest 0]} {set largest [list $difference $pin]}
+            incr compared
+            lassign $figure difference node
+            if {![llength $least] || $difference < [lindex $least 0]} {set least [list $difference $pin $node]}
+            if {![llength $largest] || $difference > [lindex $largest 0]} {set largest [list $difference $pin $node]}
         }
-        if {$both == 0 && ![llength $apart]} {
-            lappend untimed $class
+        set columns [format "%-14s %5d %5d %5d %5d" $class [llength $rows] $compared [llength $flat_only] [llength $model_only]]
+        foreach extreme [list $least $largest] {
+            if {[llength $extreme]} {
+                lassign $extreme difference pin node
+                append columns [format "  %+.3f %s at %s" $difference $pin $node]
+            }
+        }
+        if {[llength $flat_only]} {
+            append columns "  timed flat only: [join [lrange $flat_only 0 3] {, }][expr {[llength $flat_only] > 4 ? ", ..." : ""}]"
+        }
+        if {$class eq "clock"} {
+            lappend table "$columns, shown"
             continue
         }
-        set columns [format "%-14s %5d %5d %5d %9s %9s" $class [llength $pins] $both [llength $apart] [ns $flat_worst] [ns $model_worst]]
-        if {$both} {
-            foreach extreme [list $least $largest] {
-                lassign $extreme difference pin
-                set where [get_full_name $pin]
-                if {[get_property $pin direction] eq "output"} {
-                    set ends [endpoint_slacks $side -through $pin]
-                    if {[dict size $ends]} {
-                        append where " to [lindex [worst_endpoint $ends] 0]"
-                    }
-                }
-                append columns [format "  %+.3f %s" $difference $where]
-            }
+        if {$compared == 0 && ![llength $flat_only]} {
+            lappend table "$columns, no time in either view"
+            continue
         }
-        if {[llength $apart]} {
-            append columns "  timed in one view only: [join [lrange $apart 0 3] {, }][expr {[llength $apart] > 4 ? ", ..." : ""}]"
+        set ok [expr {![llength $flat_only] && ($compared == 0 || [lindex $least 0] >= -$::optimism_allowed)}]
+        if {!$ok} {
+            append columns ", FAIL"
         }
         lappend table $columns
-    }
-    if {[llength $untimed]} {
-        lappend table "no path timed in either view: [join $untimed {, }]"
+        set detail [expr {[llength $least] ? [format "least %+.3f ns at %s" [lindex $least 0] [lindex $least 1]] : "none compared"}]
+        check model_${key}_$class $ok "$compared pins compared, $detail, [llength $flat_only] timed flat only"
     }
     return $table
 }
 
 # RUN
+# The judgments first, then the pin figures without common-path credit.
 set sections {}
+set runs {}
 foreach check $checks {
     set side [dict get {setup max hold min} $check]
     set key ${check}_${mode}_$corner
     set heading "$mode mode, $corner corner, $check"
     if {$view eq "flat"} {
         set rows [judge_flat $check $side $key]
-        write_pins $out_dir/pins_${key}_flat.txt [pin_slacks $side]
         lappend sections "$heading, flat (each tile by its netlist and its parasitics, by instance)" \
             [format "%-14s %5s %9s %10s  %s" class pins endpoints "worst (ns)" "worst endpoint"] {*}$rows
-        continue
+    } else {
+        # The top's own worst slack with the tile's Liberty view, beside the flat one.
+        set worst_ends [endpoint_slacks $side -group_path_count 1]
+        set ::design_wns [expr {[dict size $worst_ends] ? [lreverse [worst_endpoint $worst_ends]] : {}}]
     }
+    lappend runs [list $check $side $key $heading $::design_wns]
+}
 
-    # The top's own worst slack with the tile's Liberty view, beside the flat one.
-    set worst_ends [endpoint_slacks $side -group_path_count 1]
-    set ::design_wns [expr {[dict size $worst_ends] ? [lreverse [worst_endpoint $worst_ends]] : {}}]
-    set flat_file $out_dir/pins_${key}_flat.txt
-    if {![file readable $flat_file]} {
-        check compare 0 "cannot read $flat_file, which the flat session of this mode and corner writes"
+set sta_crpr_enabled 0
+foreach run $runs {
+    lassign $run check side key heading ::design_wns
+    set lines [pin_figures $side]
+    write_pins $out_dir/pins_${key}_$view.txt $lines
+    if {$view eq "model"} continue
+    set model_file $out_dir/pins_${key}_model.txt
+    if {![file readable $model_file]} {
+        check compare 0 "cannot read $model_file, which the model session of this mode and corner writes"
         continue
     }
-    if {[catch {read_pins $flat_file} flat]} {
-        check compare 0 $flat
+    if {[catch {read_pins $out_dir/pins_${key}_flat.txt} flat] || [catch {read_pins $model_file} model]} {
+        check compare 0 [expr {[info exists model] ? $model : $flat}]
         continue
     }
-    set model [pin_slacks $side]
-    write_pins $out_dir/pins_${key}_model.txt $model
-    set flat_wns [lindex [dict get $flat -] 1]
-    lappend sections "$heading, flat minus the tile's Liberty view as the top's sign-off reads it, per tile pin" \
-        "whole design: flat [ns $flat_wns] ns, Liberty view [ns [lindex $::design_wns 0]] ns at [lindex $::design_wns 1]" \
-        [format "%-14s %5s %5s %5s %9s %9s  %s" class pins both one flat model "least and largest difference (ns), at"] \
-        {*}[compare_model $side $flat $model]
-    puts "compare $key: [llength [dict keys $model]] tile pins read in both views"
+    lappend sections "$heading, the tile's Liberty view as the top's sign-off reads it against flat timing, per tile pin" \
+        "whole design: flat [ns [dict get $flat design]] ns, Liberty view [ns [dict get $model design]] ns" \
+        "margin of the model over flat (ns), least and largest of each class; negative is optimistic" \
+        [format "%-14s %5s %5s %5s %5s  %s" class pins both flat model "least and largest margin, at the node"] \
+        {*}[compare_model $side $key $flat $model]
+    puts "compare $key: [dict size [dict get $model pins]] tile pins read in both views"
 }
 
 # REPORT

@@ -90,8 +90,14 @@ def contents(build):
         ]
         if level == TILE:
             rows.append((f"{level}/{level}.lef", level, "abstract, LEF", "", os.path.join(views, f"{level}.lef")))
-            rows += [(f"{level}/{level}_{corner}.lib", level, "timing model, Liberty", corner,
+            rows += [(f"{level}/{level}_{corner}.lib", level, "timing model, Liberty", f"{corner}, func and mbist",
                       os.path.join(views, f"{level}_{corner}.lib")) for corner in CORNERS]
+            rows += [(f"{level}/{level}_shift_{corner}.lib", level, "timing model, Liberty", f"{corner}, shift",
+                      os.path.join(views, f"{level}_shift_{corner}.lib")) for corner in CORNERS]
+        else:
+            rows.append((f"{level}/{level}.lef", level, "abstract, LEF", "", None))
+            rows += [(f"{level}/{level}_{corner}.lib", level, "timing model, Liberty", f"{corner}, func", None)
+                     for corner in CORNERS]
         rows += [
             (f"{level}/{level}.v", level, "netlist, logical (no fill, no supplies)", "", os.path.join(views, f"{level}.v")),
             (f"{level}/{level}.pg.v", level, "netlist, physical (fill and supplies)", "", None),
@@ -190,8 +196,12 @@ def same(first, second):
 
 
 # TIMING MODELS
-def model_assumptions(build):
-    path = os.path.join(build, TILE, "views", "views.sdc")
+# The constraints that each level's models were written with.
+MODEL_SDC = {TILE: ["views_func.sdc", "views_shift.sdc"], "teruel_ras": ["model_func.sdc"]}
+
+
+def model_assumptions(build, level, name):
+    path = os.path.join(build, level, "views", name)
     if not os.path.exists(path):
         fail(f"timing models: {path}, the constraints the models were written with, is missing, "
              "and their driving cell and load are stated nowhere else")
@@ -200,17 +210,21 @@ def model_assumptions(build):
     drive = [line for line in lines if not line.startswith("set_load")]
     load = [line for line in lines if line.startswith("set_load")]
     return [
-        "driving cell: " + ("; ".join(drive) if drive else "none (no set_driving_cell or set_input_transition: ideal edges at every input, clk_core included)"),
+        "driving cell: " + ("; ".join(drive) if drive else "none (no set_driving_cell or set_input_transition: ideal edges at every input, the clocks included)"),
         "load: " + ("; ".join(load) if load else "none (no set_load)") + " (capacitance in pF, the kit's unit)",
         f"from {path}, the constraints that the models were written with",
     ]
 
 
-def model_corner(path):
+# A model whose library is not named for its own file, level and corner is
+# refused: it was written in another session or copied over.
+def model_corner(path, expected):
     text = open(path).read(4000)
     name = re.search(r"library\s*\(\s*(\S+?)\s*\)", text)
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
     temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", text)
+    if not name or name.group(1) != expected:
+        fail(f"timing models: {path} holds library {name.group(1) if name else 'none'}, not {expected}")
     return f"library {name.group(1) if name else '?'}, {voltage.group(1) if voltage else '?'} V, {temperature.group(1) if temperature else '?'} C"
 
 
@@ -292,10 +306,18 @@ def main():
                          f"(totals within {SAME_PARASITICS:.1%})")
                     parasitics.append(f"{level}: FAIL {first} and {second} are one extraction")
 
-    # TIMING MODELS
-    assumptions = model_assumptions(args.build)
-    models = [f"{TILE}/{TILE}_{corner}.lib: {model_corner(os.path.join(args.out, TILE, f'{TILE}_{corner}.lib'))}"
-              for corner in CORNERS if os.path.exists(os.path.join(args.out, TILE, f"{TILE}_{corner}.lib"))]
+    # TIMING MODELS of both levels, each corner and mode
+    models = {}
+    for level in LEVELS:
+        lines = []
+        for name in MODEL_SDC[level]:
+            lines += [f"{name}: {line}" for line in model_assumptions(args.build, level, name)]
+        for mode in ("", "shift_") if level == TILE else ("",):
+            for corner in CORNERS:
+                path = os.path.join(args.out, level, f"{level}_{mode}{corner}.lib")
+                if os.path.exists(path):
+                    lines.append(f"{level}/{level}_{mode}{corner}.lib: {model_corner(path, f'{level}_{mode}{corner}')}")
+        models[level] = lines
 
     # CONSTRAINTS
     constraints = []
@@ -326,9 +348,10 @@ def main():
     for level in LEVELS:
         out.append(f"  {level:<11} {runs[level]['line']}")
     out.append("")
-    out.append("Timing models of the tile, as the flow wrote them")
-    out += [f"  {line}" for line in assumptions + models]
-    out.append("")
+    for level in LEVELS:
+        out.append(f"Timing models of {level}, as the flow wrote them")
+        out += [f"  {line}" for line in models[level]]
+        out.append("")
     out.append("Parasitics")
     out += [f"  {line}" for line in parasitics]
     out.append("")

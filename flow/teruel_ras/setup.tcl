@@ -10,16 +10,49 @@ set tile_views $build_root/ras_tile/views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# SRAM LIBERTY
+# The platform's SRAM Liberty gives max_capacitance in farads (6.4e-14) in a
+# library whose load unit is the pF, so every read-data pin reads a limit of
+# 0 pF and each of the 512 shows as a capacitance miss. Every session of the
+# top reads a copy in the build folder with the limits in pF; the kit's file
+# stays as it is, and sign-off mends its own copy. The tile has no SRAM.
+proc sram_lib {platform sram corner folder} {
+    set kit $platform/lib/${sram}_$corner.lib
+    set in [open $kit]
+    set lines [split [read $in] "\n"]
+    close $in
+    set mended 0
+    set lines [lmap line $lines {
+        if {[regexp {^(\s*max_capacitance\s*:\s*"?)([0-9.eE+-]+)("?\s*;.*)$} $line -> head value tail] && $value < 1e-6} {
+            incr mended
+            set line $head[format %g [expr {$value * 1e12}]]$tail
+        }
+        set line
+    }]
+    if {$mended == 0} {
+        puts "sram_lib: no limit in farads in $kit, which is read as it is"
+        return $kit
+    }
+    file mkdir $folder
+    set copy $folder/[file tail $kit]
+    set out [open $copy.[pid] w]
+    puts -nonewline $out [join $lines "\n"]
+    close $out
+    file rename -force $copy.[pid] $copy
+    puts "sram_lib: $mended max_capacitance limits of $kit in pF in $copy"
+    return $copy
+}
+
 # LIBRARIES
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
               $platform/lef/$sram.lef $tile_views/ras_tile.lef]
 set cell_libs [dict create \
     slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $platform/lib/${sram}_slow_1p08V_125C.lib $tile_views/ras_tile_slow.lib] \
+               [sram_lib $platform $sram slow_1p08V_125C $build/kit] $tile_views/ras_tile_slow.lib] \
     typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-              $platform/lib/${sram}_typ_1p20V_25C.lib $tile_views/ras_tile_typ.lib] \
+              [sram_lib $platform $sram typ_1p20V_25C $build/kit] $tile_views/ras_tile_typ.lib] \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-               $platform/lib/${sram}_fast_1p32V_m55C.lib $tile_views/ras_tile_fast.lib]]
+               [sram_lib $platform $sram fast_1p32V_m55C $build/kit] $tile_views/ras_tile_fast.lib]]
 
 # OUTLINE
 # Four tiles in the corners and the central cross (see the floorplan notes):
