@@ -21,6 +21,7 @@ module expander_monitor (
   input logic        inst_end,
   input logic        inst_last,
   input logic        leaf_taken,
+  input logic        do_leaf,                 // a leaf to retire, stalled or not
   input logic        emit_valid,
   input logic        emit_end,
 
@@ -141,7 +142,7 @@ module expander_monitor (
         category = CULL;
       end else if (mode == IDLE) begin
         category = !inst_valid ? IDLE_WAIT : stall ? FIFO_FULL : TAKE_END;
-      end else if (stall && do_emit_rect && !can_emit) begin
+      end else if (stall && (do_emit_rect || do_leaf) && !can_emit) begin
         category = FIFO_FULL;
       end else if (stall) begin
         if (!waiting || wait_on_next != cur_valid) wait_missed = cur_valid ? !next_in_flight : !cur_in_flight;

@@ -24,8 +24,10 @@ bind ras_expander_walk expander_monitor u_monitor (
   .inst_last      (inst_last),
 `ifdef MONITOR_LEAF
   .leaf_taken     (leaf_taken),
+  .do_leaf        (do_leaf),
 `else
   .leaf_taken     (1'b0),
+  .do_leaf        (1'b0),
 `endif
   .emit_valid     (emit_valid),
   .emit_end       (emit_end),
