@@ -234,7 +234,7 @@ record cache and places single-rectangle leaves from a leaf table:
   marked as recently hit, so that a walk over more groups than the cache
   holds keeps some of them instead of none. Each way's storage is written
   through its own clock gate.
-- Leaf table: 16 entries, cleared at stripe start. A cell whose HEADER has
+- Leaf table: 12 entries, cleared at stripe start. A cell whose HEADER has
   LENGTH 1 and whose one body record is a RECT is learned, with that RECT,
   in the HEADER cycle of its first opening in the stripe. Entries are
   replaced in turn, and a leaf already held is not learned again. A REF

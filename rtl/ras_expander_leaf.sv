@@ -1,6 +1,6 @@
 // Leaf table of the walker: the rectangle of each single-rectangle cell opened in this stripe.
 module ras_expander_leaf #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -65,7 +65,7 @@ module ras_expander_leaf #(
       entry_valid[replace] <= 1'b1;
       entry_child[replace] <= learn_child;
       entry_rect[replace] <= learn_rect;
-      replace <= replace + POINTER_BITS'(1);
+      replace <= (replace == POINTER_BITS'(ENTRIES - 1)) ? '0 : replace + POINTER_BITS'(1);
     end
   end
 
