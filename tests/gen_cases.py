@@ -635,7 +635,10 @@ def case_errors(width):
                 "a reference at level 9, FRAMES = 0, a REF to a RECT in the root and in a cell, no HEADER, "
                 "a root LENGTH past the end, a RECT in the root's body and an ARRAY after a REF without it. "
                 "Then stripe rule 1 at its limit: a cell 4W+1 qp wide, one 4W+1 qp tall (both set SLOW), "
-                "one 4W+2 qp wide across three frames (SLOW) and one of exactly 4W by 4W qp (no flag).")
+                "one 4W+2 qp wide across three frames (SLOW) and one of exactly 4W by 4W qp (no flag). Last, "
+                "a leaf learned at level 2 and placed at level 8, whose REFs inside a level-8 instance, "
+                "single and arrayed, are skipped (DEPTH), and a stripe that learns a leaf at address 2 "
+                "followed by one that REFs the RECT at address 2 (FORMAT).")
 
     def good():
         records, frames = good_stripe(rng, width)
@@ -777,6 +780,58 @@ def case_errors(width):
     layout.root.place(square, 6, *offset_for(square, 6, frame_qp + frame_qp // 2, 50))
     case.add(layout.records(), frames_holding(layout, width))
     good()
+
+    # A leaf learned at level 2 and retired at level 7 is still skipped at level 9, single and arrayed
+    layout = Layout()
+    tip = layout.cell().rect(1, 1, 7, 9)
+    bottom = layout.cell().rect(0, 0, 3, 3)
+    put(bottom, tip, 0, 4, 0)
+    put(bottom, tip, 3, 0, 4, cols=2, pitch_x=7)
+    bottom.rect(2, 12, 9, 14)
+    chain = bottom
+    for level in range(7):
+        wrapper = layout.cell()
+        if level % 2:
+            put(wrapper, tip, (level + 2) % 8, 0, 0)
+        put(wrapper, chain, (level + 1) % 8, 2, 2)
+        if level % 2 == 0:
+            put(wrapper, tip, (level + 5) % 8, 1, 0)
+        chain = wrapper
+    assert chain.depth() == 9 and max(chain.size()) <= frame_qp
+    opener = layout.cell()
+    put(opener, tip, 0, 0, 0)
+    put(layout.root, opener, 0, 2, 2)
+    put(layout.root, chain, 0, 12, 20)
+    put(layout.root, chain, 6, frame_qp + 10, 40)
+    case.add(layout.records(), 2, model.DEPTH)
+    good()
+
+    # A leaf learned at address 2, then a REF of the next stripe to the RECT at address 2
+    layout = Layout()
+    other = layout.cell().rect(0, 0, 5, 5)
+    learned = layout.cell().rect(2, 2, 30, 40)
+    holder = layout.cell()
+    put(holder, learned, 0, 0, 0)
+    put(holder, other, 1, 32, 4)
+    put(holder, learned, 5, 20, 30)
+    put(layout.root, holder, 0, 4, 10)
+    put(layout.root, holder, 2, frame_qp + 4, 60)
+    assert cell_address(layout, learned) == 2
+    case.add(layout.records(), 2)
+
+    layout = Layout()
+    three = layout.cell().rect(0, 0, 6, 4).rect(8, 8, 12, 12).rect(0, 20, 30, 22)
+    holder = layout.cell().rect(0, 0, 4, 4)
+    put(holder, three, 0, 6, 6)
+    put(holder, three, 3, 20, 30)
+    put(layout.root, holder, 0, 4, 10)
+    put(layout.root, holder, 2, frame_qp + 4, 60)
+    records = layout.records()
+    bad = cell_address(layout, holder) + 2
+    assert records[bad] >> 62 == model.REF and records[2] >> 62 == model.RECT
+    records[bad] = (records[bad] & ~(0x3FF << 49)) | 2 << 49
+    case.add(records, 2, model.FORMAT)
+    good()
     return case
 
 
@@ -899,11 +954,13 @@ def case_reuse(width):
     frame_qp = 4 * width
     frames = 16
     stripe_qp = frames * frame_qp
-    case = Case("reuse", "Two conforming stripes of {} frames that the expander must walk at the full rate "
+    case = Case("reuse", "Three conforming stripes of {} frames that the expander must walk at the full rate "
                 "from its record cache. In the first, four cells a frame each hold a 3 x 2 array of a cell "
                 "whose body ends with a REF to a leaf two groups before it, so every next element reopens "
                 "a cached group. The second is a random stripe of wide arrays and composite cells (seed "
-                "1007).".format(frames))
+                "1007). In the third, each frame holds one cell at level 7 with 28 REFs to four "
+                "single-rectangle leaves, which only the leaf table places within the frame's time."
+                .format(frames))
 
     # Array elements reopened from the cache
     rng = random.Random(7992)
@@ -957,7 +1014,315 @@ def case_reuse(width):
         else:
             layout.root.place(child, orient, *offset_for(child, orient, x, y))
     case.add(layout.records(), frames)
+
+    # Leaves under level-7 REFs
+    records, frames = full_rate_leaves(random.Random(7993), width)
+    case.add(records, frames)
     return case
+
+
+# LEAF TABLE, RECORD CACHE AND EMIT STRIPES
+
+def put(parent, child, orient, x, y, **array):
+    """Placement of child in parent with its placed box at left x and top y."""
+    return parent.place(child, orient, *offset_for(child, orient, x, y), **array)
+
+
+def small_leaves(layout, rng, count, size=6):
+    # Drawn away from the origin, so that a leaf put at a cell's corner has a negative offset
+    leaves = []
+    for _ in range(count):
+        x0, y0 = rng.randint(2, 12), rng.randint(2, 12)
+        leaves.append(layout.cell().rect(x0, y0, x0 + rng.randint(1, size), y0 + rng.randint(1, size)))
+    return leaves
+
+
+def library_size(layout):
+    return sum(1 + sum(2 if kind == "place" and item.array else 1 for kind, item in cell.body)
+               for cell in layout.cells)
+
+
+def pad_library(layout, slot):
+    """Unused cells of LENGTH 0 until the next cell's HEADER lies in the given slot of its group."""
+    while library_size(layout) % 4 != slot:
+        layout.cell(box=(0, 0, 0, 0))
+
+
+def place_in_frame(layout, rng, cell, orient, frame, width):
+    frame_qp = 4 * width
+    width_placed, height_placed = oriented_size(cell, orient)
+    x = frame * frame_qp + rng.randint(0, frame_qp - width_placed)
+    y = rng.randint(-height_placed // 4, model.FRAME_HEIGHT - 3 * height_placed // 4)
+    return put(layout.root, cell, orient, x, y)
+
+
+def leaf_stripe(rng, width):
+    """Stripe of 4 frames whose cells hold REFs to single-rectangle leaves in every position of a body."""
+    frame_qp = 4 * width
+    frames = 4
+    layout = Layout()
+    orients = orient_cycle(rng)
+
+    # More leaves than the table holds, one empty and one drawn backwards
+    leaves = small_leaves(layout, rng, 22)
+    empty = layout.cell(box=(0, 0, 8, 8)).rect(3, 1, 3, 6)
+    backwards = layout.cell(box=(0, 0, 8, 8)).rect(7, 6, 2, 1)
+
+    # Leaf REFs first in a body, right after a pop and in a row of all orientations
+    opener = layout.cell()
+    put(opener, leaves[0], 0, 0, 0)
+    opener.rect(2, 14, 20, 18)
+    put(opener, leaves[1], next(orients), 14, 2)
+    inner = layout.cell().rect(0, 0, 5, 3)
+    put(inner, leaves[2], next(orients), 6, 0)
+    resume = layout.cell()
+    put(resume, inner, next(orients), 0, 0)
+    put(resume, leaves[3], next(orients), 16, 0)
+    put(resume, inner, 0, 0, 14, cols=2, pitch_x=16)
+    put(resume, leaves[4], next(orients), 36, 14)
+    put(resume, leaves[3], next(orients), 36, 2)
+    row = layout.cell()
+    for orient in range(8):
+        put(row, leaves[5 + orient % 3], orient, 6 * orient, 3 * (orient % 2))
+
+    # Cells that are not leaves: one REF, a RECT and a REF either way round, two RECTs
+    lone = layout.cell()
+    put(lone, leaves[8], next(orients), 0, 0)
+    pair = layout.cell().rect(0, 0, 3, 9)
+    put(pair, leaves[9], next(orients), 5, 2)
+    pair_back = layout.cell()
+    put(pair_back, leaves[10], next(orients), 0, 0)
+    pair_back.rect(8, 1, 12, 10)
+    twin = layout.cell().rect(0, 0, 6, 2).rect(1, 3, 4, 9)
+
+    # ARRAY REFs to leaves, and leaves whose RECT is empty
+    arrayed = layout.cell()
+    put(arrayed, leaves[0], 0, 0, 0)
+    put(arrayed, leaves[0], next(orients), 0, 10, cols=3, rows=2, pitch_x=9, pitch_y=8)
+    put(arrayed, leaves[1], 0, 30, 0, cols=2, pitch_x=10)
+    put(arrayed, empty, next(orients), 20, 20)
+    put(arrayed, backwards, next(orients), 30, 12)
+    put(arrayed, backwards, 0, 30, 24, cols=2, pitch_x=9)
+    put(arrayed, leaves[1], next(orients), 40, 2)
+
+    # More distinct leaves than the table holds, in order and shuffled
+    many = layout.cell()
+    for index in range(22):
+        put(many, leaves[index], next(orients), 9 * (index % 6), 9 * (index // 6))
+    shuffled = layout.cell()
+    for position, index in enumerate(rng.sample(range(22), 22)):
+        put(shuffled, leaves[index], next(orients), 9 * (position % 6), 9 * (position // 6))
+
+    # Eight levels, with leaves placed by REFs at levels 6 and 7
+    deep = layout.cell().rect(0, 0, 3, 3)
+    put(deep, leaves[11], next(orients), 4, 0)
+    put(deep, leaves[12], next(orients), 0, 5)
+    put(deep, leaves[11], next(orients), 9, 6)
+    for level in range(6):
+        wrapper = layout.cell()
+        if level % 2:
+            put(wrapper, leaves[13], next(orients), 0, 0)
+        put(wrapper, deep, next(orients), 2, 2)
+        put(wrapper, leaves[13 + level % 2], next(orients), 0, 0)
+        deep = wrapper
+    assert deep.depth() == 8
+
+    # Leaves on both sides of a frame edge, across it, and above or below the frame
+    edge = layout.cell()
+    put(edge, leaves[15], next(orients), 0, 0)
+    edge.rect(20, 20, 30, 24)
+    put(edge, leaves[16], next(orients), 26, 28)
+    put(edge, leaves[17], next(orients), 50, 50)
+    put(edge, leaves[15], next(orients), 52, 2)
+
+    # Elements culled at a frame edge whose bodies open with a leaf REF
+    culled = layout.cell()
+    put(culled, opener, 0, 0, 0, cols=3, pitch_x=oriented_size(opener, 0)[0])
+
+    cells = [opener, resume, row, lone, pair, pair_back, twin, arrayed, many, shuffled, deep]
+    for frame in range(frames):
+        for cell in cells if frame == 0 else rng.sample(cells, 6):
+            place_in_frame(layout, rng, cell, next(orients), frame, width)
+    for frame in range(1, frames):
+        orient = 2 * (frame % 4)
+        width_placed, height_placed = oriented_size(edge, orient)
+        y = -20 if frame % 2 else model.FRAME_HEIGHT + 20 - height_placed
+        put(layout.root, edge, orient, frame * frame_qp - width_placed // 2, y)
+        width_placed, _ = oriented_size(culled, orient)
+        put(layout.root, culled, orient, frame * frame_qp - width_placed // 2, 60 + 10 * frame)
+    for index in range(18, 22):
+        place_in_frame(layout, rng, leaves[index], next(orients), rng.randrange(frames), width)
+    put(layout.root, opener, 0, frame_qp + 5, 90, cols=3, pitch_x=frame_qp * 2 // 3)
+    put(layout.root, leaves[3], 0, 3, 110, cols=frames * frame_qp // 25, pitch_x=25)
+    return layout, frames
+
+
+def emit_stripe(rng, width):
+    """Stripe of 6 frames, each opened and closed by leaf rectangles that lie in that frame only."""
+    frame_qp = 4 * width
+    frames = 6
+    layout = Layout()
+    orients = orient_cycle(rng)
+    leaves = small_leaves(layout, rng, 6)
+
+    opener = layout.cell()
+    put(opener, leaves[0], 0, 0, 0)
+    put(opener, leaves[1], 3, 8, 4)
+    opener.rect(0, 14, 12, 17)
+    closer = layout.cell().rect(0, 0, 12, 3)
+    put(closer, leaves[2], 5, 0, 6)
+    put(closer, leaves[3], 6, 8, 10)
+    put(closer, leaves[0], 1, 2, 18)
+    middle = layout.cell()
+    put(middle, leaves[4], 0, 0, 0, cols=2, rows=2, pitch_x=9, pitch_y=9)
+    put(middle, leaves[5], 7, 20, 4)
+    tail = layout.cell()
+    put(tail, opener, 0, 0, 0, cols=3, pitch_x=oriented_size(opener, 0)[0] + 2)
+
+    # Frames 0 to 2 hold nothing across an edge, so each walk ends on the closer's leaves
+    for frame in range(frames):
+        left = frame * frame_qp
+        orient = next(orients)
+        put(layout.root, opener, orient, left + 1, rng.randint(0, 60))
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(middle, orient)
+        put(layout.root, middle, orient, left + (frame_qp - width_placed) // 2, rng.randint(0, 80))
+        orient = next(orients)
+        width_placed, height_placed = oriented_size(closer, orient)
+        y = model.FRAME_HEIGHT - height_placed + 8 if frame % 2 else rng.randint(0, 80)
+        put(layout.root, closer, orient, left + frame_qp - width_placed - 1, y)
+    for frame in range(4, frames):
+        orient = 2 * (frame % 4)
+        width_placed, _ = oriented_size(tail, orient)
+        put(layout.root, tail, orient, frame * frame_qp - width_placed // 2, 40)
+    put(layout.root, closer, 0, 3 * frame_qp + 10, 100, cols=6, pitch_x=frame_qp // 2)
+    return layout, frames
+
+
+def cache_stripe(rng, width):
+    """Stripe of 3 frames whose stack holds two groups at every saved level, and whose frames pass over
+    more groups than the record cache keeps."""
+    frame_qp = 4 * width
+    frames = 3
+    layout = Layout()
+    orients = orient_cycle(rng)
+    tip = layout.cell().rect(1, 1, 4, 3)
+    pad_library(layout, 0)
+
+    # Eight levels with an array at each. Every cell above the lowest keeps its HEADER in one group
+    # and resumes after the array in the next, and the lowest runs over four groups.
+    bottom = layout.cell()
+    for _ in range(15):
+        x0, y0 = rng.randrange(5), rng.randrange(5)
+        bottom.rect(x0, y0, x0 + rng.randint(1, 3), y0 + rng.randint(1, 3))
+    chain = bottom
+    for level in range(7):
+        cell = layout.cell()
+        for _ in range(3):
+            x0, y0 = rng.randrange(6), rng.randrange(6)
+            cell.rect(x0, y0, x0 + rng.randint(1, 4), y0 + rng.randint(1, 4))
+        pitch = rng.randint(2, 5)
+        if level % 2:
+            put(cell, chain, next(orients), 1, 1, rows=2, pitch_y=pitch)
+        else:
+            put(cell, chain, next(orients), 1, 1, cols=2, pitch_x=pitch)
+        put(cell, tip, next(orients), rng.randrange(4), rng.randrange(4))
+        cell.rect(0, 0, 2, 2)
+        assert library_size(layout) % 4 == 0
+        chain = cell
+    assert chain.depth() == 8 and max(chain.size()) <= frame_qp
+
+    # Twenty cells of 2 to 9 records at all offsets in their groups, each with one leaf REF
+    bits = []
+    for _ in range(20):
+        pad_library(layout, rng.randrange(4))
+        cell = layout.cell()
+        for _ in range(rng.randint(1, 8)):
+            x0, y0 = rng.randrange(12), rng.randrange(12)
+            cell.rect(x0, y0, x0 + rng.randint(1, 6), y0 + rng.randint(1, 6))
+        put(cell, tip, next(orients), rng.randrange(12), rng.randrange(12))
+        rng.shuffle(cell.body)
+        bits.append(cell)
+
+    put(layout.root, chain, 0, 10, 20)
+    for frame in (1, 2):
+        for cell in rng.sample(bits, 20) + rng.sample(bits, 20):
+            place_in_frame(layout, rng, cell, next(orients), frame, width)
+    width_placed, _ = oriented_size(chain, 2)
+    put(layout.root, chain, 2, 2 * frame_qp - width_placed // 2, 70)
+    return layout, frames
+
+
+def relearn_stripes(rng, width):
+    """Three stripes of 2 frames. The first learns leaves at addresses 0, 2, 4 and 6. The second holds
+    leaves of other rectangles at 0 and 6 and a cell of three body records at 2, and the third a cell of
+    two RECTs at 0, a leaf at 3 and another leaf at 6."""
+    frame_qp = 4 * width
+    stripes = []
+
+    def big_leaf(layout):
+        x0, y0 = rng.randrange(8), rng.randrange(8)
+        return layout.cell().rect(x0, y0, x0 + rng.randint(8, 20), y0 + rng.randint(8, 20))
+
+    def finish(layout, holder, direct):
+        put(layout.root, holder, 0, 0, 10)
+        put(layout.root, direct, 1, 30, 70)
+        put(layout.root, holder, 6, frame_qp + 4, 50)
+        put(layout.root, direct, 0, frame_qp + 40, 4)
+        assert frames_holding(layout, width) == 2
+        stripes.append(layout.records())
+
+    layout = Layout()
+    leaves = [big_leaf(layout) for _ in range(4)]
+    holder = layout.cell()
+    for index, leaf in enumerate(leaves + leaves[:2]):
+        put(holder, leaf, index % 8, 6 * index, 3 * index)
+    finish(layout, holder, leaves[3])
+
+    layout = Layout()
+    first = big_leaf(layout)
+    three = layout.cell().rect(0, 0, 4, 30).rect(10, 2, 14, 6)
+    put(three, first, 3, 16, 8)
+    last = big_leaf(layout)
+    holder = layout.cell()
+    for index, cell in enumerate([first, three, last, first, last]):
+        put(holder, cell, 7 - index, 6 * index, 4 * index)
+    finish(layout, holder, last)
+
+    layout = Layout()
+    twin = layout.cell().rect(0, 0, 20, 3).rect(0, 5, 3, 25)
+    third = big_leaf(layout)
+    layout.cell(box=(0, 0, 0, 0))
+    last = big_leaf(layout)
+    holder = layout.cell()
+    for index, cell in enumerate([twin, last, third, twin, last]):
+        put(holder, cell, (index + 2) % 8, 6 * index, 4 * index)
+    finish(layout, holder, twin)
+    assert [cell_address(layout, cell) for cell in (twin, third, last)] == [0, 3, 6]
+    return stripes
+
+
+def full_rate_leaves(rng, width):
+    """Stripe of 16 frames, each with one cell at level 7 that places 28 leaves under their own REFs."""
+    frame_qp = 4 * width
+    frames = 16
+    layout = Layout()
+    leaves = small_leaves(layout, rng, 4)
+    cluster = layout.cell()
+    for index in range(28):
+        put(cluster, leaves[index % 4], index % 8, 8 * (index % 7), 9 * (index // 7))
+    chain = cluster
+    for _ in range(6):
+        wrapper = layout.cell()
+        put(wrapper, chain, 0, 1, 1)
+        chain = wrapper
+    assert chain.depth() == 8 and chain.size()[0] <= frame_qp
+    for frame in range(frames):
+        orient = rng.randrange(8)
+        width_placed, height_placed = oriented_size(chain, orient)
+        put(layout.root, chain, orient, frame * frame_qp + rng.randint(0, frame_qp - width_placed),
+            rng.randint(0, model.FRAME_HEIGHT - height_placed))
+    return layout.records(), frames
 
 
 def case_random(width, number):
@@ -965,9 +1330,36 @@ def case_random(width, number):
     frames = rng.randint(2, 6)
     layout = random_stripe(rng, frames, width, depth=rng.randint(5, 8) if number < 3 else 8,
                            placements=3 * frames, arrays=rng.randint(1, 4))
-    case = Case("random_{}".format(number), "A random conforming stripe of {} frames (seed {}).".format(
-        frames, 7900 + number))
+    more = {
+        0: " Then a stripe of 6 frames, each opened and closed by leaf rectangles that lie in that frame "
+           "only, with arrays culled at the edges of the later frames whose bodies open with a leaf REF.",
+        1: "",
+        2: " Then a stripe of 4 frames whose cells hold REFs to single-rectangle leaves first in a body, "
+           "right after a pop, in rows of all orientations, at levels 6 and 7, with ARRAY set, to leaves "
+           "whose RECT is empty and to 22 distinct leaves, beside cells of one REF, of a RECT and a REF "
+           "and of two RECTs. Last, a stripe of 3 frames with an eight-level chain of arrays in which every "
+           "saved level holds two groups of its own, and frames that pass over 20 cells of 2 to 9 records "
+           "twice.",
+        3: " Then three stripes of 2 frames: one that learns leaves at library addresses 0, 2, 4 and 6, "
+           "one with leaves of other rectangles at 0 and 6 and a cell of three body records at 2, and one "
+           "with a cell of two RECTs at 0 and leaves at 3 and 6.",
+    }[number]
+    case = Case("random_{}".format(number), "A random conforming stripe of {} frames (seed {}).{}".format(
+        frames, 7900 + number, more))
     case.add(layout.records(), frames)
+
+    # The first stripe stays as it was, so the stripes below draw from their own seeds
+    rng = random.Random(7950 + number)
+    if number == 0:
+        layout, frames = emit_stripe(rng, width)
+        case.add(layout.records(), frames)
+    elif number == 2:
+        for build in (leaf_stripe, cache_stripe):
+            layout, frames = build(rng, width)
+            case.add(layout.records(), frames)
+    elif number == 3:
+        for records in relearn_stripes(rng, width):
+            case.add(records, 2)
     return case
 
 
