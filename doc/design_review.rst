@@ -211,3 +211,150 @@ or run does not exist yet or has not passed; the run records say which.
        reserve of 20%.
      - Run r09: global routing without overflow and detailed routing of
        the top; the floorplan check on the placed top.
+
+Release 1.1: the expander at full rate
+--------------------------------------
+
+The revised expander was reviewed twice in the same way: the plan of the
+revision, with cases 19 to 23, and then the specification of the changed
+expander alone, read by a reviewer who had no part in it, with cases 24 to
+31. The figures come from the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 19
+     - A leaf test decoded from the child's records in the REF's cycle sits
+       between the cache's tag compare and the push decision, on the
+       walker's worst path (``level`` to ``top_y``, 43 levels in 1.0). A
+       test made a cycle early misses a leaf that opens a body or follows a
+       pop: a body of leaf, REF to the cell below, leaf costs 5 walker
+       cycles for 2 rectangles.
+     - high
+     - A leaf table, learned at each leaf's first opening, is compared with
+       all eight window records at once, so the walk selects one bit; the
+       leaf's transform goes to an emit stage of its own. A leaf that opens
+       a body or follows a pop is caught like any other.
+     - Conforming run (91.84, run r11); the walker's worst path in the
+       synthesis estimate, +0.085 ns against +0.077 ns on 1.0
+       (runs/expander_rate.rst); random run with leaves first in a body and
+       after pops.
+   * - 20
+     - Stripe 3 of the conforming case holds 7 stack groups, 2 window
+       groups and 4 leaf groups, 13 in all, and up to 16 with array
+       children; a cache with fewer ways breaks the rule or drops the fill.
+       The coverage exclusion on the victim select rests on the old
+       replacement.
+     - high
+     - 16 ways; a group held by the window or a saved level is never the
+       victim, and with every way held the fill is not kept (the window
+       takes it from the read). Leaves leave the cache to the leaf table.
+       The old exclusion is removed; the new victim select has no
+       unreachable branch that we know of.
+     - Conforming run and probe (runs/expander_rate.rst); random run with an
+       eight-level chain holding two groups a level. Open: no case reaches
+       a fill with every way held (15 at most, runs/expander_tests.rst),
+       and coverage can't run while the conforming run fails.
+   * - 21
+     - The tiles fix the die's width at 2,232 um, so the outline goal of
+       5.1 mm2 leaves room for about 5,600 more top cells at 56%.
+     - high
+     - The locked goal is the outline at 56% for the size ceiling of 90,000
+       top cells, 5.6 mm2. The floorplan check keeps 56% for the netlist
+       built.
+     - Sign-off's goals check and the floorplan check on run r11 (86,947
+       cells, 2232.48 x 2491.02 um).
+   * - 22
+     - Two walkers writing one in-order FIFO: walker A holds a deep cell of
+       frame f while B finishes; B's rectangles of frame f+1 either pass
+       A's frame end or B idles.
+     - high
+     - Not applicable: no second walker was built. The walker, its cache
+       and leaf table take 38,274 of the top's 86,947 cells, so a second one
+       passes the size ceiling.
+     - runs/expander_rate.rst (candidate 3).
+   * - 23
+     - Stripe 10's frame 17 expands 37 instances against a budget of 36; a
+       class of 40 single root placements a frame reads 85.10 on 1.0, with
+       2.6 group reads a rectangle in the root walk.
+     - medium, rules kept
+     - The stripe rules, the model and the case stay. The frame budgets and
+       the FIFO's lead come from the model's counts
+       (``tests/probe/frame_budget.py``); the root walk's reads are measured
+       on the probe (5.74 a placement).
+     - Conforming run: stripe 10 stays a listed miss at 91.84 with its
+       cause (runs/expander_rate.rst).
+   * - 24
+     - With leaf bits held for the window, a learn that replaces entry k
+       while a window record's bit still names k places the new leaf's
+       rectangle for the old leaf's REF.
+     - high
+     - No bits are held: the eight comparisons are made every cycle against
+       the table as it stands, and the rectangle is read by the REF's own
+       CHILD, so a replaced leaf misses and is opened.
+     - Random run: a stripe of 22 distinct leaves, more than the 12 entries,
+       referenced in order and shuffled.
+   * - 25
+     - A single root placement retired from the leaf table has no placed
+       box, which the cursor and rule 2 need.
+     - high
+     - Root placements never use the leaf table: the root walk reads their
+       boxes and hands them to the walker, which opens them as in 1.0.
+     - Random run: root single leaves and a root array of a leaf.
+   * - 26
+     - If the recent marks were never cleared, new fills would only replace
+       each other once every way had been hit.
+     - medium
+     - The marks restart from the ways hit in a cycle whenever every way
+       would be marked; the specification now says so.
+     - Probe and conforming run (rates in runs/expander_rate.rst). No test
+       counts misses against a replacement model.
+   * - 27
+     - A body that cycles through more leaves than the table holds gets no
+       hits when entries are replaced in turn.
+     - low, no change
+     - Kept: the case and the probe hold at most 12 leaves a stripe, the
+       table's size. A leaf that was replaced is learned again.
+     - Random run (22 leaves) for the pixels; the rate with more than 12
+       leaves is not measured.
+   * - 28
+     - The size section still derives ``W`` from a top of 66,423 cells;
+       with 87,000 ``W = 16`` comes nearest to 130,000.
+     - low
+     - ``W`` stays 17, fixed for this release; the specification says so
+       with the new counts.
+     - Specification, Size and frame width.
+   * - 29
+     - A frame end that enters the emit pipeline behind its last rectangle
+       but skips a stage would let that rectangle fall into the next frame.
+     - high if missed
+     - The frame end passes both stages in order, and each stage keeps the
+       frame edges of its own entry.
+     - Random run: frames closed by leaf rectangles under back-pressure; a
+       planted fault that judges the second stage by the walker's edges
+       fails every run (runs/expander_tests.rst).
+   * - 30
+     - A fill of the previous stripe's read landing after the cache is
+       cleared would serve old records to the new walk.
+     - medium if possible
+     - The cache and leaf table are cleared when the expander takes the
+       stripe, after the loader's check of the whole packet; every read of
+       the previous walk returns three cycles after it is made, and the
+       port only opens once the walk has ended.
+     - Stripes run and the random run's relearning stripes (a leaf at one
+       address followed by another cell there).
+   * - 31
+     - "A REF at level 7 or less" reads two ways against the DEPTH rule's
+       count of levels.
+     - low
+     - The specification now names the instance whose body holds the REF
+       (level 7 or less) and says that a REF in a level-8 instance flags
+       ``DEPTH``, learned leaf or not.
+     - Errors run: a learned leaf referenced inside a level-8 instance,
+       single and with ARRAY set.

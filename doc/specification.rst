@@ -227,21 +227,29 @@ record cache and places single-rectangle leaves from a leaf table:
   each, cleared at stripe start. The walker's window holds two groups, and
   each of the seven saved stack levels with work left holds the group it
   resumes in and, for an array, the group of the array's child, so at most
-  16 groups are held. A held group is never replaced. A fill takes an empty
-  way, else a way that is neither held nor recently hit, else any way that
-  is not held. When every way is held the fill is not kept, and only the
-  window that asked for the group takes it from the read. Fills are not
-  marked as recently hit, so that a walk over more groups than the cache
-  holds keeps some of them instead of none. Each way's storage is written
-  through its own clock gate.
+  16 groups are held. A held group is never replaced. A fill takes the
+  lowest empty way, else the lowest way that is neither held nor recently
+  hit, else the lowest way that is not held. When every way is held the
+  fill is not kept, and only the window that asked for the group takes it
+  from the read. A way is marked recently hit when a lookup of the window
+  hits it; when that would mark every way, the marks restart from the ways
+  hit in that cycle. Fills are not marked, so that a walk over more groups
+  than the cache holds keeps some of them instead of none. Each way's
+  storage is written through its own clock gate.
 - Leaf table: 12 entries, cleared at stripe start. A cell whose HEADER has
   LENGTH 1 and whose one body record is a RECT is learned, with that RECT,
   in the HEADER cycle of its first opening in the stripe. Entries are
-  replaced in turn, and a leaf already held is not learned again. A REF
-  with ARRAY clear, at level 7 or less, whose CHILD is a learned leaf, is
-  retired in its own cycle: the leaf's rectangle is placed under the REF's
-  composed placement and nothing is pushed. A leaf's first opening, and
-  every REF with ARRAY set, still pushes and costs a HEADER cycle.
+  replaced in turn, and a leaf already held is not learned again; a leaf
+  that was replaced is learned again at its next opening. A REF with ARRAY
+  clear in the body of an instance of level 7 or less (so that the leaf
+  would be of level 8 or less), whose CHILD is a learned leaf, is retired
+  in its own cycle: the leaf's rectangle is placed under the REF's composed
+  placement and nothing is pushed. A REF in the body of a level-8 instance
+  is skipped and flags ``DEPTH`` as before, learned leaf or not. A leaf's
+  first opening and every REF with ARRAY set still open the cell and cost
+  a HEADER cycle, and the root's own placements, which the root walk hands
+  to the walker, are opened as in release 1.0. Whether the RECT is empty is judged on the record, so an
+  empty leaf places nothing.
 - Emit: a rectangle's corners and placement are registered first, from the
   body or from the leaf table, and placed in the cycle after. Each stage
   keeps the frame edges of its own entry, and the FIFO credit counts both.
@@ -492,6 +500,13 @@ first synthesis). The expander holds about 50,000 of the top's cells against the
 30,000 for all of the top, which is why ``W`` lies at the low end of its
 range. ``W`` at or below 32 keeps one beat an address in the output buffers,
 so four frames (``8W`` beats) fit a pair of 256 addresses.
+
+Release 1.1 keeps ``W = 17``. Its expander synthesizes the top to 86,947
+cells (run r11), so four tiles and the top come to 151,899, above the
+130,000 that the rule aims at; with the new top ``W = 16`` would come
+nearest. ``W`` stays at 17 because the frame width is fixed for this
+release, and the top's outline is set for the netlist actually built
+(within the size ceiling of 90,000 top cells).
 
 Floorplan
 ---------
