@@ -47,10 +47,9 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_pins \
 # ECO.
 report_long_nets $build/reports/long_nets_eco_before.txt 0.3 800
 
-# Design rules were repaired on global routes. On the extracted wires the
-# only misses left are the SRAMs' read-data pins, whose capacitance limit the
-# platform's Liberty gives in farads, so no design repair runs here: one
-# buffered the reset tree and cost 1.1 ns of recovery slack (run r10).
+# Design rules were repaired on global routes, so no design repair runs
+# here: one buffered the reset tree and cost 1.1 ns of recovery slack (run
+# r10).
 
 # SLOW DRIVERS on failing paths
 set added [buffer_slow_drivers [long_nets 0.1 400] 0.0 0.5 sg13g2_buf_8]
