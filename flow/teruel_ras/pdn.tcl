@@ -16,7 +16,13 @@ define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.00 -pitch 52.92 -offset 13.23
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 40.00 -offset 10.00
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets each TopMetal1 strap through a stack of vias on Metal2 to
+# Metal5. Drawn across the strap's full 6 um, the stacks closed every
+# upright Metal2 and Metal4 track under the straps, about a seventh of the
+# top's upright capacity, and the routes overflowed (run r11); two columns
+# of cuts on the tracks leave the rest free. The rails draw little current,
+# and the drop stays far inside its share.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # TILES

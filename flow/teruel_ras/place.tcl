@@ -17,6 +17,17 @@ set_routing_layers -signal $signal_layers
 # repair below buffers the placed wires instead.
 remove_buffers
 
+# CACHE SPACING
+# The record cache's 16 ways, with the fill bus to each and the two read
+# multiplexers from each, hold the densest wiring of the top. At the
+# placer's density their routes overflowed the bar around them (run r11);
+# two sites on each side of every cache cell spread them.
+set cache_cells [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match u_expander/u_walk/u_cache/* [$inst getName]]} continue
+    $inst getName
+}]
+set_placement_padding -instances [get_cells $cache_cells] -left 2 -right 2
+
 # GLOBAL PLACEMENT
 # A first pass without the pins places them toward their logic, and the
 # second pass follows the pins.

@@ -20,12 +20,13 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-# Metal2 carries the pin access of the rows, so it gets the largest cut.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $build/reports/congestion.rpt $build/reports/congestion_repaired.rpt
-global_route -congestion_report_file $build/reports/congestion.rpt
+# The first routes only give the repair its wires; the routes after the
+# repair must be free of overflow, or the stage stops.
+global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_timing $build global_route ""
 

@@ -107,9 +107,12 @@ set hold_margin 0.10
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING
-# One reserve of 20% on every layer: with the tile's larger cuts on Metal2
-# and Metal3 the top's global routes overflowed about ten times as much.
-set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+# A reserve on every layer: with the tile's larger cuts on Metal2 and Metal3
+# the top's global routes overflowed about ten times as much. 20% served
+# release 1.0; the larger top of release 1.1 leaves a few edges at the pin
+# corners of the buffer arm's SRAMs over it (run r11), so the upright layers
+# keep 10% and the others 15%.
+set route_adjustments {Metal2 0.10 Metal3 0.15 Metal4 0.10 Metal5 0.15}
 # Global routes at the top detour round the SRAM rows, and their estimate
 # reads setup well below the extracted wires (run r09 gives both), so the
 # floor for going on to detailed routing is lower than the tile's.
