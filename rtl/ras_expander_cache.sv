@@ -1,6 +1,6 @@
 // Record cache of the walker: fully associative groups of four records.
 module ras_expander_cache #(
-  parameter int WAYS = 16,
+  parameter int WAYS = 14,
   parameter int CUR_CANDIDATES = 4,
   parameter int NEXT_CANDIDATES = 5,
   parameter int PROBES = 5,

@@ -2,7 +2,7 @@
 module ras_expander_walk
   import ras_pkg::*;
 #(
-  parameter int WAYS = 16
+  parameter int WAYS = 14
 ) (
   input  logic               clk,
   input  logic               rst_n,

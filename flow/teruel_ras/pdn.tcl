@@ -20,9 +20,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 40.00 -offset 10.0
 # Metal5. Drawn across the strap's full 6 um, the stacks closed every
 # upright Metal2 and Metal4 track under the straps, about a seventh of the
 # top's upright capacity, and the routes overflowed (run r11); two columns
-# of cuts on the tracks leave the rest free. The rails draw little current,
+# of cuts leave the rest free. The rails draw little current,
 # and the drop stays far inside its share.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # TILES

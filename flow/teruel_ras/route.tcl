@@ -34,22 +34,49 @@ report_timing $build global_route ""
 # Long top wires were left on one-drive buffers with slews near 3 ns, which
 # the timing repair then could not recover; a 1 ns slew bound for repair
 # alone gives them drivers first. Legalizing the repairs moves cells and the
-# routes that follow move too, so the repair runs twice.
+# routes that follow move too, so the repair runs three times.
 # Wires over 800 um get buffers here too: long nets that placement left
 # whole, or that repair made, cost the carry prefix stage and the scan
 # outputs up to 1.6 ns of wire delay on extracted wires (run r10).
+# The later rounds route again only the nets they change. A whole new route
+# after the second detoured other nets around the crowded bar, and one of
+# them, in the walker, came out at 0.3 pF and 2.4 ns late with no repair
+# left to follow (run r11).
+# Here the repair aims 0.1 ns ahead, not the tree's 0.35: aiming that far,
+# round 1 sized 29,500 cells and added 8,000 buffers in the walker's crowded
+# part of the bar, and the routes that followed lost 1.2 ns there (run r11).
+set route_setup_margin 0.10
 set_max_transition 1.0 [current_design]
-foreach round {1 2} {
+foreach round {1 2 3} {
+    if {$round > 1} {
+        global_route -start_incremental
+    }
     repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
     unset_dont_use $hold_cells
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
     detailed_placement
     check_placement -verbose
-    global_route -congestion_report_file $build/reports/congestion_repaired.rpt
+    if {$round == 1} {
+        global_route -congestion_report_file $build/reports/congestion_repaired.rpt
+    } else {
+        global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+    }
     estimate_parasitics -global_routing
 }
+# LAST DESIGN REPAIR
+# The last routes lengthen some of the nets that the rounds made or moved,
+# around an SRAM column or through a crowded mouth, and leave them on
+# drivers sized for a short wire: one buf_1 drove 0.47 pF with 3 ns of slew
+# (run r11). Design repair sizes and buffers those on their routes, and
+# only they are routed again.
+global_route -start_incremental
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
 report_timing $build repaired ""
 check_global_route $build/reports/congestion_repaired.rpt $build/reports/repaired_timing.txt $route_slack_floor
 
