@@ -215,13 +215,11 @@ proc net_length {net} {
     return [expr {double([$box dx] + [$box dy]) / $dbu}]
 }
 
+# The pin's own shapes: for a pin of a hardened block, the instance's box
+# would put a buffer in the block's middle, legalized far from the pin.
 proc pin_location {term} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    if {[string match *dbBTerm* $term]} {
-        set box [$term getBBox]
-    } else {
-        set box [[$term getInst] getBBox]
-    }
+    set box [$term getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
