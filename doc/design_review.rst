@@ -241,10 +241,10 @@ expander alone, read by a reviewer who had no part in it, with cases 24 to
        all eight window records at once, so the walk selects one bit; the
        leaf's transform goes to an emit stage of its own. A leaf that opens
        a body or follows a pop is caught like any other.
-     - Conforming run (91.84, run r11); the walker's worst path in the
-       synthesis estimate, +0.085 ns against +0.077 ns on 1.0
-       (runs/expander_rate.rst); random run with leaves first in a body and
-       after pops.
+     - Conforming run (86.11, run r11); the walker's worst path in the
+       synthesis estimate, +0.016 ns against +0.077 ns on 1.0, within the
+       estimate's spread on unchanged logic (runs/expander_rate.rst); random
+       run with leaves first in a body and after pops.
    * - 20
      - Stripe 3 of the conforming case holds 7 stack groups, 2 window
        groups and 4 leaf groups, 13 in all, and up to 16 with array
@@ -252,11 +252,12 @@ expander alone, read by a reviewer who had no part in it, with cases 24 to
        The coverage exclusion on the victim select rests on the old
        replacement.
      - high
-     - 16 ways; a group held by the window or a saved level is never the
-       victim, and with every way held the fill is not kept (the window
-       takes it from the read). Leaves leave the cache to the leaf table.
-       The old exclusion is removed; the new victim select has no
-       unreachable branch that we know of.
+     - 14 ways, the most whose top routes (16 overflowed, run r11); a group
+       held by the window or a saved level is never the victim, and with
+       every way held the fill is not kept (the window takes it from the
+       read), which 16 held groups can reach. Leaves leave the cache to the
+       leaf table. The old exclusion is removed; the new victim select has
+       no unreachable branch that we know of.
      - Conforming run and probe (runs/expander_rate.rst); random run with an
        eight-level chain holding two groups a level. Open: no case reaches
        a fill with every way held (15 at most, runs/expander_tests.rst),
@@ -268,16 +269,16 @@ expander alone, read by a reviewer who had no part in it, with cases 24 to
      - The locked goal is the outline at 56% for the size ceiling of 90,000
        top cells, 5.6 mm2. The floorplan check keeps 56% for the netlist
        built.
-     - Sign-off's goals check and the floorplan check on run r11 (86,947
-       cells, 2232.48 x 2491.02 um).
+     - Sign-off's goals check and the floorplan check on run r11 (83,165
+       cells, 2232.48 x 2445.66 um).
    * - 22
      - Two walkers writing one in-order FIFO: walker A holds a deep cell of
        frame f while B finishes; B's rectangles of frame f+1 either pass
        A's frame end or B idles.
      - high
-     - Not applicable: no second walker was built. The walker, its cache
-       and leaf table take 38,274 of the top's 86,947 cells, so a second one
-       passes the size ceiling.
+     - Not applicable: no second walker was built. The walker, its 16-way
+       cache and leaf table took 38,274 of that top's 86,947 cells, so a
+       second one passes the size ceiling.
      - runs/expander_rate.rst (candidate 3).
    * - 23
      - Stripe 10's frame 17 expands 37 instances against a budget of 36; a
@@ -288,7 +289,7 @@ expander alone, read by a reviewer who had no part in it, with cases 24 to
        the FIFO's lead come from the model's counts
        (``tests/probe/frame_budget.py``); the root walk's reads are measured
        on the probe (5.74 a placement).
-     - Conforming run: stripe 10 stays a listed miss at 91.84 with its
+     - Conforming run: stripe 10 stays a listed miss at 86.11 with its
        cause (runs/expander_rate.rst).
    * - 24
      - With leaf bits held for the window, a learn that replaces entry k

@@ -102,13 +102,21 @@ cells 56% of the free core. ``scripts/derive_floorplan.py`` repeats the whole
 derivation, tile frame included, when the tile changes.
 
 =============================  ===============================================
-top's synthesized cells        1,095,908 um2 (run r09)
-free core needed at 56%        1,956,979 um2
-cell-library arm's middle      459.00 um between its pairs
-horizontal bar                 1174.12 um
-die                            2232.48 x 2203.74 um, 4.920 mm2
-free core                      1,969,035 um2, 55.7%
+top's synthesized cells        1,400,477 um2, 83,165 cells (run r11)
+free core needed at 56%        2,500,852 um2
+cell-library arm's middle      700.92 um between its pairs
+horizontal bar                 1416.04 um
+die                            2232.48 x 2445.66 um, 5.460 mm2
+free core                      2,506,794 um2, 55.9%
 =============================  ===============================================
+
+Release 1.0 had 1,095,908 um2 of cells (run r09), a middle of 459.00 um and
+a die of 2232.48 x 2203.74 um. The specification's outline goal of
+5.6 mm2 is the die at 56% for its size ceiling of 90,000 top cells.
+
+The record cache's cells get two sites of room on each side during
+placement, since its 14 ways, their fill bus and two read multiplexers are
+the top's densest wiring (run r11).
 
 Each SRAM's read registers are fenced into a strip 20 um deep along its pin
 edge, just outside the halo. The macro's clock-to-output leaves under 0.6 ns
@@ -125,7 +133,11 @@ pitch of 0.42 um, while Metal1 to Metal3 and Metal5 keep to the 0.48 um grid
 of the sites.
 
 The grid has Metal1 rails, Metal5 straps of 2.0 um every 52.92 um and
-TopMetal1 straps of 6.0 um every 40 um, which are the top's supply pins. The
+TopMetal1 straps of 6.0 um every 40 um, which are the top's supply pins.
+Each rail meets each strap of its net through a stack of vias two cuts
+wide; drawn across the strap's full width, the stacks closed the upright
+Metal2 and Metal4 tracks under every strap, and the release 1.1 top did not
+route (run r11). The
 Metal5 straps lie midway between two rails on a pitch of whole rows, since a
 strap over a rail blocks that rail's stack of vias to TopMetal1. Over each
 SRAM, Metal5 straps of 2.2 um every 20.16 um cross its Metal4 supply pins and

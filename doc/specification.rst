@@ -223,11 +223,12 @@ stripe's last frame.
 The walker handles one record a cycle. It reads library groups through a
 record cache and places single-rectangle leaves from a leaf table:
 
-- Record cache: 16 fully associative ways of one group (four records)
+- Record cache: 14 fully associative ways of one group (four records)
   each, cleared at stripe start. The walker's window holds two groups, and
   each of the seven saved stack levels with work left holds the group it
-  resumes in and, for an array, the group of the array's child, so at most
-  16 groups are held. A held group is never replaced. A fill takes the
+  resumes in and, for an array, the group of the array's child, so up to 16
+  groups can be held, two more than the ways. A held group is never
+  replaced. A fill takes the
   lowest empty way, else the lowest way that is neither held nor recently
   hit, else the lowest way that is not held. When every way is held the
   fill is not kept, and only the window that asked for the group takes it
@@ -501,8 +502,8 @@ first synthesis). The expander holds about 50,000 of the top's cells against the
 range. ``W`` at or below 32 keeps one beat an address in the output buffers,
 so four frames (``8W`` beats) fit a pair of 256 addresses.
 
-Release 1.1 keeps ``W = 17``. Its expander synthesizes the top to 86,947
-cells (run r11), so four tiles and the top come to 151,899, above the
+Release 1.1 keeps ``W = 17``. Its expander synthesizes the top to 83,165
+cells (run r11), so four tiles and the top come to 147,925, above the
 130,000 that the rule aims at; with the new top ``W = 16`` would come
 nearest. ``W`` stays at 17 because the frame width is fixed for this
 release, and the top's outline is set for the netlist actually built

@@ -40,18 +40,21 @@ reuse, 2            One level-7 cell a frame with 28 REFs to four leaves
 Result
 ------
 
-``signoff run signoff/teruel_ras.toml --only design,bench`` on the RTL of
-``bfb7e72`` with these cases: design 14 of 14, bench 15 of 16; every run
-passes but the conforming run (91.84, the listed miss). The reuse stripes
-read 100.00, the throttled run 12.68, the workload 100.00. The four-state
-reset check (``make xstate``) passes on the new data.
+``signoff run signoff/teruel_ras.toml --only design,bench`` on the release
+RTL (14 ways, ``e42a3e0``) with these cases: design 14 of 14, bench 15 of
+16; every run passes but the conforming run (86.11, the listed miss). The
+reuse stripes read 100.00, the throttled run 12.68, the workload 100.00.
+The same held on the 16-way RTL of ``bfb7e72`` (conforming 91.84). The
+four-state reset check (``make xstate``) passed on the new data with the
+16-way RTL.
 
 Planted faults
 --------------
 
 Each fault is a scratch copy of the RTL with one change, run through every
 bench run in the simulator (sign-off's build command with the copy's
-sources); "previous data" is the same with the cases of release 1.0.
+sources), on the 16-way RTL before the ways were cut to 14; "previous
+data" is the same with the cases of release 1.0.
 
 ==============================================  ==========================================  ===============
 fault                                           first failing line, new data                previous data
