@@ -51,41 +51,34 @@ report_long_nets $build/reports/long_nets_eco_before.txt 0.3 800
 # here: one buffered the reset tree and cost 1.1 ns of recovery slack (run
 # r10).
 
-# ROUNDS
-# Each round buffers the slow drivers of long nets on failing paths, repairs
-# setup and then hold in every mode, routes the changed nets and extracts
-# again. The second round starts from the first one's wires: with one round
-# the top kept -0.40 ns (run r11).
+# SLOW DRIVERS on failing paths
+set added [buffer_slow_drivers [long_nets 0.1 400] 0.0 0.5 sg13g2_buf_8]
+set out [open $build/reports/slow_drivers_eco.txt w]
+puts $out "drivers given a buffer: [llength $added]"
+puts $out [join $added "\n"]
+close $out
+
+# The core has a quarter of its area free, so the repair may spend area for
+# slack more freely than its default of 1% of area for 1% of the period.
+set_opt_config -effort high -area_per_period 20
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# HOLD in every mode
 # Setup is repaired with scan_en and mbist_en held at 0: shift runs at
 # 25 MHz, and at the core clock its paths would draw the repair away from
 # the functional ones. Hold holds at any frequency, so they are released.
-# The core has a fifth of its area free, and near the clock the repair
-# stopped where 1% of the period cost 16.5% of area against the 20% it was
-# allowed (run r11), so it may spend up to its ceiling and closes the ends
-# within reach.
-set_opt_config -effort high -area_per_period 100 -close_reachable 1
-set out [open $build/reports/slow_drivers_eco.txt w]
-foreach round {1 2} {
-    if {$round > 1} {
-        global_route -start_incremental
-    }
-    set added [buffer_slow_drivers [long_nets 0.1 400] 0.0 0.5 sg13g2_buf_8]
-    puts $out "round $round, drivers given a buffer: [llength $added]"
-    puts $out [join $added "\n"]
-    unset_dont_use $hold_cells
-    repair_timing -setup -setup_margin $eco_setup_margin
-    unset_case_analysis [get_ports {scan_en mbist_en}]
-    repair_timing -hold -hold_margin $eco_hold_margin
-    set_dont_use $hold_cells
-    set_case_analysis 0 [get_ports {scan_en mbist_en}]
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-    detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1
-    extract_corners $platform $build/parasitics/eco_after.spef {slow fast}
-    report_timing $build eco_round$round ""
-}
-close $out
+unset_case_analysis [get_ports {scan_en mbist_en}]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports {scan_en mbist_en}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# DETAILED ROUTE of the changed nets
+detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1
+extract_corners $platform $build/parasitics/eco_after.spef {slow fast}
 report_timing $build eco_after ""
 report_long_nets $build/reports/long_nets_eco_after.txt 0.3 800
 
