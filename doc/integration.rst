@@ -21,31 +21,31 @@ sign-off run of each level, and fails on a missing file, on constraints that
 do not read back alone and on two corners whose parasitics are one
 extraction.
 
-=====================================  ==========================================
-file                                   contents
-=====================================  ==========================================
-``teruel_ras/teruel_ras.gds``,         layout in GDS, DEF and the layout
-``.def``, ``.odb``                     tool's database
-``teruel_ras/teruel_ras.v``            logical netlist, without fill
-``teruel_ras/teruel_ras.pg.v``         physical netlist, with fill and supply
-                                       connections
-``teruel_ras/teruel_ras_CORNER.spef``  parasitics at ``slow``, ``typ`` and
-                                       ``fast``
-``teruel_ras/teruel_ras_MODE.sdc``     stand-alone constraints of ``func``,
-                                       ``shift`` and ``mbist``
-``teruel_ras/teruel_ras.lef``          the block's abstract
-``teruel_ras/teruel_ras_CORNER.lib``   the block's timing models of the
-                                       functional mode, with the tiles'
-                                       models inside
-``ras_tile/ras_tile.lef``              the tile's abstract
-``ras_tile/ras_tile_CORNER.lib``       the tile's timing models of ``func``
-                                       and ``mbist`` (see Tile timing models)
-``ras_tile/ras_tile_shift_CORNER.lib`` the tile's timing models of scan shift
-``ras_tile/...``                       the tile's GDS, DEF, database, both
-                                       netlists, parasitics and constraints
-``signoff/``, ``checks/``              reports of sign-off and of our own
-                                       checks
-=====================================  ==========================================
+=======================================  ==========================================
+file                                     contents
+=======================================  ==========================================
+``teruel_ras/teruel_ras.gds``,           layout in GDS, DEF and the layout
+``.def``, ``.odb``                       tool's database
+``teruel_ras/teruel_ras.v``              logical netlist, without fill
+``teruel_ras/teruel_ras.pg.v``           physical netlist, with fill and supply
+                                         connections
+``teruel_ras/teruel_ras_CORNER.spef``    parasitics at ``slow``, ``typ`` and
+                                         ``fast``
+``teruel_ras/teruel_ras_MODE.sdc``       stand-alone constraints of ``func``,
+                                         ``shift`` and ``mbist``
+``teruel_ras/teruel_ras.lef``            the block's abstract
+``teruel_ras/teruel_ras_CORNER.lib``     the block's timing models of the
+                                         functional mode, with the tiles'
+                                         models inside
+``ras_tile/ras_tile.lef``                the tile's abstract
+``ras_tile/ras_tile_CORNER.lib``         the tile's timing models of ``func``
+                                         and ``mbist`` (see Tile timing models)
+``ras_tile/ras_tile_shift_CORNER.lib``   the tile's timing models of scan shift
+``ras_tile/...``                         the tile's GDS, DEF, database, both
+                                         netlists, parasitics and constraints
+``signoff/``, ``checks/``                reports of sign-off and of our own
+                                         checks
+=======================================  ==========================================
 
 The block's own abstract and timing models are written by ``make handoff``
 from the finished database, one session a corner, with the functional

@@ -45,8 +45,7 @@ RTL (14 ways, ``e42a3e0``) with these cases: design 14 of 14, bench 15 of
 16; every run passes but the conforming run (86.11, the listed miss). The
 reuse stripes read 100.00, the throttled run 12.68, the workload 100.00.
 The same held on the 16-way RTL of ``bfb7e72`` (conforming 91.84). The
-four-state reset check (``make xstate``) passed on the new data with the
-16-way RTL.
+four-state reset check (``make xstate``) passes on the new data with both.
 
 Planted faults
 --------------
