@@ -2,9 +2,9 @@ Run records
 ===========
 
 Each record below tells what a run decided, with lines from its reports. The
-pictures show each level of run r09 placed (``make pictures``),
-``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and of run r10
-finished (``make routed-pictures``), ``ras_tile.final.png`` and
+pictures show each level of run r11 placed (``make pictures``),
+``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and finished
+(``make routed-pictures``), ``ras_tile.final.png`` and
 ``teruel_ras.final.png``, reduced to 32 colours.
 
 Up to r06, slacks are at the slow corner with ideal clocks, on the estimate
@@ -45,6 +45,11 @@ r10    teruel_ras  clock tree    +0.17     0.00      +0.09      -         -     
 r10    teruel_ras  glob. route   -0.05     -0.46     +0.03      0         -     2232.48 x 2211.30  after two repair rounds
 r10    teruel_ras  ECO, routed   -0.14     -0.89     +0.09      -         0     2232.48 x 2211.30  before the ECO
 r10    teruel_ras  final         0.00      0.00      +0.09      0         0     2232.48 x 2211.30  82,754 placed
+r11    ras_tile    final         +1.05     0.00      +0.07      0         0     961.44 x 514.08    views with margins only
+r11    teruel_ras  clock tree    +0.32     0.00      +0.10      -         -     2232.48 x 2445.66  83,165 synthesized
+r11    teruel_ras  glob. route   -0.46     -55.43    +0.10      0         -     2232.48 x 2445.66  after three repair rounds
+r11    teruel_ras  ECO, routed   -0.50     -71.67    -0.02      -         0     2232.48 x 2445.66  before the ECO
+r11    teruel_ras  final         -0.40     -72.30    +0.05      0         0     2232.48 x 2445.66  after the ECO
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -72,17 +77,25 @@ r10    teruel_ras  final         0.00      0.00      +0.09      0         0     
   the tile models' accuracy, and the flow's slack against sign-off's.
 - ``signoff_r10.rst``: excerpts of ``make signoff`` on a clean checkout of
   ``12db7ac``: the tile PASS, the top OPEN on the conforming run alone, and
-  the own checks, and the release run on ``9dfe95c`` (``v1.0``), which gave
-  the same figures.
+  the own checks, and the release run on ``9dfe95c`` (release 1.0), which
+  gave the same figures.
 - ``handoff_r10.rst``: the manifest of ``make handoff`` on run r10's
   layouts, and the read-back of every stand-alone constraint file.
+- ``r11_closure.rst``: the release 1.1 top: the global-route overflow of the
+  larger netlist and the changes that removed it, the repair rounds whose
+  later routes lengthened the nets they fixed, the ECO variants, and why the
+  record cache has 14 ways.
+- ``signoff_r11.rst``: excerpts of ``make signoff`` on a clean checkout of
+  ``9ab5300`` (release 1.1) and of the own checks.
+- ``handoff_r11.rst``: the manifest of ``make handoff`` on run r11's
+  layouts, with the top's own abstract and timing models.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``820f041``, the last commit that changes
-``rtl/``; later changes need a reason from a report, a review or a failing
-test, recorded here.
+The RTL of release 1.1 is frozen at commit ``e42a3e0``, the last commit
+that changes ``rtl/`` (``820f041`` for release 1.0); later changes need a
+reason from a report, a review or a failing test, recorded here.
 
 Bench records
 -------------
@@ -95,5 +108,10 @@ Bench records
 - ``conforming_fix.rst``: the per-frame bound of a walker that reads one
   library group a cycle, and the leaf look-ahead that was tried and not
   taken.
+- ``expander_rate.rst``: the release 1.1 expander chosen by cycle
+  accounting on the conforming case and a 600-stripe probe: the leaf table,
+  the record cache that keeps held groups, their cells and paths.
+- ``expander_tests.rst``: the new case stripes for the release 1.1 expander
+  and the planted faults they catch.
 - ``r07_routing.rst``: the clock trees, the tile routed to GDS with its views,
   and the top stopped at global routing by the congestion across the centre.
