@@ -480,10 +480,10 @@ flat-timing-fault: $(FLAT_INPUTS) $(FLAT_FAULTS)/hold.sdc $(FLAT_FAULTS)/cin_fal
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/cin_false.log,FLAT_CORNER=slow FLAT_SDC=$(FLAT_FAULTS)/cin_false.sdc $(call flat_inputs,slow) FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/cin_false,,setup_func_slow_carry_cin: .*, 272 of 408 registers); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
-	FLAT_VIEW=flat FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_REFERENCE=$(FLAT_RUN)/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/short $(CHECK_LAYOUT) scripts/flat_timing.tcl \
-	  > $(FLAT_FAULTS)/short_flat.log 2>&1 || true; \
-	test -s $(FLAT_FAULTS)/short/pins_setup_func_slow_flat.txt || failed=$$((failed + 1)); \
-	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/short.log,FLAT_VIEW=model FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_LIB=$(FLAT_FAULTS)/ras_tile_short.lib FLAT_OUT=$(FLAT_FAULTS)/short,,model_setup_func_slow_carry_tot: .* at u_tile[0-3]/tot_data\[9\]); \
+	FLAT_VIEW=model FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_TILE_LIB=$(FLAT_FAULTS)/ras_tile_short.lib FLAT_OUT=$(FLAT_FAULTS)/short $(CHECK_LAYOUT) scripts/flat_timing.tcl \
+	  > $(FLAT_FAULTS)/short_model.log 2>&1 || true; \
+	test -s $(FLAT_FAULTS)/short/pins_setup_func_slow_model.txt || failed=$$((failed + 1)); \
+	$(call flat_fault_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/short.log,FLAT_VIEW=flat FLAT_CORNER=slow $(call flat_inputs,slow) FLAT_REFERENCE=$(FLAT_FAULTS)/short/reference_func_slow.txt FLAT_OUT=$(FLAT_FAULTS)/short,,model_setup_func_slow_carry_tot: .* at u_tile[0-3]/tot_data\[9\]); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
