@@ -2,12 +2,12 @@ Integration notes
 =================
 
 Teruel-RAS is delivered as one hardened block, ``teruel_ras``, of 2232.48 x
-2211.30 um in IHP SG13G2. It holds four placements of the tile
+2445.66 um in IHP SG13G2. It holds four placements of the tile
 (``ras_tile``, instances ``u_tile0`` to ``u_tile3``) and eight
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. These notes give what the chip
 around it must provide and what it can take from the hand-off. The figures
-are those of run r10 (``make signoff`` on a clean checkout of ``12db7ac``)
-unless another source is named. The block is not signed off yet, and the
+are those of run r11 (``make signoff`` on a clean checkout of ``9ab5300``,
+release 1.1) unless another source is named. The block is not signed off yet, and the
 items still open are listed at the end.
 
 Instantiation
@@ -59,21 +59,21 @@ Pins
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 north and south edges, as placed by ``flow/teruel_ras/pins.tcl``. The spans
-below are the pins' centres in the final DEF of run r10, in um from the
+below are the pins' centres in the final DEF of run r11, in um from the
 south-west corner.
 
 =====  ======  ====================================================  ===================
 edge   layer   ports                                                 span
 =====  ======  ====================================================  ===================
-west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 882.0 to 987.8
+west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 882.0 to 942.9
                ``layout_tlast``, ``layout_tready``
-west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 1105.9 to 1329.3
-east   Metal3  ``pix_data[39:0]``                                    y 716.5 to 851.3
-east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1329.7 to 1434.3
+west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 1223.0 to 1563.7
+east   Metal3  ``pix_data[39:0]``                                    y 703.5 to 881.6
+east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1564.1 to 1581.7
                ``pix_ready``
 north  Metal4  ``clk_core``, ``rst_core_n``, ``test_mode``,          x 976.5 to 1256.2
                ``scan_en``, ``scan_in[39:0]``
-south  Metal4  ``scan_out[39:0]``, ``mbist_en``, ``mbist_done``,     x 978.2 to 1251.6
+south  Metal4  ``scan_out[39:0]``, ``mbist_en``, ``mbist_done``,     x 976.5 to 1256.2
                ``mbist_fail``
 =====  ======  ====================================================  ===================
 
@@ -104,40 +104,43 @@ Clocks
 Mean clock arrival from the clock port, in ns:
 
 ==========================================  =======  =======  =======  ===========================
-sinks                                       slow     typ      fast     source (run r10)
+sinks                                       slow     typ      fast     source (run r11)
 ==========================================  =======  =======  =======  ===========================
-top, ``clk_core``, 259 port registers       2.123    1.348    0.910    sign-off, clocks check
-top, ``clk_cfg``, 69 port registers         2.165    1.348    0.918    sign-off, clocks check
-top, ``clk_core``, all 12,309 flops         2.224    -        0.952    flow, final clock reports
-top, ``clk_cfg``, all 90 flops              2.282    -        0.967    flow, final clock reports
+top, ``clk_core``, 259 port registers       2.358    1.512    1.030    sign-off, clocks check
+top, ``clk_cfg``, 68 port registers         2.399    1.493    1.018    sign-off, clocks check
+top, ``clk_core``, all 15,689 flops         2.473    -        1.080    flow, final clock reports
+top, ``clk_cfg``, all 90 flops              2.533    -        1.073    flow, final clock reports
 tile, ``clk_core``, 347 port registers      1.187    0.763    0.520    sign-off, clocks check
 tile, ``clk_core``, all 3,478 flops         1.249    -        0.546    flow, final clock reports
 ==========================================  =======  =======  =======  ===========================
 
 The flow's clock reports cover the slow and fast corners only; both the
 flow and sign-off time the corner's own wires. Sign-off puts the farthest
-``clk_core`` port register of the top 0.085, 0.079 and 0.090 ns from the
-mean at slow, typ and fast (limit 0.5 ns), and the farthest ``clk_cfg`` one
-within 0.012 ns. In the tile the figure is 0.051 ns at most (limit 0.3 ns).
+``clk_core`` port register of the top 0.206, 0.161 and 0.122 ns from the
+mean at slow, typ and fast (limit 0.5 ns), a register of the record cache,
+and the farthest ``clk_cfg`` one within 0.014 ns. In the tile the figure is
+0.051 ns at most (limit 0.3 ns).
 
 The insertion delay is checked by our flat insertion check
 (``scripts/check_insertion.tcl``) on the whole hierarchy at the slow corner,
 in the functional mode, on sign-off's netlists and parasitics:
 
 ===============================  ===========  ==================
-figure                           limit (ns)   run r10
+figure                           limit (ns)   run r11
 ===============================  ===========  ==================
-latest flop or SRAM pin          4.6          2.355
-top's tree to the tile pins      2.2          0.971
-tile's own tree                  2.0          1.238 to 1.241
-top flops from the tiles' mean   within 0.3   -0.010 to +0.214
-SRAM pins from the tiles' mean   within 0.3   -0.207 to +0.044
-``clk_cfg`` flops from the       within 0.3   +0.086 to +0.103
+latest flop or SRAM pin          4.6          2.753
+top's tree to the tile pins      2.2          1.522
+tile's own tree                  2.0          1.231 to 1.232
+top flops from the tiles' mean   within 0.3   -0.228 to +0.180
+SRAM pins from the tiles' mean   within 0.3   -0.425 to -0.188
+``clk_cfg`` flops from the       within 0.3   +0.007 to +0.025
 ``clk_core`` flops' mean
 ===============================  ===========  ==================
 
-The SRAM clock pins are clocked 0.25 ns ahead of the top's flops on
-purpose, for read slack.
+The SRAM clock pins are clocked ahead of the top's flops on purpose, for
+read slack. In run r11 they lead the tiles' mean by up to 0.425 ns, more
+than the check's 0.3 ns; sign-off's hold passes at their inputs, and the
+miss stands in the pending list.
 
 Port budgets
 ------------
@@ -209,14 +212,14 @@ and ``scan_en`` is also the test enable of every clock gate. The block has
 chains     flops                                         length (flops)
 =========  ============================================  ==============
 0 to 31    tile ``k``'s, on chains ``8k`` to ``8k+7``    434 or 435
-32 to 38   the top's own ``clk_core`` flops              1,758 or 1,759
+32 to 38   the top's own ``clk_core`` flops              2,241 or 2,242
 39         the top's ``clk_cfg`` flops                   90
 =========  ============================================  ==============
 
-The lengths are from the chain list of our scan check on run r10. They add
-up to the 3,478 registers of each tile and 12,399 of the top that sign-off
-counts. The longest chain needs 1,759 shift cycles, 70.4 us at 25 MHz.
-Sign-off gives shift mode 9.02 ns of setup slack at slow and 0.046 ns of
+The lengths are from the floorplan check's chain list on run r11. They add
+up to the 3,478 registers of each tile and 15,779 of the top that sign-off
+counts. The longest chain needs 2,242 shift cycles, 89.7 us at 25 MHz.
+Sign-off gives shift mode 7.35 ns of setup slack at slow and 0.055 ns of
 hold slack at fast at the top.
 
 Memory BIST runs a March C- on all eight SRAMs in parallel on ``clk_core``.
@@ -251,22 +254,26 @@ The chip must feed the block through TopMetal2 supply rails that run
 east-west, one rail of each net every 200 um, with ``VDD`` at 50 um plus a
 multiple of 200 um from the block's south edge and ``VSS`` 100 um further.
 The block's feed points are the crossings of these rails with its
-TopMetal1 straps of the same net, 605 for ``VDD`` and 616 for ``VSS``
+TopMetal1 straps of the same net, 660 for ``VDD`` and 672 for ``VSS``
 (``signoff/teruel_ras.feeds.toml``). Each tile is fed where the top's
 TopMetal1 straps cross its Metal5 straps of the same net, 384 points for
 ``VDD`` and 408 for ``VSS`` (``signoff/ras_tile.feeds.toml``). Both sets are
 derived from the finished layouts by ``scripts/feed_points.py``.
 
 The static drop of 3% a rail is shared out as 1.5% in the tile and 1.5% in
-the top, because the drops of the two levels add. Sign-off of run r10, with
-ideal supplies at those feed points:
+the top, because the drops of the two levels add. Sign-off of run r11, with
+ideal supplies at those feed points (the top's IR check run again with the
+feed points of its release 1.1 layout):
 
 =====  ========  ================  ================
 level  limit     VDD               VSS
 =====  ========  ================  ================
 tile   1.5%      0.042% (0.50 mV)  0.041% (0.49 mV)
-top    1.5%      0.043% (0.52 mV)  0.031% (0.37 mV)
+top    1.5%      0.125% (1.50 mV)  0.143% (1.72 mV)
 =====  ========  ================  ================
+
+The top's drop is three to four times release 1.0's, since the rails now
+meet the TopMetal1 straps through stacks of two columns of cuts.
 
 These budgets hold only for a chip supply as dense as the rails above, and
 a sparser one needs its own drop analysis. Dynamic drop is not yet
@@ -371,6 +378,11 @@ Before, the functional model read ``rst_core_n`` 4.40 ns optimistic in
 shift mode (setup, slow) and had no removal arc, and the flat view left
 20.90 ns of setup slack on it at the 40 ns shift period.
 
+Flat timing now takes, for the port budgets of its flat view, the
+registers that its model view picks, as sign-off picks them. On run r11's
+layouts it reads the models on the safe side at every port, in every mode
+and at every corner, the least margin +0.002 ns (``px_hold``, slow, setup).
+
 The top's sign-off reads one Liberty model of the tile per corner in every
 mode: its configuration gives ``[[macro]]`` a library for each corner only,
 and ``[[mode]]`` takes no libraries. Sign-off's shift mode therefore times
@@ -397,29 +409,28 @@ files hold those slow-corner arrivals only. At the fast corner the
 registers' clock arrives about 0.70 ns earlier in the tile and 1.27 ns
 earlier at the top (flow's final clock reports, run r10), so fast-corner
 hold on port paths must be judged with propagated clocks through the
-block's netlist, not with these numbers.
+block's netlist, not with these numbers. The figures of this section are
+those of release 1.0's layouts; the set of run r11 was read back by the
+manifest, but its arrivals were not copied here.
 
 Open items
 ----------
 
 ``signoff/pending`` lists what still fails, each with its figure:
 
-- The conforming bench run reads a frame rate of 49.16 on the frozen RTL
-  (conforming-rate record), where the workload run reads 100. On stripes
-  whose cells place many single-rectangle leaves the walker takes about a
-  cycle per instance and one per rectangle, plus record-cache misses,
-  against the clipper's two cycles per rectangle. Three changes were
-  measured and not taken (conforming-fix record); the best reads 96.16 for
-  53,000 more cells.
+- The conforming bench run reads a frame rate of 86.11 (stripe 10; 13 of
+  16 stripes at 100), where the workload run reads 100. One walker takes a
+  record or a header a cycle, and the heaviest frame of stripe 10 needs
+  about 74 of them for 18 rectangles (expander record of release 1.1).
 - Coverage, the mutant check and the gate-level runs need every bench run
   to pass, so the top's are open while the conforming run fails. The other
-  runs pass on the RTL and both netlists, and on the frozen RTL reached
-  99.58% of lines and 99.49% of branches and caught 26 of 30 and 16 of 20
-  mutants (coverage and mutant records, commit ``cd295af``).
-- Flat timing misses setup by 0.047 ns on two scan outputs in the
-  functional and BIST modes at the slow corner, where the top on the tile's
-  model passes sign-off at +0.075 ns (r10 record). The tile's model is not
-  the cause (see Tile timing models): the output budget of the flat view
-  counts from a register inside a tile. The top has not been laid out again
-  on the views with margins, on which the flow reads ``scan_out[5]`` at
-  -0.009 ns.
+  runs pass on the RTL and on both netlists.
+- Setup misses by 0.322 ns at the slow corner in func and mbist on 470
+  endpoints, and by 0.157 ns from a tile's scan output to its port; flat
+  timing reads the same on the internal paths and -0.308 ns at the scan
+  outputs. Hold passes everywhere.
+- One SRAM data input of the output buffers reaches 0.732 ns of slew,
+  against its 0.595 ns.
+- The SRAM clock pins lead the tiles' mean arrival by up to 0.425 ns,
+  against the flat insertion check's 0.3 ns.
+- Dynamic drop is not analysed.
