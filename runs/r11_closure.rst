@@ -120,3 +120,35 @@ to drive, since the flow located a block's pin by its instance. Both are
 mended (the pin's own shapes; the repair allowed area up to its ceiling and
 closing the ends within reach), and the ECO runs two rounds, each routing
 and extracting again.
+
+Result
+------
+
+``make signoff`` on a clean checkout of ``9ab5300`` (runs/signoff_r11.rst)
+rebuilt both levels the same way as r11h (8 threads): placed setup +0.11 ns
+at the slow corner with scan flops, clock gates, OCV and uncertainty; after
+the tree +0.32 ns; global routes without overflow and -0.46 ns after the
+repair rounds; detailed routing with 0 violations; the ECO from -0.50 to
+-0.40 ns on the flow's extraction. Sign-off reads the top at -0.322 ns
+setup (func and mbist, slow; 470 endpoints, 38.98 ns in all, first at
+``u_cell_lib/g_bank[2].addr_q``), -0.157 ns from ``u_tile0/scan_out[4]``
+to its port, hold +0.055 ns at fast, one SRAM input's slew 0.732 ns against
+0.595 ns; DRC, LVS, IR drop (0.125% and 0.143% at the new feed points),
+equivalence and the outline goal pass.
+
+=========================  ==========  ==========
+figure                     r10         r11
+=========================  ==========  ==========
+top synthesized cells      67,616      83,165
+die                        4.937 mm2   5.460 mm2
+setup, slow (sign-off)     +0.075 ns   -0.322 ns
+hold, fast (sign-off)      +0.046 ns   +0.055 ns
+power, workload, typical   198.8 mW    199.3 mW
+IR drop, top (VDD)         0.043%      0.125%
+``conforming_rate_pct``    49.16       86.11
+=========================  ==========  ==========
+
+Not checked: the SRAM clock lead that the insertion check refuses (0.425
+ns against 0.3) was not worked on; the scan outputs' -0.308 ns in flat
+timing against sign-off's -0.157 ns was not traced; dynamic drop was not
+analysed.
