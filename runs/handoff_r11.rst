@@ -58,5 +58,6 @@ manifest, ``build/handoff/MANIFEST.txt``.
 
 The top's models are of the functional mode with the tiles' models inside;
 they carry no test-mode arcs, and no check compares them with flat timing.
-The planted faults of the hand-off (``handoff-sdc-fault``,
-``handoff-spef-fault``, ``handoff-model-fault``) were not run on this set.
+The planted faults of the hand-off (``handoff-model-fault``,
+``handoff-spef-fault``, ``handoff-sdc-fault``) each failed on this set, as
+they must.
