@@ -1,0 +1,166 @@
+Late windows of the conforming stripes, by walker cycles
+=========================================================
+
+Release 1.2 reads 86.11 on the conforming run (stripe 10; stripe 3 reads
+91.30 and stripe 11 99.81). Before any RTL change for release 1.3 we
+budgeted every late frame of those three stripes in walker cycles against
+the clipper's cycles and the lead at the window's start, and costed each
+candidate of the revision on these windows and on the probe.
+
+Method
+------
+
+``tb/window_monitor.sv`` is a second simulation-only monitor, bound to the
+walker and the clipper beside the cycle monitor. For each frame it prints
+the cycle at which the walker wrote the frame's end entry, the waits split
+by the hierarchy level of the instance whose record was missing (header
+and body waits alike), the array elements that the walker opened outside
+the frame (tested outside by its late cull), how many of those were the
+first element walked of their array, and the cycle of the clipper's frame
+boundary with the cycles in which its broadcast stage had no entry.
+``tests/probe/window_budget.py`` runs the conforming run of the top bench
+with both monitors and prints, stripe by stripe, every frame and every late
+window:
+
+::
+
+   python3 tests/probe/window_budget.py RUN_FOLDER --stripe 3 --stripe 10 --stripe 11
+
+A frame is late when the clipper waited on the walker for more than one
+cycle in it, and a window is a run of late frames among those that the
+rate measures. The lead at a window's start is the time from the walker's
+end entry of the frame before to the clipper's boundary of that frame. The
+script stops on any monitor line that it can't parse or that is missing;
+with the window monitor left out of the build it failed with "0 clipper
+frame ends for 312 frames".
+
+Windows of release 1.2
+----------------------
+
+The RTL is ``514ebd3``'s. Walker cycles by class come from the cycle
+monitor built with ``MONITOR_LEAF``, so leaf REFs retired in a body
+count as ``leaf``.
+
+======  ======  =======  ======  =================================  ======  =====  =====  =======
+stripe  frames  clipper  walker  waits by level (1 to 8)            FIFO    lead   waits  clipper
+                cycles   work                                       full                  waited
+======  ======  =======  ======  =================================  ======  =====  =====  =======
+3       8       98       83      4 4 8 11 7 9 8 8                   0       7      59     51
+10      16-18   238      233     18 20 19 7 24 10 4 0               31      62     102    89
+11      12      34       42      2 0 3 0 0 0 0 0                    0       19     5      4
+======  ======  =======  ======  =================================  ======  =====  =====  =======
+
+Stripe 10's window, frame by frame:
+
+=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
+frame  R_f  clipper  walker  push  header  rect  leaf  waits  FIFO    out-  first    clipper
+                                                                full    side  of its   waited
+                                                                              array
+=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
+16     65   130      200     20    42      6     31    68     31      3     1        17
+17     18   36       106     14    30      6     22    32     0       19    9        69
+18     36   72       60      14    21      3     18    2      0       3     2        3
+=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
+
+- Stripe 10, frames 16 and 17. Frame 16 is heavy work (65 visible
+  rectangles, 130 clipper cycles) and waits 68 cycles on first reads
+  spread over levels 1 to 7. The walker still wrote 31 cycles into a full
+  FIFO in it, so it entered frame 17 with the FIFO full and could have run
+  further ahead had there been room. Frame 17 then needs 106 walker cycles
+  against 36; 19 of its header cycles are outside elements, 9 of them the
+  first element of their array. The lead at frame 16's start was 62
+  cycles, which the 16-entry FIFO can't raise.
+- Stripe 3, frame 8. This is a depth-8 stripe whose walker never fills
+  the FIFO: frames 7 and 8 wait 35 and 59 cycles on first reads of deep
+  cells, at every level from 1 to 8, and the walker enters frame 8 with 7
+  cycles of lead. Frame 7 also leaves the clipper waiting 46 cycles, but
+  before the measured frames.
+- Stripe 11, frame 12. Four cycles short, with 19 cycles of lead at its
+  start.
+
+Candidates
+----------
+
+The savings of the cull, the look-ahead and two records a cycle are upper
+bounds counted from the windows: every outside element but the first of
+its array, every wait below level 1, and half of the push and leaf cycles.
+The FIFO was built as a scratch change and measured.
+
+==================================  ===========  ===========  ===========  ========================
+candidate                           stripe 3,    stripe 10,   stripe 11,   cost
+                                    needs 51     needs 89     needs 4
+==================================  ===========  ===========  ===========  ========================
+outside elements not opened         at most 2    at most 13   at most 2    parallel element tests
+                                                                           beside ``top_slot``
+look-ahead of first reads below     at most 55   at most 84   at most 3    REF decode on fills,
+level 1                                                                    request queue, held ways
+two records a cycle                 at most 20   at most 59   at most 12   a second record path
+                                                                           through the walker
+deeper FIFO (measured, below)       0            all          all          +3,854 cells
+==================================  ===========  ===========  ===========  ========================
+
+A FIFO behind the walker helps only where the walker had somewhere to put
+its lead. Entries held after the clipper's frame-relative clamp are 34
+bits (end, last, four 8-bit coordinates) against 98 in the expander's
+FIFO, and the clamp already drops empty rectangles at one a cycle, so a
+queue there fills at the walker's rate. Measured on the conforming run
+with the queue between the clamp and the broadcast stage:
+
+=================================  ========  ========  =========
+queue after the clamp, entries     stripe 3  stripe 10  stripe 11
+(expander FIFO of 16)
+=================================  ========  ========  =========
+none (release 1.2)                 91.30     86.11      99.81
+16                                 91.30     90.78      100.00
+32                                 91.30     94.52      100.00
+36                                 91.30     99.45      100.00
+40, 44, 48, 64                     91.30     100.00     100.00
+=================================  ========  ========  =========
+
+Stripe 3 doesn't move at any depth, as its window says. With the queue
+taking the lead, the expander's FIFO only needs to cover the walker's
+two-stage emit pipeline: at 8 entries and a queue of 48 every stripe
+reads as with 16, at 4 stripe 10 drops to 99.45, and at 2 it loses
+throughput everywhere (stripe 12 reads 79.81).
+
+============================================  ==========  ========  ========
+figure                                        release     queue 48  queue 48,
+                                              1.2                   FIFO 8
+============================================  ==========  ========  ========
+``conforming_rate_pct`` (lowest stripe)       86.11 (10)  91.30 (3) 91.30 (3)
+probe, seed 9100: stripes below 100, of 600   132         20        23
+probe: mean rate                              98.44       99.83     99.79
+probe: worst stripe                           76.55       76.55     76.55
+top cells (synthesis)                         83,810      -         87,664
+============================================  ==========  ========  ========
+
+No probe stripe reads lower with either queue. The 23 that stay below 100
+all have depth 6 to 8. The cells come from the project's synthesis script
+on a scratch copy of the RTL. The clipper alone, synthesized from the
+same script, goes from 1,702 cells to 8,341 with a queue of 48 beside
+the 16-entry FIFO, which is why the expander's FIFO is cut to 8 entries.
+In the top synthesis the walker's latest estimated path has slack +0.001
+ns against -0.050 ns for release 1.2, and the worst estimated path of the
+top is the root walk's frame edge adder (-1.35 ns against -1.17 ns on
+the walker's copy of it), logic that the change doesn't touch. These are
+estimates before placement.
+
+Choice
+------
+
+We build the queue of 48 frame-relative entries after the clipper's clamp
+and cut the expander's FIFO to 8 entries. It covers stripes 10 and 11 and
+takes the probe from 132 stripes below 100 to 23, within the 90,000-cell
+ceiling, and nothing of it sits on the walker's cycle: the walker's only
+change is the room it sees in the FIFO.
+
+Stripe 3's window stays late. It needs at least 44 of frame 8's 59 wait
+cycles removed (142 walker cycles against 98 of the clipper and 7 of
+lead). Only the look-ahead of first reads below level 1 reaches that
+figure, and its 55 is an upper bound that assumes every deep group
+arrives before the walker asks for it. It needs a REF decoder on the
+cache's fill bus, a request queue beside the walker's own requests and a
+held state for prefetched ways. It was not built in release 1.3, so the
+conforming run stays below 100 at stripe 3's 91.30. The culling of outside
+elements and two records a cycle cover no window that the queue leaves,
+so neither was built.
