@@ -203,7 +203,7 @@ Hierarchy expander (``ras_expander``)
 
 For each frame the expander visits every root placement whose placed box
 meets the frame, expands it down to level 8, and writes each placed
-rectangle into a 16-entry FIFO toward the clipper, at most one a cycle. It
+rectangle into an 8-entry FIFO toward the clipper, at most one a cycle. It
 ends each frame with a frame-end entry, which carries a last-frame bit on the
 stripe's last frame.
 
@@ -215,7 +215,29 @@ stripe's last frame.
   2 is broken, when the walk runs to the end of the root).
 - Array elements whose box lies outside the frame in x are not expanded,
   and a placed rectangle that lies wholly outside the frame is not written
-  to the FIFO.
+  to the FIFO. Which elements those are follows from the composed
+  orientation ``O`` of the instance that holds the ARRAY record (below).
+
+The visible range of an array is the set of its elements whose placed box
+meets the frame in x. Under ``O`` with an even quarter-turn count (codes
+0, 2, 4 and 6) the column index moves the elements in x, by ``+pitch_x``
+a column under codes 0 and 4 and by ``-pitch_x`` under codes 2 and 6;
+under codes 1, 3, 5 and 7 the row index does, by ``-pitch_y`` a row under
+codes 1 and 7 and by ``+pitch_y`` under codes 3 and 5. The other index
+doesn't move the elements in x, so every element of a visible column
+(codes 0, 2, 4, 6) or row (codes 1, 3, 5, 7) is visible and the walk takes
+all of them. Where that step is negative (a negative pitch under codes
+0 and 4, or a positive one under codes 2 and 6, and so on), the elements
+move left as the index rises, so the lowest visible index is the one at
+the frame's right edge. An element outside the range raises no flag,
+whatever its cell holds.
+
+The walker opens an array's elements in index order and tests each
+element's box in the cycle after its HEADER. An element found outside the
+frame is closed, and what it raised in that cycle is taken back; an
+element of one record has placed its rectangle by then, which the clipper
+drops. Each element that the walker opens outside the range therefore
+costs a HEADER cycle.
 - The order of rectangles within a frame is free. Coverage doesn't depend on
   it, and neither does ``R_f``, the number of rectangles broadcast for frame
   ``f``.
@@ -259,7 +281,8 @@ The walker's cycles in a frame are about one for each record of a visited
 body (REF, ARRAY, RECT, with or without a rectangle in the frame), one for
 each HEADER opened, and the waits for groups that miss in the cache. A
 frame bound by rectangles needs them within ``2 R_f``, give or take the lead
-that the FIFO carries in from the frame before (15 rectangles at most). A
+carried in from the frames before, up to 55 entries in the expander's FIFO
+and the clipper's queue together. A
 conforming stripe that walks many bodies whose rectangles lie outside the
 frame, or more groups than the cache keeps, can stay below full rate. The
 conforming run of the top testbench measures it, and the run records give
@@ -270,6 +293,11 @@ Transformer and clipper (``ras_clipper``)
 
 The clipper takes one FIFO entry a cycle. It makes each rectangle
 frame-relative, clips it to ``[0, 4W) x [0, 128)``, drops empty results, and
+writes the rest with the frame ends into a queue of 48 entries. An entry
+is 34 bits: end, last and four 8-bit frame-relative coordinates. The clamp
+takes the next FIFO entry whenever the queue has room, so the walker can
+run ahead of the broadcast by up to 48 queued entries, whatever frames
+they belong to. From the queue the clipper
 broadcasts the four signed corners to all tiles, two a cycle, in the order
 ``(x0, y0, +), (x1, y0, -)`` then ``(x0, y1, -), (x1, y1, +)``. A corner on
 the right or bottom frame edge deposits nothing and is sent with its valid
@@ -390,7 +418,8 @@ One rectangle per two cycles, and one ``W x 32`` frame per ``2W`` cycles
 (64 at ``W = 32``), whichever is slower: frame ``f`` takes
 ``max(2 R_f, 2W)`` cycles. This needs the drain to read from the first cycle
 after the boundary, the carry latency to be hidden downstream of the read,
-pair swaps to cost no cycle and the expander to keep its FIFO ahead.
+pair swaps to cost no cycle and the expander to keep the clipper's queue
+ahead.
 
 The workload run of the top testbench prints ``FIGURE rate_pct P``, measured
 at the pixel port with ``pix_ready`` held at 1 and the library loaded. A pair
