@@ -201,7 +201,7 @@ module ras_clipper
   end
 
   // EMPTY RECTANGLES
-  // Dropped here without waiting for the clipped entry to move on.
+  // Dropped here without waiting for room in the queue.
   logic          clamp_empty;
   logic          clip_valid;
   logic          clip_end;
@@ -215,7 +215,50 @@ module ras_clipper
 
   assign clamp_empty = !clamp_end && (clamp_x0 >= clamp_x1 || clamp_y0 >= clamp_y1);
   assign clip_free = !clip_valid || clip_take;
-  assign clamp_pop = clamp_valid && (clamp_empty || clip_free);
+
+  // FRAME-RELATIVE QUEUE
+  // Holds the walker's lead across frames; its entries are clamped, so a
+  // third of the width of the expander's FIFO entries.
+  localparam int QUEUE_DEPTH = 48;
+  localparam int QUEUE_BITS = 2 + 2 * XW + 2 * YW;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [QUEUE_BITS-1:0]   queue [QUEUE_DEPTH];
+  logic [POINTER_BITS-1:0] queue_read;
+  logic [POINTER_BITS-1:0] queue_write;
+  logic [POINTER_BITS:0]   queue_count;
+  logic                    queue_full;
+  logic                    queue_push;
+  logic                    queue_pop;
+
+  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] entry);
+    return entry == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : entry + 1'b1;
+  endfunction
+
+  assign queue_full = queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH);
+  assign clamp_pop = clamp_valid && (clamp_empty || !queue_full);
+  assign queue_push = clamp_valid && !clamp_empty && !queue_full;
+  assign queue_pop = queue_count != '0 && clip_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue[entry] <= '0;
+      end
+    end else begin
+      if (queue_push) begin
+        queue[queue_write] <= {clamp_end, clamp_last, clamp_x0, clamp_x1, clamp_y0, clamp_y1};
+        queue_write <= next_entry(queue_write);
+      end
+      if (queue_pop) begin
+        queue_read <= next_entry(queue_read);
+      end
+      queue_count <= queue_count + (POINTER_BITS + 1)'(queue_push) - (POINTER_BITS + 1)'(queue_pop);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,13 +270,8 @@ module ras_clipper
       clip_reg_y0 <= '0;
       clip_reg_y1 <= '0;
     end else if (clip_free) begin
-      clip_valid <= clamp_valid && !clamp_empty;
-      clip_end <= clamp_end;
-      clip_last <= clamp_last;
-      clip_reg_x0 <= clamp_x0;
-      clip_reg_x1 <= clamp_x1;
-      clip_reg_y0 <= clamp_y0;
-      clip_reg_y1 <= clamp_y1;
+      clip_valid <= queue_count != '0;
+      {clip_end, clip_last, clip_reg_x0, clip_reg_x1, clip_reg_y0, clip_reg_y1} <= queue[queue_read];
     end
   end
 

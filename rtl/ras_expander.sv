@@ -34,7 +34,7 @@ module ras_expander
   output logic               event_slow
 );
 
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 8;                // the clipper's queue holds the lead
   localparam int QUEUE_DEPTH = 4;
   localparam int ENTRY_BITS = 2 + 4 * COORD_BITS;
   localparam int INST_BITS = 1 + 1 + 10 + 10 + 3 + 2 * COORD_BITS + 1;
@@ -151,7 +151,9 @@ module ras_expander
   logic               walk_event_format;
   logic [7:0]         response_group;
 
-  ras_expander_walk u_walk (
+  ras_expander_walk #(
+    .FIFO_DEPTH    (FIFO_DEPTH)
+  ) u_walk (
     .clk           (clk),
     .rst_n         (rst_n),
     .stripe_start  (stripe_start),
@@ -222,8 +224,8 @@ module ras_expander
 
   // RECTANGLE FIFO
   logic [ENTRY_BITS-1:0] fifo [FIFO_DEPTH];
-  logic [3:0]         fifo_read;
-  logic [3:0]         fifo_write;
+  logic [2:0]         fifo_read;
+  logic [2:0]         fifo_write;
   logic [ENTRY_BITS-1:0] fifo_head;
   logic               fifo_pop;
 
@@ -248,10 +250,10 @@ module ras_expander
     end else begin
       if (emit_valid) begin
         fifo[fifo_write] <= {emit_end, emit_last, emit_x0, emit_y0, emit_x1, emit_y1};
-        fifo_write <= fifo_write + 4'd1;
+        fifo_write <= fifo_write + 3'd1;
       end
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 4'd1;
+        fifo_read <= fifo_read + 3'd1;
       end
       fifo_count <= fifo_count + 5'(emit_valid) - 5'(fifo_pop);
     end

@@ -2,7 +2,8 @@
 module ras_expander_walk
   import ras_pkg::*;
 #(
-  parameter int WAYS = 14
+  parameter int WAYS = 14,
+  parameter int FIFO_DEPTH = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -469,7 +470,7 @@ module ras_expander_walk
   end
 
   // EMIT CREDIT
-  assign can_emit = ({1'b0, fifo_count} + 6'(map_valid) + 6'(form_valid)) < 6'd16;
+  assign can_emit = ({1'b0, fifo_count} + 6'(map_valid) + 6'(form_valid)) < 6'(FIFO_DEPTH);
 
   // INSTANCE TAKEN
   // A root instance opens as soon as the previous one has ended.

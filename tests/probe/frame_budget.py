@@ -11,11 +11,11 @@ sys.path.insert(0, str(REPO / "model"))
 import ras_model as model  # noqa: E402
 
 PAIR_FRAMES = 4
-FIFO_ENTRIES = 16
+FIFO_ENTRIES = 8 + 48                      # the expander's FIFO and the clipper's queue
 
-# A walker that runs ahead fills the rectangle FIFO behind the previous frame's
-# end entry, so at most 15 rectangles of the next frame wait there. Each took
-# the walker at least a cycle, which is the lead counted here.
+# A walker that runs ahead fills the FIFO and the queue behind the previous
+# frame's end entry, so at most 55 rectangles of the next frame wait there.
+# Each took the walker at least a cycle, which is the lead counted here.
 LEAD_LIMIT = FIFO_ENTRIES - 1
 
 
