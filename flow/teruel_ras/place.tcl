@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers
 remove_buffers
 
 # CACHE SPACING
-# The record cache's 16 ways, with the fill bus to each and the two read
+# The record cache's 14 ways, with the fill bus to each and the two read
 # multiplexers from each, hold the densest wiring of the top. At the
 # placer's density their routes overflowed the bar around them (run r11);
 # two sites on each side of every cache cell spread them.
