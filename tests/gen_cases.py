@@ -1355,6 +1355,221 @@ def cull_stripes(width):
     return stripes
 
 
+# ARRAYS ACROSS FRAME EDGES
+
+def instance_boxes(cell, transform, target):
+    """Placed boxes of every instance of target inside an instance of cell."""
+    for use in cell.uses():
+        for col in range(use.cols):
+            for row in range(use.rows):
+                element = transform.then(use.orient, use.dx + col * use.pitch_x, use.dy + row * use.pitch_y)
+                if use.child is target:
+                    yield model.map_box(element, target.box)
+                else:
+                    yield from instance_boxes(use.child, element, target)
+
+
+def trial_place(child, orient, target, **array):
+    """Placement of child at the origin, outside any layout, with the placed boxes of its target instances."""
+    trial = Cell()
+    use = trial.place(child, orient, **array)
+    return use, list(instance_boxes(trial, model.IDENTITY, target))
+
+
+def straddle(parent, child, orient, target, edge, y, share=2, **array):
+    """Placement of child with its box top at y, whose target instances span edge, share quarters left of it."""
+    use, boxes = trial_place(child, orient, target, **array)
+    left, right = min(box[0] for box in boxes), max(box[2] for box in boxes)
+    use.dx += edge - left - (right - left) * share // 4
+    use.dy += y - use.box()[1]
+    parent.body.append(("place", use))
+    return use
+
+
+def orient_for(parent, composed):
+    """Orientation of a REF that gives the composed one inside a parent placed with orientation parent."""
+    return next(orient for orient in range(8) if model.compose(parent, orient) == composed)
+
+
+def edge_stripe(width):
+    """Stripe of 8 frames whose arrays straddle frame edges under every parent and composed orientation."""
+    frame_qp = 4 * width
+    frames = 8
+    stripe_qp = frames * frame_qp
+    layout = Layout()
+    tick = layout.cell().rect(1, 0, 3, 5)
+    ell = layout.cell().rect(0, 0, 6, 2).rect(0, 2, 2, 7)
+
+    # Holder k is placed with orientation k. Its tick array takes composed orientation 3k + 1 and its
+    # array of overlapping ells 5k + 6, so either array meets all eight.
+    holders = []
+    for parent in range(8):
+        holder = layout.cell()
+        put(holder, tick, orient_for(parent, (3 * parent + 1) % 8), 0, 0, cols=5, rows=3, pitch_x=7, pitch_y=9)
+        put(holder, ell, orient_for(parent, (5 * parent + 6) % 8), 36, 2, cols=3, rows=3, pitch_x=5, pitch_y=8)
+        holders.append(holder)
+
+    # Arrays of arrays of arrays, one count of 1
+    inner = layout.cell()
+    put(inner, tick, 6, 0, 0, cols=3, rows=2, pitch_x=4, pitch_y=6)
+    middle = layout.cell()
+    put(middle, inner, 3, 0, 0, cols=3, rows=2, pitch_x=13, pitch_y=12)
+    nest = layout.cell()
+    put(nest, middle, 4, 0, 0, cols=1, rows=2, pitch_x=0, pitch_y=26)
+    put(nest, tick, 5, 40, 4, cols=1, rows=1, array=True)
+
+    # Each holder across two inner edges, one through its tick array and one through its ells
+    for parent, holder in enumerate(holders):
+        straddle(layout.root, holder, parent, tick, (parent % 7 + 1) * frame_qp, 4 + 9 * parent,
+                 share=1 + parent % 3)
+        straddle(layout.root, holder, parent, ell, ((parent + 3) % 7 + 1) * frame_qp, 70 - 6 * parent)
+
+    # Across the stripe's ends. A half-turn at the left end leaves its last elements in the stripe.
+    for parent, edge, share in ((2, 0, 3), (5, 0, 2), (1, stripe_qp, 1), (6, stripe_qp, 2)):
+        straddle(layout.root, holders[parent], parent, tick, edge, 30 + 8 * parent, share)
+
+    # Root arrays of the tick across edges, counts of 1 among them
+    shapes = [(6, 2, 13, 50), (1, 4, 0, 30), (5, 1, 11, 0), (1, 1, 0, 0), (4, 3, 3, 20), (3, 2, 17, 60),
+              (7, 1, 9, 0), (2, 5, 21, 24)]
+    for orient, (cols, rows, pitch_x, pitch_y) in enumerate(shapes):
+        straddle(layout.root, tick, orient, tick, ((orient + 5) % 7 + 1) * frame_qp, 3 + 11 * orient,
+                 1 + orient % 3, cols=cols, rows=rows, pitch_x=pitch_x, pitch_y=pitch_y, array=True)
+
+    for parent, edge in ((1, 2), (6, 5), (3, 7)):
+        straddle(layout.root, nest, parent, tick, edge * frame_qp, 10 * parent, share=parent % 4)
+    straddle(layout.root, nest, 2, tick, stripe_qp, 60)
+    straddle(layout.root, middle, 7, tick, 4 * frame_qp, 70, cols=4, pitch_x=3 * frame_qp // 4)
+    return layout, frames
+
+
+def count_stripe(width):
+    """Stripe of 6 frames with arrays of 4,096 columns or rows and arrays of one."""
+    frame_qp = 4 * width
+    frames = 6
+    stripe_qp = frames * frame_qp
+    layout = Layout()
+    bar = layout.cell().rect(0, 0, 2, 3)
+
+    # 4,096 stacked copies read as none, so one missing or extra copy shows
+    stack_x = layout.cell().rect(1, 1, 3, 9)
+    put(stack_x, bar, 0, 0, 0, cols=4096, pitch_x=0)
+    stack_y = layout.cell().rect(0, 4, 6, 6)
+    put(stack_y, bar, 5, 2, 0, rows=4096, pitch_y=0)
+
+    # Element 4,095 of the first array lies in frame 2, element 0 far left of the stripe. The second
+    # array leaves the stripe at its right end.
+    last = 2 * frame_qp + 20
+    layout.root.place(bar, 0, last - 4095 * 5, 30, cols=4096, rows=2, pitch_x=5, pitch_y=40)
+    put(layout.root, bar, 3, 3 * frame_qp + 10, 100, cols=4096, pitch_x=3)
+
+    # One column of 4,096 rows walked in full in each frame it meets, about 128 of them inside
+    put(layout.root, bar, 6, 3 * frame_qp - 1, -3000, rows=4096, pitch_y=1)
+    put(layout.root, stack_x, 2, frame_qp - 2, 50)
+    put(layout.root, stack_y, 1, 5 * frame_qp - 4, 70)
+    put(layout.root, bar, 7, 2 * frame_qp - 1, 110, cols=1, rows=1, array=True)
+    assert max(use.box()[2] for use in layout.root.uses()) > stripe_qp
+    return layout, frames
+
+
+def culled_stripe(width):
+    """Stripe of 3 frames whose instances across both ends hold bad records in elements outside the stripe."""
+    frame_qp = 4 * width
+    frames = 3
+    stripe_qp = frames * frame_qp
+    layout = Layout()
+    leaf = layout.cell().rect(0, 0, 4, 4)
+    leaf_rect = cell_address(layout, leaf) + 1
+
+    # A walk that opened any of these would flag FORMAT, and deep_bad flags DEPTH when opened at level 8
+    bad_cells = [
+        layout.cell(box=(0, 0, 4, 4)).record(model.encode_array(1, 1, 0, 0)),
+        layout.cell(box=(0, 0, 4, 4)).record(model.encode_header(0, (0, 0, 4, 4))),
+        layout.cell(box=(0, 0, 4, 4)).record(model.encode_ref(0, leaf_rect, 0, 0)),
+        layout.cell(box=(0, 0, 4, 4)).record(model.encode_ref(0, leaf_rect - 1, 0, 0, True)).rect(0, 0, 4, 4),
+    ]
+    deep_bad = layout.cell()
+    put(deep_bad, leaf, 0, 0, 0)
+
+    # The bad elements and the leaves lie on opposite corners, so any orientation keeps them apart in x
+    def holder(bad):
+        cell = layout.cell()
+        cell.place(bad, 0, 0, 0, cols=2, rows=2, pitch_x=5, pitch_y=5, array=True)
+        cell.place(leaf, 0, 14, 14, cols=3, rows=3, pitch_x=6, pitch_y=6)
+        return cell
+
+    def wrap(cell, levels, orients):
+        for level in range(levels):
+            outer = layout.cell()
+            put(outer, cell, orients[level % len(orients)], 2, 1)
+            cell = outer
+        return cell
+
+    holders = [holder(bad) for bad in bad_cells]
+    pairs = []
+    for index, cell in enumerate(holders):
+        pair = layout.cell()
+        orient = 3 * index % 8
+        pair.place(cell, orient, *offset_for(cell, orient, 0, 0), cols=2, pitch_x=34, array=True)
+        pairs.append(pair)
+    chains = [wrap(cell, 4, [1, 6, 3, 0]) for cell in holders]
+    deep = wrap(holder(deep_bad), 6, [5, 2, 7])
+    assert deep.depth() == 9
+
+    # Across the left end when the bad instances land left of the rest, else across the right end,
+    # with every bad instance 0 to 2 qp beyond the end
+    def across_end(cell, orient, bad, y, gap, **array):
+        use, boxes = trial_place(cell, orient, bad, **array)
+        bad_left, bad_right = min(box[0] for box in boxes), max(box[2] for box in boxes)
+        box = use.box()
+        if bad_left - box[0] < box[2] - bad_right:
+            use.dx -= bad_right + gap
+            assert use.box()[2] > 0
+        else:
+            use.dx += stripe_qp + gap - bad_left
+            assert use.box()[0] < stripe_qp
+        use.dy += y - use.box()[1]
+        layout.root.body.append(("place", use))
+
+    for orient in range(8):
+        index = orient % 4
+        across_end(holders[index], orient, bad_cells[index], 8 + 14 * orient, orient % 3)
+        across_end(pairs[index], (orient + 3) % 8, bad_cells[index], 64 + 7 * orient, (orient + 1) % 3)
+        across_end(chains[index], (orient + 5) % 8, bad_cells[index], 20 + 11 * orient, orient % 2)
+        across_end(deep, orient, deep_bad, 4 + 15 * orient, 2 - orient % 3)
+    across_end(holders[0], 0, bad_cells[0], 90, 1, cols=3, pitch_x=40, array=True)
+    across_end(holders[3], 2, bad_cells[3], 40, 0, cols=3, rows=2, pitch_x=37, pitch_y=50, array=True)
+    put(layout.root, leaf, 0, frame_qp + 3, 60, cols=10, rows=2, pitch_x=6, pitch_y=30)
+    return layout, frames
+
+
+def spread_chain_stripe(width):
+    """Stripe of 4 frames with a chain of eight single REFs whose cells lie far apart in the library."""
+    frame_qp = 4 * width
+    frames = 4
+    layout = Layout()
+
+    # Library order 8, 3, 6, 1, 5, 2, 7, 4 with 73 to 91 unused records between, so that no level
+    # shares or neighbours the group of the level above or below
+    order = [8, 3, 6, 1, 5, 2, 7, 4]
+    chain = {}
+    for position, level in enumerate(order):
+        chain[level] = layout.cell()
+        if position + 1 < len(order):
+            filler = layout.cell(box=(0, 0, 8, 8))
+            for _ in range(72 + 3 * position):
+                filler.rect(0, 0, 8, 8)
+    chain[8].rect(1, 1, 5, 4)
+    chain[4].rect(0, 0, 3, 2)
+    for level in range(7, 0, -1):
+        put(chain[level], chain[level + 1], 3 * level % 8, 2, 1 + level % 2)
+    assert chain[1].depth() == 8
+
+    for orient, x, y in ((0, 20, 10), (5, 2 * frame_qp - 5, 60), (2, 3 * frame_qp + 30, 100),
+                         (7, 3 * frame_qp - 4, 30)):
+        put(layout.root, chain[1], orient, x, y)
+    return layout, frames
+
+
 def case_random(width, number):
     rng = random.Random(7900 + number)
     frames = rng.randint(2, 6)
@@ -1365,7 +1580,17 @@ def case_random(width, number):
            "only, with arrays culled at the edges of the later frames whose bodies open with a leaf REF.",
         1: " Then two stripes in which a cell across the stripe's left or right end places an array "
            "element in the frame and then, directly or through a single REF, one outside the stripe whose "
-           "cell holds a stray ARRAY record, which must flag nothing.",
+           "cell holds a stray ARRAY record, which must flag nothing. Then four stripes of arrays across "
+           "frame edges. In 8 frames, arrays of leaves and of two-rectangle cells inside cells placed in all "
+           "eight orientations, under all eight composed ones, each cut by an inner edge so that it runs "
+           "backwards in x or y where its parent turns or mirrors it, some across the stripe's ends, and "
+           "arrays of arrays of arrays with counts of 1. In 6 frames, arrays of 4,096 columns that start far "
+           "left of the stripe or run past its end, one column of 4,096 rows at a pitch of 1 qp, and 4,096 "
+           "columns and 4,096 rows stacked at a pitch of 0 inside turned cells. In 3 frames, instances "
+           "across both ends under all orientations, singly and in arrays, whose elements outside the "
+           "stripe, at levels 2, 3, 6 and 8, hold a stray ARRAY or HEADER, a REF to a RECT, a REF without "
+           "its ARRAY or a REF at level 9, which must flag nothing. In 4 frames, a chain of eight single "
+           "REFs whose cells lie at least 75 records apart in the library, in frames of two rectangles.",
         2: " Then a stripe of 4 frames whose cells hold REFs to single-rectangle leaves first in a body, "
            "right after a pop, in rows of all orientations, at levels 6 and 7, with ARRAY set, to leaves "
            "whose RECT is empty and to 22 distinct leaves, beside cells of one REF, of a RECT and a REF "
@@ -1395,6 +1620,13 @@ def case_random(width, number):
     elif number == 1:
         for records, frames in cull_stripes(width):
             case.add(records, frames)
+        for build in (edge_stripe, count_stripe, culled_stripe, spread_chain_stripe):
+            layout, frames = build(width)
+            case.add(layout.records(), frames)
+
+        # The reset check reads the whole stream of random_1 into 1,024 beats, though it sends the
+        # first stripe only
+        assert sum(len(records) for records, _, _ in case.stripes) <= model.LIB_RECORDS
     return case
 
 
