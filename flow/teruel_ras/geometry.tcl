@@ -80,11 +80,16 @@ proc arm_alley {layout side} {
 }
 
 # OUTLINE
-# The die is square. The horizontal bar grows in steps of two rows, and the
-# vertical bar with it, until the top's synthesized cells are at most
-# $top_utilization of the placeable area: the core less the tiles, the SRAMs,
-# their halos and the alleys.
-set bar_height [expr {$sram_width + 2 * $halo + 2 * $min_channel}]
+# The die is square. The outline of $kept_die_height is kept while the top's
+# synthesized cells fill its placeable area (the core less the tiles, the
+# SRAMs, their halos and the alleys) within $utilization_band of
+# $top_utilization, so that a small change of the netlist moves no pin or
+# macro. Otherwise the horizontal bar grows from its least height in steps
+# of two rows, and the vertical bar with it, until the cells are at most
+# $top_utilization of the placeable area.
+set least_bar_height [expr {$sram_width + 2 * $halo + 2 * $min_channel}]
+set keeping [expr {$kept_die_height > 0.0}]
+set bar_height [expr {$keeping ? $kept_die_height - 2 * $tile_height : $least_bar_height}]
 while {1} {
     set die_height [expr {ceil((2 * $tile_height + $bar_height) / $row_height - 1e-6) * $row_height}]
     set vertical_bar [expr {max($min_vertical_bar, \
@@ -118,6 +123,14 @@ while {1} {
     lassign $core cx0 cy0 cx1 cy1
     set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
     set placeable_area [expr {$core_area - [union_area $keepouts]}]
+    if {$keeping} {
+        if {abs($synth_area / $placeable_area - $top_utilization) <= $utilization_band} {
+            break
+        }
+        set keeping 0
+        set bar_height $least_bar_height
+        continue
+    }
     if {$synth_area <= $top_utilization * $placeable_area} {
         break
     }

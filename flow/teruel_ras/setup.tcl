@@ -62,6 +62,8 @@ set halo 10.0
 set min_vertical_bar 300.0
 set min_channel 110.0                       ;# SRAM edge to SRAM edge, 90 um free
 set top_utilization 0.56                    ;# own cells over the placeable area
+set utilization_band 0.03                   ;# the floorplan check's tolerance
+set kept_die_height 2343.60                 ;# release 1.2's outline
 set arm_layouts {u_cell_lib cluster u_gather cluster}
 set edge_alley 60.0                         ;# core edge to SRAM, a halo included
 set read_strip 20.0                         ;# depth of the read-register strip at each SRAM
