@@ -226,11 +226,10 @@ under codes 1, 3, 5 and 7 the row index does, by ``-pitch_y`` a row under
 codes 1 and 7 and by ``+pitch_y`` under codes 3 and 5. The other index
 doesn't move the elements in x, so every element of a visible column
 (codes 0, 2, 4, 6) or row (codes 1, 3, 5, 7) is visible and the walk takes
-all of them. Where that step is negative (a negative pitch under codes
-0 and 4, or a positive one under codes 2 and 6, and so on), the elements
-move left as the index rises, so the lowest visible index is the one at
-the frame's right edge. An element outside the range raises no flag,
-whatever its cell holds.
+all of them. The pitches are unsigned, so the step is negative under
+codes 1, 2, 6 and 7: there the elements move left as the index rises,
+and the lowest visible index is the one at the frame's right edge. An
+element outside the range raises no flag, whatever its cell holds.
 
 The walker opens an array's elements in index order and tests each
 element's box in the cycle after its HEADER. An element found outside the
