@@ -23,7 +23,8 @@ module ras_clipper
   output logic               bc_boundary,
   output logic               bc_last,
 
-  input  logic               hold
+  input  logic               hold,
+  input  logic               scan_en
 );
 
   // Bits that hold the values 0 to value
@@ -218,7 +219,8 @@ module ras_clipper
 
   // FRAME-RELATIVE QUEUE
   // Holds the walker's lead across frames; its entries are clamped, so a
-  // third of the width of the expander's FIFO entries.
+  // third of the width of the expander's FIFO entries. Each entry is
+  // clocked only when it is written.
   localparam int QUEUE_DEPTH = 48;
   localparam int QUEUE_BITS = 2 + 2 * XW + 2 * YW;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
@@ -245,18 +247,33 @@ module ras_clipper
       queue_read <= '0;
       queue_write <= '0;
       queue_count <= '0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue[entry] <= '0;
-      end
     end else begin
       if (queue_push) begin
-        queue[queue_write] <= {clamp_end, clamp_last, clamp_x0, clamp_x1, clamp_y0, clamp_y1};
         queue_write <= next_entry(queue_write);
       end
       if (queue_pop) begin
         queue_read <= next_entry(queue_read);
       end
       queue_count <= queue_count + (POINTER_BITS + 1)'(queue_push) - (POINTER_BITS + 1)'(queue_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    ras_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_write == POINTER_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[entry] <= '0;
+      end else begin
+        queue[entry] <= {clamp_end, clamp_last, clamp_x0, clamp_x1, clamp_y0, clamp_y1};
+      end
     end
   end
 

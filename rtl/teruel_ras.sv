@@ -247,7 +247,8 @@ module teruel_ras
     .bc_y        (bc_y),
     .bc_boundary (bc_boundary),
     .bc_last     (bc_last),
-    .hold        (px_hold)
+    .hold        (px_hold),
+    .scan_en     (scan_en)
   );
 
   // TILES
