@@ -86,9 +86,12 @@ bounds counted from the windows: every outside element but the first of
 its array, every wait below level 1, and half of the push and leaf cycles.
 The FIFO was built as a scratch change and measured.
 
+The columns give the cycles that the clipper waited on the walker in each
+window, which a candidate must take back.
+
 ==================================  ===========  ===========  ===========  ========================
 candidate                           stripe 3,    stripe 10,   stripe 11,   cost
-                                    needs 51     needs 89     needs 4
+                                    waited 51    waited 89    waited 4
 ==================================  ===========  ===========  ===========  ========================
 outside elements not opened         at most 2    at most 13   at most 2    parallel element tests
                                                                            beside ``top_slot``
@@ -96,7 +99,8 @@ look-ahead of first reads below     at most 55   at most 84   at most 3    REF d
 level 1                                                                    request queue, held ways
 two records a cycle                 at most 20   at most 59   at most 12   a second record path
                                                                            through the walker
-deeper FIFO (measured, below)       0            all          all          +3,854 cells
+queue after the clamp (measured,    0            all          all          below
+below)
 ==================================  ===========  ===========  ===========  ========================
 
 A FIFO behind the walker helps only where the walker had somewhere to put
@@ -117,33 +121,38 @@ none (release 1.2)                 91.30     86.11      99.81
 40, 44, 48, 64                     91.30     100.00     100.00
 =================================  ========  ========  =========
 
-Stripe 3 doesn't move at any depth, as its window says. With the queue
-taking the lead, the expander's FIFO only needs to cover the walker's
-two-stage emit pipeline: at 8 entries and a queue of 48 every stripe
-reads as with 16, at 4 stripe 10 drops to 99.45, and at 2 it loses
-throughput everywhere (stripe 12 reads 79.81).
+Stripe 3 doesn't move at any depth, as its window says. The expander's
+FIFO counts in the lead as well: with a queue of 48, a FIFO of 8 gives
+every conforming stripe the same figure as a FIFO of 16, a FIFO of 4 takes
+stripe 10 to 99.45, and a FIFO of 2, shorter than the walker's two-stage
+emit pipeline, loses throughput everywhere (stripe 12 reads 79.81). On the
+probe a FIFO of 8 and a queue of 48 give the same figure on every stripe
+as a FIFO of 16 and a queue of 40, and three stripes more below 100 than a
+FIFO of 16 and a queue of 48 (23 against 20).
 
-============================================  ==========  ========  ========
-figure                                        release     queue 48  queue 48,
-                                              1.2                   FIFO 8
-============================================  ==========  ========  ========
-``conforming_rate_pct`` (lowest stripe)       86.11 (10)  91.30 (3) 91.30 (3)
-probe, seed 9100: stripes below 100, of 600   132         20        23
-probe: mean rate                              98.44       99.83     99.79
-probe: worst stripe                           76.55       76.55     76.55
-top cells (synthesis)                         83,810      -         87,664
-============================================  ==========  ========  ========
+============================================  ==========  ========  ========  =========
+figure                                        release     queue 48  queue 48, queue 48,
+                                              1.2                   FIFO 8    FIFO 8,
+                                                                              gated
+============================================  ==========  ========  ========  =========
+``conforming_rate_pct`` (lowest stripe)       86.11 (10)  91.30 (3) 91.30 (3) 91.30 (3)
+probe, seed 9100: stripes below 100, of 600   132         20        23        23
+probe: mean rate                              98.44       99.83     99.79     99.79
+probe: worst stripe                           76.55       76.55     76.55     76.55
+top cells (synthesis)                         83,810      -         87,664    83,317
+============================================  ==========  ========  ========  =========
 
-No probe stripe reads lower with either queue. The 23 that stay below 100
+No probe stripe reads lower with any queue. The 23 that stay below 100
 all have depth 6 to 8. The cells come from the project's synthesis script
 on a scratch copy of the RTL. The clipper alone, synthesized from the
 same script, goes from 1,702 cells to 8,341 with a queue of 48 beside
-the 16-entry FIFO, which is why the expander's FIFO is cut to 8 entries.
-In the top synthesis the walker's latest estimated path has slack +0.001
-ns against -0.050 ns for release 1.2, and the worst estimated path of the
-top is the root walk's frame edge adder (-1.35 ns against -1.17 ns on
-the walker's copy of it), logic that the change doesn't touch. These are
-estimates before placement.
+the 16-entry FIFO, most of them enable multiplexers in front of the
+queue's 1,632 flops; that and the 90,000-cell ceiling are why the
+expander's FIFO was cut to 8 entries. The review of the revision then
+asked for the queue's entries to be clock-gated, as the cache's ways are:
+one clock gate an entry removes the enable multiplexers and brings the top
+to 83,317 cells, 493 fewer than release 1.2. These are figures before
+placement.
 
 Choice
 ------
@@ -154,13 +163,45 @@ takes the probe from 132 stripes below 100 to 23, within the 90,000-cell
 ceiling, and nothing of it sits on the walker's cycle: the walker's only
 change is the room it sees in the FIFO.
 
-Stripe 3's window stays late. It needs at least 44 of frame 8's 59 wait
-cycles removed (142 walker cycles against 98 of the clipper and 7 of
-lead). Only the look-ahead of first reads below level 1 reaches that
-figure, and its 55 is an upper bound that assumes every deep group
-arrives before the walker asks for it. It needs a REF decoder on the
-cache's fill bus, a request queue beside the walker's own requests and a
-held state for prefetched ways. It was not built in release 1.3, so the
-conforming run stays below 100 at stripe 3's 91.30. The culling of outside
-elements and two records a cycle cover no window that the queue leaves,
-so neither was built.
+Stripe 3's window stays late. In frame 8 the walker spends 142 cycles
+against the clipper's 98 with 7 cycles of lead, 37 over, and the clipper
+waits 51 cycles (frame 7, before the measured frames, was late too). Only
+the look-ahead of first reads below level 1 could take back that much,
+and its 55 is an upper bound that assumes every deep group arrives before
+the walker asks for it. The culling of outside elements and two records a
+cycle cover no window that the queue leaves, so neither was built.
+
+Look-ahead trials
+-----------------
+
+We built the look-ahead as scratch changes to see how much of the bound
+is real. A trace of stripe 3's frame 8 shows why it is not: the frame
+touches about 22 groups against 14 ways, at depth 8 the saved levels hold
+up to 14 of them, and a fill that nothing holds yet is the next victim, so
+consecutive fills replaced each other (group 20 was evicted by group 21
+one cycle after it arrived, and group 0 was read five times in the
+frame).
+
+=============================================  ========  =========  ========  ========
+trial (on the queue of 48 and FIFO of 8)       stripe 3  frame 8    probe     probe
+                                                         waits      below     worst
+                                                                    100
+=============================================  ========  =========  ========  ========
+none                                           91.30     59         23        76.55
+REFs of each fill asked for when the port is   93.81     47         -         -
+free
+as above, and the last fill kept from          94.79     41         hung      -
+replacement for a cycle
+as above, and the REFs of every group that     93.17     48         -         -
+enters the walker's window
+last fill kept, no look-ahead                  94.30     40         25        79.02
+fills that the window takes marked as recent   92.69     56         -         -
+=============================================  ========  =========  ========  ========
+
+None reaches 100 on stripe 3. The best trial hung the layout stream in
+one probe batch (a deadlock that was not traced), and keeping the last fill
+alone gains stripe 3 three points but leaves two probe stripes more below
+100. The waits of stripe 3 are capacity misses of the record cache, which
+a look-ahead over the same 14 ways only partly hides. No trial was built
+in release 1.3, and the conforming run stays below 100 at stripe 3's
+91.30.
