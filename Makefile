@@ -309,7 +309,8 @@ SIGNOFF_RECORD ?=
 OWN_CHECK_STEPS := check-floorplan route-check feeds-check tile-gds-check xstate scan-shift equiv-tile \
 	equiv-top:equiv_top flat-timing:flat_timing insertion:insertion
 OWN_CHECK_FAULT_STEPS := xstate-fault scan-shift-fault equiv-tile-fault flat-timing-fault insertion-fault \
-	route-check-fault feeds-check-fault tile-gds-check-fault equiv-top-fault:equiv_top check-floorplan-faults eco-fault
+	route-check-fault feeds-check-fault tile-gds-check-fault equiv-top-fault:equiv_top check-floorplan-faults eco-fault \
+	bench-faults
 SIGNOFF_STEPS := $(addprefix signoff-level-,$(LEVELS)) $(OWN_CHECK_STEPS) xstate-netlist $(OWN_CHECK_FAULT_STEPS) \
 	handoff handoff-sdc-fault handoff-spef-fault handoff-model-fault
 
@@ -350,6 +351,13 @@ check-floorplan-faults:
 	$(MAKE) check-floorplan-fault
 	if $(MAKE) check-floorplan-fault-tile; then echo "the floorplan check passed a pin off its edge"; exit 1; fi
 	grep -q "^FAIL pin_sides" $(BUILD)/faults/check_pin_off_edge.txt
+
+# BENCH FAULTS: the cull test's orientation, its two frame edges and its
+# result, the queue's full flag and the walker's FIFO credit, each planted in
+# a copy of the RTL and caught by a run of the top bench.
+.PHONY: bench-faults
+bench-faults:
+	python3 tests/bench_faults.py $(BUILD)/faults/bench
 
 # ROUTE CHECK of the finished levels: router violations, unrouted nets and
 # slack, each failing unless signoff/pending lists it; and the same script on
