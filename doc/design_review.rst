@@ -428,3 +428,133 @@ run records, which gave cases 32 to 36.
      - Sign-off's electrical and slack checks on the release run;
        ``make eco-fault`` with a planted recovery miss and a planted slew
        limit, each stopping the stage.
+
+Release 1.3: conforming stripes at full rate
+--------------------------------------------
+
+The plan for release 1.3 was read the same way against the release 1.2
+run records, which gave cases 37 to 41. Once the chosen change was in the
+specification, a reader who had not seen the design's development read the
+requirements, the revised sections (Hierarchy expander, Transformer and
+clipper, Throughput), the window accounting and the RTL change, ran the
+top bench with an occupancy monitor of the FIFO and the queue, and gave
+cases 42 to 47. That reading ran every bench run, 16 more random seeds and
+its own stripes of up to 80 frames with 48 frame ends queued, and found no
+pixel or flag error and no overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 37
+     - Culling outside elements alone can't bring stripe 10's frame 17
+       within budget: 55 work cycles remain against 36 and a lead of at
+       most 15, and frame 16 (200 walker cycles against 130) leaves the
+       FIFO empty.
+     - high
+     - Late frames are budgeted as windows against the lead at their
+       start; a queue of 48 frame-relative entries after the clipper's
+       clamp gives the walker room to build that lead.
+     - Window accounting (``runs/window_accounting.rst``): stripe 10's
+       window 16 to 18 waited 89 cycles with 31 FIFO-full cycles in it,
+       and reads 100 with a queue of 40 or more.
+   * - 38
+     - A registered visible range still costs the first element of each
+       outside array a header cycle (8 arrays hold 16 of frame 17's 19
+       outside elements).
+     - medium
+     - The budget charges one cycle for each such array. The cull was not
+       built: it covers at most 2 of stripe 3's 51 waited cycles, and the
+       queue covers the windows that it would help.
+     - Window accounting: outside elements and those first of their
+       array, per frame (frame 17: 19 and 9).
+   * - 39
+     - A search that assumes offsets rising with the index skips visible
+       elements under six of the eight orientations (a half-turned 4 x 1
+       array whose element 3 alone meets frame 1).
+     - high
+     - The visible range is defined on the composed orientation in the
+       specification (index along x, direction, rows or columns taken);
+       no search was built, and the walker's late cull stays exact.
+     - Random case 1, stripes 3 to 5: arrays under all eight composed
+       orientations cut by both frame edges, negative steps, nested and
+       4,096-element arrays, invisible bad records; the random run passes.
+       Planted faults ``cull_orientation``, ``cull_left_edge`` and
+       ``cull_right_edge`` are each caught (``make bench-faults``).
+   * - 40
+     - Prefetch from the root cursor can't reach the deep cells whose
+       first reads hold frame 16 back; a prefetched group is a fill, which
+       the cache replaces first.
+     - high
+     - Waits are split by the level of the missing instance. A look-ahead
+       of REFs in fills and in the walker's window was built as scratch
+       trials; the best took stripe 3 from 91.30 to 94.79 and hung one
+       probe batch, so none was kept. Stripe 3's waits are capacity misses
+       of the 14 ways.
+     - Open: the conforming run reads 91.30 (stripe 3, window at frame 8);
+       window accounting and its trial table.
+   * - 41
+     - The outline bound read as relaxed from 5.6 to 5.8 mm2.
+     - high (plan text)
+     - The lock is 5.8 mm2. Release 1.2's outline (5.492 mm2) is kept
+       while the netlist fills its placeable area within 3 points of 56%
+       (56.9% for release 1.3).
+     - Floorplan check's utilization and sign-off's outline goal on the
+       release run.
+   * - 42
+     - The conforming run still fails at stripe 3 (91.30), and 23 of the
+       probe's 600 stripes read below 100 (worst 76.55), against the
+       Stripe rules' promise of full rate.
+     - high
+     - None in release 1.3; the miss stays in ``signoff/pending`` with
+       its cause by window.
+     - Open: the conforming run and the probe (window accounting).
+   * - 43
+     - The expander's FIFO counts in the lead, so cutting it to 8 entries
+       cost lead: eight probe stripes read lower than with a FIFO of 16
+       and the same queue, three of them below 100.
+     - medium
+     - None to the design: the FIFO of 8 kept the top under the cell
+       ceiling before the queue was gated. The record now says that a FIFO
+       of 8 and a queue of 48 equal a FIFO of 16 and a queue of 40.
+     - Probe runs of both (window accounting).
+   * - 44
+     - The specification's lead bound of 55 entries is wrong: 60 entries
+       stood between the walker and the broadcast in the workload,
+       backpressure, conforming and corners runs.
+     - medium
+     - The specification counts all 60 (FIFO 8, clipper input 2, clamp 1,
+       queue 48, broadcast stage 1) and says that the clamp drops empty
+       results with the queue full.
+     - The reader's occupancy monitor (a scratch bind, not kept).
+   * - 45
+     - The queue puts 1,632 ungated flops and about 5,000 multiplexer cells
+       at the crossing, and the specification's size figures were
+       release 1.1's.
+     - medium
+     - Each queue entry has its own clock gate, as the cache's ways do;
+       the top synthesizes to 83,317 cells. The size section gives
+       release 1.3's figures.
+     - Synthesis cell count; the top's global route and sign-off on the
+       release run.
+   * - 46
+     - The window record gave three figures for stripe 3's need (51, 44
+       and 37) and called the net cell change of two changes a FIFO's
+       cost.
+     - low
+     - The record states the cycles the clipper waited, the walker's
+       excess once (37 over in frame 8) and the cells of each variant.
+     - ``runs/window_accounting.rst``.
+   * - 47
+     - The visible-range text spoke of negative pitches, which the record
+       format doesn't have, and the Stripe section took all rows of a
+       visible array where orientations 1, 3, 5 and 7 take all columns.
+     - low
+     - The negative steps are given by orientation code, and the Stripe
+       section refers to the visible range.
+     - Random case 1's orientation stripes (row 39).
