@@ -281,9 +281,9 @@ The walker's cycles in a frame are about one for each record of a visited
 body (REF, ARRAY, RECT, with or without a rectangle in the frame), one for
 each HEADER opened, and the waits for groups that miss in the cache. A
 frame bound by rectangles needs them within ``2 R_f``, give or take the lead
-carried in from the frames before. Up to 60 entries can stand between the
+carried in from the frames before. Up to 76 entries can stand between the
 walker and the broadcast: 8 in the expander's FIFO, 2 in the clipper's
-input buffer, 1 in its clamp, 48 in its queue and 1 in its broadcast
+input buffer, 1 in its clamp, 64 in its queue and 1 in its broadcast
 stage. A
 conforming stripe that walks many bodies whose rectangles lie outside the
 frame, or more groups than the cache keeps, can stay below full rate. The
@@ -295,7 +295,7 @@ Transformer and clipper (``ras_clipper``)
 
 The clipper takes one FIFO entry a cycle. It makes each rectangle
 frame-relative, clips it to ``[0, 4W) x [0, 128)``, drops empty results, and
-writes the rest with the frame ends into a queue of 48 entries. An entry
+writes the rest with the frame ends into a queue of 64 entries. An entry
 is 34 bits: end, last and four 8-bit frame-relative coordinates, and each
 entry is clocked only when it is written. The clamp drops an empty result
 whether or not the queue has room, and takes the next FIFO entry whenever
@@ -588,7 +588,7 @@ so four frames (``8W`` beats) fit a pair of 256 addresses.
 Release 1.1 keeps ``W = 17``. Its expander synthesizes the top to 83,165
 cells (run r11), so four tiles and the top come to 147,925, above the
 130,000 that the rule aims at; with the new top ``W = 16`` would come
-nearest. Release 1.3's top synthesizes to 83,317 cells, 148,077 with the
+nearest. Release 1.3's top synthesizes to 84,212 cells, 148,972 with the
 four tiles. ``W`` stays at 17 because the frame width is fixed for this
 release, and the top's outline is set for the netlist actually built
 (within the size ceiling of 90,000 top cells).
