@@ -221,7 +221,7 @@ module ras_clipper
   // Holds the walker's lead across frames; its entries are clamped, so a
   // third of the width of the expander's FIFO entries. Each entry is
   // clocked only when it is written.
-  localparam int QUEUE_DEPTH = 48;
+  localparam int QUEUE_DEPTH = 64;                // a power of two, so no read falls outside
   localparam int QUEUE_BITS = 2 + 2 * XW + 2 * YW;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
@@ -232,10 +232,6 @@ module ras_clipper
   logic                    queue_full;
   logic                    queue_push;
   logic                    queue_pop;
-
-  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] entry);
-    return entry == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : entry + 1'b1;
-  endfunction
 
   assign queue_full = queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH);
   assign clamp_pop = clamp_valid && (clamp_empty || !queue_full);
@@ -249,10 +245,10 @@ module ras_clipper
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= next_entry(queue_write);
+        queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= next_entry(queue_read);
+        queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count + (POINTER_BITS + 1)'(queue_push) - (POINTER_BITS + 1)'(queue_pop);
     end

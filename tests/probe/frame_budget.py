@@ -11,10 +11,10 @@ sys.path.insert(0, str(REPO / "model"))
 import ras_model as model  # noqa: E402
 
 PAIR_FRAMES = 4
-FIFO_ENTRIES = 8 + 2 + 1 + 48 + 1          # expander FIFO, clipper input, clamp, queue, broadcast stage
+FIFO_ENTRIES = 8 + 2 + 1 + 64 + 1          # expander FIFO, clipper input, clamp, queue, broadcast stage
 
 # A walker that runs ahead fills the FIFO and the clipper behind the previous
-# frame's end entry, so at most 59 rectangles of the next frame wait there.
+# frame's end entry, so at most 75 rectangles of the next frame wait there.
 # Each took the walker at least a cycle, which is the lead counted here.
 LEAD_LIMIT = FIFO_ENTRIES - 1
 
