@@ -151,14 +151,18 @@ queue's 1,632 flops; that and the 90,000-cell ceiling are why the
 expander's FIFO was cut to 8 entries. The review of the revision then
 asked for the queue's entries to be clock-gated, as the cache's ways are:
 one clock gate an entry removes the enable multiplexers and brings the top
-to 83,317 cells, 493 fewer than release 1.2. These are figures before
+to 83,317 cells, 493 fewer than release 1.2. Synthesis then warned that a
+read of the 48-entry queue by its 6-bit pointer could fall outside it,
+which gives the netlist any value there. The release takes 64 entries, a
+power of two, at 84,212 cells; its conforming run reads as with 48 (stripe
+3 at 91.30, every other stripe at 100). These are figures before
 placement.
 
 Choice
 ------
 
-We build the queue of 48 frame-relative entries after the clipper's clamp
-and cut the expander's FIFO to 8 entries. It covers stripes 10 and 11 and
+We build a queue of frame-relative entries after the clipper's clamp (48,
+then 64 entries, below) and cut the expander's FIFO to 8 entries. It covers stripes 10 and 11 and
 takes the probe from 132 stripes below 100 to 23, within the 90,000-cell
 ceiling, and nothing of it sits on the walker's cycle: the walker's only
 change is the room it sees in the FIFO.
