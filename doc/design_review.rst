@@ -503,7 +503,7 @@ pixel or flag error and no overflow.
      - high (plan text)
      - The lock is 5.8 mm2. Release 1.2's outline (5.492 mm2) is kept
        while the netlist fills its placeable area within 3 points of 56%
-       (56.9% for release 1.3).
+       (57.7% for release 1.3).
      - Floorplan check's utilization and sign-off's outline goal on the
        release run.
    * - 42
@@ -528,9 +528,10 @@ pixel or flag error and no overflow.
        stood between the walker and the broadcast in the workload,
        backpressure, conforming and corners runs.
      - medium
-     - The specification counts all 60 (FIFO 8, clipper input 2, clamp 1,
-       queue 48, broadcast stage 1) and says that the clamp drops empty
-       results with the queue full.
+     - The specification counts every entry (60 with a queue of 48, 76
+       with the release's 64: FIFO 8, clipper input 2, clamp 1, queue,
+       broadcast stage 1) and says that the clamp drops empty results with
+       the queue full.
      - The reader's occupancy monitor (a scratch bind, not kept).
    * - 45
      - The queue puts 1,632 ungated flops and about 5,000 multiplexer cells

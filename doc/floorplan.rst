@@ -72,8 +72,8 @@ The tiles sit in the corners, ``R0`` north-west, ``MY`` north-east, ``MX``
 south-west and ``R180`` south-east, flush with the die, so no plain channel is
 left between a tile and the die edge. The floorplan follows the data flow:
 layout stream, loader, cell library, record cache and walker, rectangle
-FIFO, clipper at the crossing, broadcast to the four tiles, carry and gather
-at the crossing, output buffers, pixel stream.
+FIFO, clipper, broadcast to the four tiles, carry and gather at the
+crossing, output buffers, pixel stream.
 
 Release 1.1 (run r11) kept release 1.0's plan, two flat SRAM pairs at the
 ends of each arm. Its placement by unit (``runs/r11_units.rst``, with the
@@ -143,10 +143,35 @@ wiring (run r11). No other fence or guide is set: with the banks together,
 timing-driven placement puts the cache around the cluster and the walker
 east of it (runs r12a, r12b).
 
+The clipper is placed by timing, not fenced at the crossing. Its broadcast
+registers drive all four tiles, but the broadcast never binds: from
+placement its worst ``bc_`` pin keeps 2.5 to 2.9 ns of slack, and 0.44 to
+1.16 ns on global routes of routed layouts. A fence at the crossing (391 x
+200 um, centred on the tiles' ``bc_`` pins) keeps every other cell out as
+well, and pulled the rectangle FIFO around it, the root walk into the
+north bar and the walker into the buffer arm; the first global route went
+from +0.08 to -0.13 ns and the routed wires from -0.09 to -0.41 ns, with
+223 root-walk and 80 walker endpoints failing (run r13,
+``runs/r13_floorplan.rst``). Fencing the walker's units into the west arm
+and the centre, with or without the logic that its paths pass through,
+either cut those paths (-8.1 ns at placement) or could not be legalized
+(17,725 sites short), so the walker keeps no fence either.
+
+The route stage's repairs on global routes aim 0.35 ns ahead of the
+extracted result. Timed on global routes and on extraction, the walker's
+30 worst paths lost 0.13 to 0.31 ns on average in four routed tops (0.31
+ns in run r12c), on one or two late nets a path whose extracted
+capacitance reads 1.4 to 2.0 times the estimate; the margin covers the
+mean loss of every one, and the ECO's repair on extracted wires takes the
+single worst paths (up to 0.59 ns) (run r13).
+
 Outline
 ~~~~~~~
 
-The die is square. The horizontal bar starts at an upright SRAM's height
+The die is square. Release 1.2's outline is kept while the top's
+synthesized cells fill its placeable area within the floorplan check's 3
+points of 56%, so that a small change of the netlist moves no pin or SRAM.
+Outside that band the horizontal bar starts at an upright SRAM's height
 with its halos and two channels, and grows in steps of two rows, the
 vertical bar with it, until the top's synthesized cells are 56% of the
 placeable area or less. The vertical bar is 300 um at least. With the tile
@@ -167,6 +192,8 @@ horizontal bar                 1315.44 um
 vertical bar                   410.88 um
 die                            2343.36 x 2343.60 um, 5.492 mm2
 placeable area                 2,539,785 um2, 55.2%
+release 1.3's cells            1,464,616 um2, 84,212 cells, 57.7% of the
+                               same placeable area, so the outline is kept
 =============================  ===============================================
 
 Release 1.1's die was 2232.48 x 2445.66 um, 0.913 wide over high, at 58.4%

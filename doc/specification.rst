@@ -219,6 +219,10 @@ stripe's last frame.
   to the FIFO. Which elements those are follows from the composed
   orientation ``O`` of the instance that holds the ARRAY record (below).
 
+- The order of rectangles within a frame is free. Coverage doesn't depend on
+  it, and neither does ``R_f``, the number of rectangles broadcast for frame
+  ``f``.
+
 The visible range of an array is the set of its elements whose placed box
 meets the frame in x. Under ``O`` with an even quarter-turn count (codes
 0, 2, 4 and 6) the column index moves the elements in x, by ``+pitch_x``
@@ -238,9 +242,6 @@ frame is closed, and what it raised in that cycle is taken back; an
 element of one record has placed its rectangle by then, which the clipper
 drops. Each element that the walker opens outside the range therefore
 costs a HEADER cycle.
-- The order of rectangles within a frame is free. Coverage doesn't depend on
-  it, and neither does ``R_f``, the number of rectangles broadcast for frame
-  ``f``.
 
 The walker handles one record a cycle. It reads library groups through a
 record cache and places single-rectangle leaves from a leaf table:

@@ -52,15 +52,15 @@ stripe  frames  clipper  walker  waits by level (1 to 8)            FIFO    lead
 
 Stripe 10's window, frame by frame:
 
-=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
-frame  R_f  clipper  walker  push  header  rect  leaf  waits  FIFO    out-  first    clipper
-                                                                full    side  of its   waited
+=====  ===  =======  ======  ====  ======  ====  ====  =====  =====  =======  ========  =======
+frame  R_f  clipper  walker  push  header  rect  leaf  waits  FIFO   outside  first of  clipper
+                                                              full            its       waited
                                                                               array
-=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
-16     65   130      200     20    42      6     31    68     31      3     1        17
-17     18   36       106     14    30      6     22    32     0       19    9        69
-18     36   72       60      14    21      3     18    2      0       3     2        3
-=====  ===  =======  ======  ====  ======  ====  ====  =====  ======  ====  =======  =======
+=====  ===  =======  ======  ====  ======  ====  ====  =====  =====  =======  ========  =======
+16     65   130      200     20    42      6     31    68     31     3        1         17
+17     18   36       106     14    30      6     22    32     0      19       9         69
+18     36   72       60      14    21      3     18    2      0      3        2         3
+=====  ===  =======  ======  ====  ======  ====  ====  =====  =====  =======  ========  =======
 
 - Stripe 10, frames 16 and 17. Frame 16 is heavy work (65 visible
   rectangles, 130 clipper cycles) and waits 68 cycles on first reads
@@ -110,16 +110,16 @@ FIFO, and the clamp already drops empty rectangles at one a cycle, so a
 queue there fills at the walker's rate. Measured on the conforming run
 with the queue between the clamp and the broadcast stage:
 
-=================================  ========  ========  =========
-queue after the clamp, entries     stripe 3  stripe 10  stripe 11
+===================================  ========  =========  =========
+queue after the clamp, entries       stripe 3  stripe 10  stripe 11
 (expander FIFO of 16)
-=================================  ========  ========  =========
-none (release 1.2)                 91.30     86.11      99.81
-16                                 91.30     90.78      100.00
-32                                 91.30     94.52      100.00
-36                                 91.30     99.45      100.00
-40, 44, 48, 64                     91.30     100.00     100.00
-=================================  ========  ========  =========
+===================================  ========  =========  =========
+none (release 1.2)                   91.30     86.11      99.81
+16                                   91.30     90.78      100.00
+32                                   91.30     94.52      100.00
+36                                   91.30     99.45      100.00
+40, 44, 48, 64                       91.30     100.00     100.00
+===================================  ========  =========  =========
 
 Stripe 3 doesn't move at any depth, as its window says. The expander's
 FIFO counts in the lead as well: with a queue of 48, a FIFO of 8 gives
@@ -130,20 +130,22 @@ probe a FIFO of 8 and a queue of 48 give the same figure on every stripe
 as a FIFO of 16 and a queue of 40, and three stripes more below 100 than a
 FIFO of 16 and a queue of 48 (23 against 20).
 
-============================================  ==========  ========  ========  =========
-figure                                        release     queue 48  queue 48, queue 48,
-                                              1.2                   FIFO 8    FIFO 8,
-                                                                              gated
-============================================  ==========  ========  ========  =========
-``conforming_rate_pct`` (lowest stripe)       86.11 (10)  91.30 (3) 91.30 (3) 91.30 (3)
-probe, seed 9100: stripes below 100, of 600   132         20        23        23
-probe: mean rate                              98.44       99.83     99.79     99.79
-probe: worst stripe                           76.55       76.55     76.55     76.55
-top cells (synthesis)                         83,810      -         87,664    83,317
-============================================  ==========  ========  ========  =========
+============================================  ==========  =========  =========  =========  ============
+figure                                        release     queue 48   queue 48,  queue 48,  queue 64,
+                                              1.2                    FIFO 8     FIFO 8,    FIFO 8,
+                                                                                gated      gated
+                                                                                           (release
+                                                                                           1.3)
+============================================  ==========  =========  =========  =========  ============
+``conforming_rate_pct`` (lowest stripe)       86.11 (10)  91.30 (3)  91.30 (3)  91.30 (3)  91.30 (3)
+probe, seed 9100: stripes below 100, of 600   132         20         23         23         18
+probe: mean rate                              98.44       99.83      99.79      99.79      99.83
+probe: worst stripe                           76.55       76.55      76.55      76.55      76.55
+top cells (synthesis)                         83,810      -          87,664     83,317     84,212
+============================================  ==========  =========  =========  =========  ============
 
-No probe stripe reads lower with any queue. The 23 that stay below 100
-all have depth 6 to 8. The cells come from the project's synthesis script
+No probe stripe reads lower with any queue. The 18 that stay below 100
+with the release's queue of 64 all have depth 6 to 8. The cells come from the project's synthesis script
 on a scratch copy of the RTL. The clipper alone, synthesized from the
 same script, goes from 1,702 cells to 8,341 with a queue of 48 beside
 the 16-entry FIFO, most of them enable multiplexers in front of the
@@ -163,7 +165,7 @@ Choice
 
 We build a queue of frame-relative entries after the clipper's clamp (48,
 then 64 entries, below) and cut the expander's FIFO to 8 entries. It covers stripes 10 and 11 and
-takes the probe from 132 stripes below 100 to 23, within the 90,000-cell
+takes the probe from 132 stripes below 100 to 18, within the 90,000-cell
 ceiling, and nothing of it sits on the walker's cycle: the walker's only
 change is the room it sees in the FIFO.
 
