@@ -458,8 +458,8 @@ pixel or flag error and no overflow.
        FIFO empty.
      - high
      - Late frames are budgeted as windows against the lead at their
-       start; a queue of 48 frame-relative entries after the clipper's
-       clamp gives the walker room to build that lead.
+       start; a queue of frame-relative entries after the clipper's clamp
+       (64 in the release) gives the walker room to build that lead.
      - Window accounting (``runs/window_accounting.rst``): stripe 10's
        window 16 to 18 waited 89 cycles with 31 FIFO-full cycles in it,
        and reads 100 with a queue of 40 or more.
@@ -539,8 +539,9 @@ pixel or flag error and no overflow.
        release 1.1's.
      - medium
      - Each queue entry has its own clock gate, as the cache's ways do;
-       the top synthesizes to 83,317 cells. The size section gives
-       release 1.3's figures.
+       the top synthesizes to 83,317 cells, and to 84,212 with the 64
+       entries that followed a synthesis warning on the 48-entry read.
+       The size section gives release 1.3's figures.
      - Synthesis cell count; the top's global route and sign-off on the
        release run.
    * - 46
