@@ -60,6 +60,15 @@ r12c   teruel_ras  clock tree    +0.30     0.00      +0.09      -         -     
 r12c   teruel_ras  ECO, routed   -0.09     -0.16     -          -         0     2343.36 x 2343.60  before the ECO
 r12c   teruel_ras  final         +0.11     0.00      +0.09      0         0     2343.36 x 2343.60  after the ECO
 r12    teruel_ras  sign-off      +0.163    0.00      +0.089     0         0     2343.36 x 2343.60  release run at 1c4e7f1
+r13A   teruel_ras  glob. route   -0.13     -1.43     -          -         -     2343.36 x 2343.60  1.2 netlist, clipper fenced
+r13a   teruel_ras  clock tree    +0.19     0.00      +0.10      -         -     2365.92 x 2366.28  87,664 synthesized
+r13a   teruel_ras  final         -0.11     -1.54     +0.09      -         0     2365.92 x 2366.28  die sized at 56%
+r13b   teruel_ras  clock tree    +0.11     0.00      +0.09      -         -     2343.36 x 2343.60  83,317 synthesized
+r13b   teruel_ras  final         -0.04     -0.28     +0.07      -         0     2343.36 x 2343.60  queue of 48, gated
+r13c   teruel_ras  placed        -0.05     -0.08     -          -         -     2343.36 x 2343.60  84,212 synthesized
+r13c   teruel_ras  clock tree    +0.36     0.00      +0.10      -         -     2343.36 x 2343.60  queue of 64, gated
+r13c   teruel_ras  glob. route   -0.05     -0.19     +0.01      0         -     2343.36 x 2343.60  first routes
+r13c   teruel_ras  final         +0.31     0.00      +0.08      0         0     2343.36 x 2343.60  no ECO repair needed
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -113,14 +122,19 @@ r12    teruel_ras  sign-off      +0.163    0.00      +0.089     0         0     
 - ``r12_floorplan.rst``: the SRAM clusters judged at global route against
   r11, the route stage's last repair, the router's repair on extracted
   wires and the walker's spacing that closed the release 1.2 top.
+- ``r13_floorplan.rst``: the clipper fenced at the crossing and the walker
+  fenced beside its banks (run r13A and its variants), and the route
+  margin's derivation.
+- ``r13_closure.rst``: the release 1.3 netlists through the whole top flow
+  (runs r13a, r13b, r13c).
 
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit ``7ffa845``, the last commit
-that changes ``rtl/`` (``e42a3e0`` for release 1.1, ``820f041`` for release
-1.0); later changes need a reason from a report, a review or a failing
-test, recorded here.
+The RTL of release 1.3 is frozen at commit ``c956bc3``, the last commit
+that changes ``rtl/`` (``7ffa845`` for release 1.2, ``e42a3e0`` for release
+1.1, ``820f041`` for release 1.0); later changes need a reason from a
+report, a review or a failing test, recorded here.
 
 Bench records
 -------------
@@ -141,5 +155,8 @@ Bench records
 - ``walker_trace.rst``: the walker's 56 openings in stripe 10's frame 17
   against the model's 37, the late cull of outside array elements, and the
   defect that left some untested, with its case and planted fault.
+- ``window_accounting.rst``: release 1.3's late windows of the conforming
+  stripes in walker cycles, the candidates costed on them and on the probe,
+  the clipper's queue that was chosen, and the look-ahead trials.
 - ``r07_routing.rst``: the clock trees, the tile routed to GDS with its views,
   and the top stopped at global routing by the congestion across the centre.
