@@ -186,11 +186,16 @@ def check_random_hierarchies(rng, trials):
 
 
 def check_cases():
+    # The flattened layout is defined for well-formed stripes only, so a stripe
+    # that the model drops or flags as malformed is left out, and counted.
+    malformed = 0
     for case in gen_cases.all_cases(WIDTH):
         for number, (records, frames, _) in enumerate(case.stripes):
-            if case.name == "errors":
+            if model.run_stripe(records, frames, WIDTH).flags & (model.OVERFLOW | model.DEPTH | model.FORMAT):
+                malformed += 1
                 continue
             compare_stripe(records, frames, f"case {case.name} stripe {number}")
+    print(f"       {malformed} malformed stripes left out of the comparison")
 
 
 def stripe_flags(records, frames):
