@@ -160,6 +160,18 @@ power of two, at 84,212 cells; its conforming run reads as with 48 (stripe
 3 at 91.30, every other stripe at 100). These are figures before
 placement.
 
+The walker's estimate was measured as for release 1.1 and 1.2: the
+project's synthesis script in a copy with the ports and the SRAM reads set
+false, reporting the four latest register paths. Release 1.2's RTL
+(``514ebd3``) gives the walker's latest path from ``level`` to ``top_x`` at
++0.082 ns; the release 1.3 RTL gives ``top_slot`` to ``form_nonempty`` at
++0.036 ns, behind three root-walk paths (+0.025 to +0.035 ns). That misses
+the budget of no worse by 0.046 ns. The walker's only change is its FIFO
+credit constant, and its data path is shorter (5.360 against 5.449 ns);
+the path starts 0.139 ns after the edge in the estimate's clock tree,
+which holds 64 more clock gates, where release 1.2's started at 0. After
+placement and routing the walker's ends keep +0.36 ns (run r13c).
+
 Choice
 ------
 
