@@ -126,16 +126,18 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.sum
 	$(LAYOUT) flow/$*/eco.tcl > $(@D)/logs/eco.log 2>&1
 
 # The top's ECO on copies of its routed layout, each with one planted fault:
-# four delay cells ahead of the reset pin of least recovery slack, and a
-# slew limit of 0.05 ns on every pin before the final checks. The stage must
-# stop on each with its own message and write no layout.
+# four delay cells ahead of the reset pin of least recovery slack, a slew
+# limit of 0.01 ns at pix_data[0] ahead of the electrical repair, and an
+# inverter hung on the input port pix_ready before the last check. The
+# stage must stop on each with its own message and write no layout.
 ECO_FAULT_BUILD = $(BUILD)/faults/eco
 .PHONY: eco-fault
 eco-fault: $(BUILD)/teruel_ras/routed.odb $(TILE_VIEWS)
-	for fault in reset_delay slew_limit; do \
+	for fault in reset_delay slew_limit port_logic; do \
 	  case $$fault in \
 	    reset_delay) message="eco: recovery slack -[0-9.]* ns at the slow corner" ;; \
 	    slew_limit) message="eco: [0-9]* limits still missed on the repaired nets" ;; \
+	    port_logic) message="eco: input ports still meet logic with no buffer: pix_ready" ;; \
 	  esac; \
 	  folder=$(ECO_FAULT_BUILD)/$$fault; \
 	  rm -rf $$folder; \

@@ -231,11 +231,12 @@ foreach port {scan_en test_mode mbist_en} {
 
 # PLANTED FAULTS
 # ECO_FAULT=reset_delay puts four delay cells ahead of the reset pin of
-# least recovery slack at the slow corner after the repair below, and
+# least recovery slack at the slow corner after the repair below,
 # ECO_FAULT=slew_limit asks 0.01 ns of slew at pix_data[0], which no driver
-# meets, before it. The stage must stop on either.
+# meets, before it, and ECO_FAULT=port_logic hangs an inverter on pix_ready
+# before the last check. The stage must stop on each.
 set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
-if {$fault ni {"" reset_delay slew_limit}} {
+if {$fault ni {"" reset_delay slew_limit port_logic}} {
     error "eco: no fault $fault"
 }
 if {$fault eq "slew_limit"} {
@@ -282,6 +283,43 @@ foreach net $held {
     $net setDoNotTouch 0
 }
 
+# PORT BUFFERS
+# The route stage's repair can hang logic straight on an input port's net
+# beside the port's buffer (pix_ready in run r13c), and sign-off wants a
+# buffer between every port and its logic (a delay cell that the hold
+# repair put there counts as one, and an antenna diode is no logic). Such
+# loads move behind a buffer of their own; reset, clock and test-enable
+# ports keep their trees. Loads are named as instance/pin from the
+# database.
+proc port_logic_loads {block reset_nets test_nets} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [net_class $net $reset_nets $test_nets] ne "repair"} {
+            continue
+        }
+        set loads {}
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {[$term isInputSignal] && ![$master isBlock] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+                lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            }
+        }
+        if {[llength $loads] > 0} {
+            lappend found [list [$bterm getName] $loads]
+        }
+    }
+    return $found
+}
+
+foreach item [port_logic_loads $block $reset_nets $test_nets] {
+    lassign $item port loads
+    set pins [lmap load $loads {get_pins [string map {\\ \\\\ [ \\[ ] \\]} $load]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+        -buffer_name port_buffer_$port -net_name port_buffer_$port
+    puts "eco: [llength $loads] loads of port $port behind port_buffer_$port"
+}
+
 # PLANTED FAULT of recovery
 if {$fault eq "reset_delay"} {
     set victim [get_pins [string map {[ \\[ ] \\]} [lindex [async_slack slow max] 1]]]
@@ -325,6 +363,15 @@ foreach corner {slow fast} {
             error "eco: $check slack [format %.3f $slack] ns at the $corner corner, at $endpoint"
         }
     }
+}
+if {$fault eq "port_logic"} {
+    set fault_inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] fault_port_load]
+    [$fault_inst findITerm A] connect [[$block findBTerm pix_ready] getNet]
+    puts "eco: fault port_logic, an inverter on pix_ready"
+}
+set unbuffered [port_logic_loads $block $reset_nets $test_nets]
+if {[llength $unbuffered] > 0} {
+    error "eco: input ports still meet logic with no buffer: [lmap item $unbuffered {lindex $item 0}]"
 }
 
 save_stage $build eco
