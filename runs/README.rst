@@ -2,7 +2,7 @@ Run records
 ===========
 
 Each record below tells what a run decided, with lines from its reports. The
-pictures show each level placed (``make pictures``; the tile of run r11, the top of run r12c),
+pictures show each level placed (``make pictures``; the tile of run r11, the top of run r13),
 ``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and finished
 (``make routed-pictures``), ``ras_tile.final.png`` and
 ``teruel_ras.final.png``, reduced to 32 colours.
@@ -69,6 +69,8 @@ r13c   teruel_ras  placed        -0.05     -0.08     -          -         -     
 r13c   teruel_ras  clock tree    +0.36     0.00      +0.10      -         -     2343.36 x 2343.60  queue of 64, gated
 r13c   teruel_ras  glob. route   -0.05     -0.19     +0.01      0         -     2343.36 x 2343.60  first routes
 r13c   teruel_ras  final         +0.31     0.00      +0.08      0         0     2343.36 x 2343.60  no ECO repair needed
+r13    teruel_ras  final         +0.31     0.00      +0.08      0         0     2343.36 x 2343.60  r13c and a port buffer
+r13    teruel_ras  sign-off      +0.364    0.00      +0.050     0         0     2343.36 x 2343.60  release run at b5586dd
 =====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
 
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
@@ -127,6 +129,13 @@ r13c   teruel_ras  final         +0.31     0.00      +0.08      0         0     
   margin's derivation.
 - ``r13_closure.rst``: the release 1.3 netlists through the whole top flow
   (runs r13a, r13b, r13c).
+- ``signoff_r13.rst``: excerpts of ``make signoff`` on a clean checkout of
+  ``b5586dd`` (release 1.3), run from start to end on its own: the tile
+  PASS, the top OPEN on the conforming run alone, every own check and
+  planted fault, and the earlier start on ``2938027`` that failed the
+  electrical check at ``pix_ready``.
+- ``handoff_r13.rst``: the manifest of ``make handoff`` on run r13's
+  layouts.
 
 RTL freeze
 ----------

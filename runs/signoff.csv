@@ -14,16 +14,16 @@ ras_tile,timed_endpoints,24726
 ras_tile,wire_length_um,781321
 teruel_ras,bench_rate_pct,100
 teruel_ras,bench_throttled_rate_pct,12.68
-teruel_ras,cell_area_um2,2.03022e+06
+teruel_ras,cell_area_um2,2.10736e+06
 teruel_ras,core_area_um2,5.4694e+06
 teruel_ras,die_area_um2,5.4919e+06
 teruel_ras,excepted_endpoints,26
 teruel_ras,exceptions,13
-teruel_ras,hold_slack_ns,0.088529
+teruel_ras,hold_slack_ns,0.049514
 teruel_ras,max_delays_ns,13.2
 teruel_ras,period_ns,6.45
-teruel_ras,power_mw,198.315
-teruel_ras,setup_slack_ns,0.163155
-teruel_ras,synth_cells,83798
-teruel_ras,timed_endpoints,161359
-teruel_ras,wire_length_um,7.79991e+06
+teruel_ras,power_mw,194.681
+teruel_ras,setup_slack_ns,0.364242
+teruel_ras,synth_cells,84200
+teruel_ras,timed_endpoints,175065
+teruel_ras,wire_length_um,7.46886e+06
