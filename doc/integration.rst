@@ -7,8 +7,8 @@ Teruel-RAS is delivered as one hardened block, ``teruel_ras``, of 2343.36 x
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, standing upright in one cluster of
 four at each end of the horizontal bar (Floorplan notes, Top). These notes
 give what the chip around it must provide and what it can take from the
-hand-off. The figures are those of run r12 (the steps of ``make signoff``
-on a clean checkout of ``1c4e7f1``, release 1.2) unless another source is
+hand-off. The figures are those of run r13 (the steps of ``make signoff``
+on a clean checkout of ``b5586dd``, release 1.3) unless another source is
 named. The block is not signed off yet, and the items still open are listed
 at the end.
 
@@ -59,23 +59,26 @@ tiles' models of that corner and mode inside. The shift models hold
 ``test_mode`` at 1, so they carry the reset bypass, and bind only at the
 40 ns of scan shift. No model of ``mbist`` is written. The manifest refuses
 a set in which any of them is missing. The SRAM views come from the kit.
-The hand-off set of run r12 holds 235 files, and its manifest passes.
+The hand-off set of run r13 holds 236 files, and its manifest passes.
 
 Pins
 ----
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 north and south edges, as placed by ``flow/teruel_ras/pins.tcl``. The spans
-below are the pins' centres in the final DEF of run r12, in um from the
-south-west corner.
+below are the pins' centres in the final DEF of run r13, in um from the
+south-west corner. Release 1.3 moved the layout stream's and the lower
+pixel pins within their spans of release 1.2 (y 1584.7 to 1740.1 and
+564.1 to 759.4), since the pin placer follows the netlist's cells; the
+edges, layers and the other spans are unchanged.
 
 =====  ======  ====================================================  ===================
 edge   layer   ports                                                 span
 =====  ======  ====================================================  ===================
-west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 1584.7 to 1740.1
+west   Metal3  ``layout_tdata[63:0]``, ``layout_tvalid``,            y 1584.2 to 1675.4
                ``layout_tlast``, ``layout_tready``
 west   Metal3  AXI4-Lite (``cfg_*``), ``clk_cfg``, ``rst_cfg_n``     y 524.2 to 759.4
-east   Metal3  ``pix_data[39:0]``                                    y 564.1 to 759.4
+east   Metal3  ``pix_data[39:0]``                                    y 551.5 to 736.3
 east   Metal3  ``pix_data[79:40]``, ``pix_valid``, ``pix_last``,     y 1584.2 to 1601.9
                ``pix_ready``
 north  Metal4  ``clk_core``, ``rst_core_n``, ``test_mode``,          x 976.5 to 1367.1
@@ -116,39 +119,40 @@ Clocks
 Mean clock arrival from the clock port, in ns:
 
 ==========================================  =======  =======  =======  ===========================
-sinks                                       slow     typ      fast     source (run r12)
+sinks                                       slow     typ      fast     source (run r13)
 ==========================================  =======  =======  =======  ===========================
-top, ``clk_core``, 259 port registers       2.113    1.363    0.940    sign-off, clocks check
-top, ``clk_cfg``, 69 port registers         2.128    1.327    0.906    sign-off, clocks check
-top, ``clk_core``, all 15,689 flops         2.223    -        0.988    flow, final clock reports
-top, ``clk_cfg``, all 90 flops              2.242    -        0.954    flow, final clock reports
+top, ``clk_core``, 259 port registers       2.204    1.426    0.987    sign-off, clocks check
+top, ``clk_cfg``, 68 port registers         2.269    1.416    0.967    sign-off, clocks check
+top, ``clk_core``, all 17,034 flops         2.310    -        1.032    flow, final clock reports
+top, ``clk_cfg``, all 90 flops              2.393    -        1.019    flow, final clock reports
 tile, ``clk_core``, 347 port registers      1.187    0.763    0.520    sign-off, clocks check
 tile, ``clk_core``, all 3,478 flops         1.249    -        0.546    flow, final clock reports
 ==========================================  =======  =======  =======  ===========================
 
 The flow's clock reports cover the slow and fast corners only; both the
 flow and sign-off time the corner's own wires. Sign-off puts the farthest
-``clk_core`` port register of the top 0.105, 0.056 and 0.044 ns from the
-mean at slow, typ and fast (limit 0.5 ns), a register of the record cache
-at slow and typ and one of the pixel gather at fast, and the farthest
-``clk_cfg`` one within 0.005 ns. In the tile the figure is 0.051 ns at
+``clk_core`` port register of the top 0.067, 0.053 and 0.041 ns from the
+mean at slow, typ and fast (limit 0.5 ns), the same register of the pixel
+gather at all three, and the farthest ``clk_cfg`` one within 0.004 ns. In the tile the figure is 0.051 ns at
 most (limit 0.3 ns). The tile's RTL and flow are those of release 1.1,
-and none of its figures changed.
+and none of its figures changed. The flow's means, of every flop's late
+arrival, rose at the top by 0.04 to 0.15 ns from release 1.2, which had
+15,689 ``clk_core`` flops; the rise was not traced further.
 
 The insertion delay is checked by our flat insertion check
 (``scripts/check_insertion.tcl``) on the whole hierarchy at the slow corner,
 in the functional mode, on sign-off's netlists and parasitics:
 
 ===============================  ===========  ==================
-figure                           limit (ns)   run r12
+figure                           limit (ns)   run r13
 ===============================  ===========  ==================
-latest flop or SRAM pin          4.6          2.358
-top's tree to the tile pins      2.2          0.995
-tile's own tree                  2.0          1.244 to 1.245
-top flops from the tiles' mean   within 0.3   -0.065 to +0.171
-SRAM lead over its read          -0.33 to     -0.226 to +0.489
+latest flop or SRAM pin          4.6          2.472
+top's tree to the tile pins      2.2          1.083
+tile's own tree                  2.0          1.231 to 1.250
+top flops from the tiles' mean   within 0.3   -0.059 to +0.195
+SRAM lead over its read          -0.33 to     -0.217 to +0.515
 registers                        +1.60
-``clk_cfg`` flops from the       within 0.3   +0.026 to +0.034
+``clk_cfg`` flops from the       within 0.3   +0.081 to +0.089
 ``clk_core`` flops' mean
 ===============================  ===========  ==================
 
@@ -158,11 +162,12 @@ SRAM pin's, and it must stay within the band that the specification
 derives from read setup at the slow corner and read hold at the fast one
 (Clocks, resets and modes, SRAM clock lead). The least lead takes the
 registers' early arrival against the pin's late one, and the greatest the
-registers' late arrival against the pin's early one. In run r12 all 16
-SRAM clock pins pass, the closest (``u_gather/u_buffer1``, ``A_CLK``)
-0.10 ns inside the least lead. Against the tiles' mean, the rule of
-release 1.1, they lie -0.292 to -0.014 ns, where release 1.1 missed by up
-to 0.425 ns.
+registers' late arrival against the pin's early one. In run r13 all 16
+SRAM clock pins pass, the closest (``u_gather/u_buffer1``,
+``A_BIST_CLK``) 0.11 ns inside the least lead. Against the tiles' mean of
+2.276 ns, the rule of release 1.1, their arrivals lie -0.222 to -0.033 ns
+(run r12: -0.292 to -0.014 ns), where release 1.1 missed by up to
+0.425 ns.
 
 Port budgets
 ------------
@@ -234,15 +239,17 @@ and ``scan_en`` is also the test enable of every clock gate. The block has
 chains     flops                                         length (flops)
 =========  ============================================  ==============
 0 to 31    tile ``k``'s, on chains ``8k`` to ``8k+7``    434 or 435
-32 to 38   the top's own ``clk_core`` flops              2,241 or 2,242
+32 to 38   the top's own ``clk_core`` flops              2,433 or 2,434
 39         the top's ``clk_cfg`` flops                   90
 =========  ============================================  ==============
 
-The lengths are from the floorplan check's chain list on run r12. They add
-up to the 3,478 registers of each tile and 15,779 of the top that sign-off
-counts. The longest chain needs 2,242 shift cycles, 89.7 us at 25 MHz.
-Sign-off gives shift mode 9.32 ns of setup slack at slow and 0.089 ns of
-hold slack at fast at the top.
+The lengths are from the floorplan check's chain list and the scan shift
+check on run r13. They add up to the 3,478 registers of each tile and
+17,124 of the top that sign-off counts (15,779 in release 1.2; the
+clipper's queue added most of the rest). The longest chain needs 2,434
+shift cycles, 97.4 us at 25 MHz. Sign-off gives shift mode 8.81 ns of
+setup slack at slow and 0.050 ns of hold slack at fast at the top, the
+latter the removal check of ``u_core_reset_seen`` from ``rst_cfg_n``.
 
 Memory BIST runs a March C- on all eight SRAMs in parallel on ``clk_core``.
 
@@ -287,37 +294,40 @@ TopMetal1 straps cross its Metal5 straps of the same net, 384 points for
 derived from the finished layouts by ``scripts/feed_points.py``.
 
 The static drop of 3% a rail is shared out as 1.5% in the tile and 1.5% in
-the top, because the drops of the two levels add. Sign-off of run r12
+the top, because the drops of the two levels add. Sign-off of run r13
 gives, with ideal supplies at those feed points:
 
 =====  ========  ================  ================
 level  limit     VDD               VSS
 =====  ========  ================  ================
 tile   1.5%      0.042% (0.50 mV)  0.041% (0.49 mV)
-top    1.5%      0.122% (1.47 mV)  0.188% (2.26 mV)
+top    1.5%      0.129% (1.54 mV)  0.143% (1.71 mV)
 =====  ========  ================  ================
 
-Release 1.1 read 0.125% and 0.143% at the top. The VSS drop of release
-1.2 is about a third higher. In run r12 its worst nodes lie in the 110 um
-channels between the facing SRAMs of each cluster, which hold the read
-strips with the banks' and buffers' registers and clock leaves, a layout
-that release 1.1 did not have. We read the node voltages of that run by
-region:
+Release 1.1 read 0.125% and 0.143% at the top, release 1.2 0.122% and
+0.188%. The worst ``VSS`` nodes still lie in the 110 um channels between
+the facing SRAMs of each cluster, which hold the read strips with the
+banks' and buffers' registers and clock leaves; the worst ``VDD`` node is
+a register of the pixel gather at the east edge (2330, 631 um). We read
+the node voltages of run r13 by region (sign-off's node files, with each
+channel bounded by its SRAMs' edges in the final DEF and by the SRAMs'
+height, y = 779.6 to 1564.0 um):
 
 =============================  ============  ============
 region                         VSS, worst    VDD, worst
 =============================  ============  ============
-west cluster, outer channel    2.26 mV       1.12 mV
-west cluster, inner channel    1.45 mV       1.18 mV
-east cluster, inner channel    2.00 mV       1.27 mV
-east cluster, outer channel    2.04 mV       1.17 mV
-rest of the top                1.87 mV       1.47 mV
+west cluster, outer channel    1.71 mV       1.14 mV
+west cluster, inner channel    1.71 mV       1.29 mV
+east cluster, inner channel    1.50 mV       1.03 mV
+east cluster, outer channel    1.49 mV       1.06 mV
+rest of the top                1.45 mV       1.55 mV
 =============================  ============  ============
 
-The worst node (211, 1353 um) is 4 um from a rail's via stack of two
-columns under the TopMetal1 strap at x = 214.8 um, 3 um from a feed point,
-so nearly all of its drop is in that stack and the rail beside it. Why
-``VSS`` reads higher than ``VDD`` in the same channels was not traced.
+Run r12's worst ``VSS`` node, 2.26 mV in the west cluster's outer channel,
+reads 1.71 mV in run r13; the grid and feed points are the same, and the
+change, which follows the cells and currents in those channels, was not
+traced further. Why ``VSS`` reads higher than ``VDD`` in the channels was
+not traced either.
 
 These budgets hold only for a chip supply as dense as the rails above, and
 a sparser one needs its own drop analysis. Dynamic drop is not yet
@@ -395,7 +405,7 @@ tile pins                                   margin (ns)
 
 Late arcs and checks grow by the margin, early arcs shrink by it. The
 margins were set on the release 1.0 layouts and kept since. With them, flat
-timing on sign-off's parasitics of run r12 (release 1.2) reads the models on
+timing on sign-off's parasitics of run r13 (release 1.3) reads the models on
 the safe side at every port, in every mode and at every corner. The table
 gives the least margin of model over flat in that run, in ns; a negative
 figure would be optimistic. ``clk_core`` is shown as model minus flat
@@ -406,34 +416,38 @@ its effect is part of every other figure.
 tile pins           slow,     typ,      typ,      fast,
                     setup     setup     hold      hold
 ==================  ========  ========  ========  ========
-``tot_data``        +0.011    +0.013    +0.006    +0.009
-``cin_data``        +0.005    +0.009    +0.012    +0.013
-``bc_*``            +0.006    +0.007    +0.008    +0.009
-``px_*``            +0.003    +0.006    +0.003    +0.006
-``rst_core_n``      +0.015    +0.015    +0.016    +0.016
-``scan_in``         +0.003    +0.006    +0.010    +0.010
-``scan_out``        +0.011    +0.011    +0.003    +0.006
-``rst_core_n``,     +0.048    +0.032    +0.003    +0.008
+``tot_data``        +0.012    +0.014    +0.005    +0.009
+``cin_data``        +0.004    +0.008    +0.012    +0.014
+``bc_*``            +0.004    +0.006    +0.009    +0.010
+``px_*``            +0.002    +0.005    +0.003    +0.005
+``rst_core_n``      +0.014    +0.014    +0.016    +0.016
+``scan_in``         +0.002    +0.005    +0.011    +0.011
+``scan_out``        +0.012    +0.012    +0.002    +0.005
+``rst_core_n``,     +0.047    +0.031    +0.003    +0.009
 shift
-``scan_en``, shift  +0.062    +0.037    +0.005    +0.006
+``scan_en``, shift  +0.061    +0.036    +0.006    +0.006
 ==================  ========  ========  ========  ========
 
-The figures are from the flat check of run r12 (``make signoff`` on a
-clean checkout of 1c4e7f1), ``func`` and ``mbist`` alike (shift mode in
-the last two rows, and the other pins in shift equal to func). The
-release 1.0 layouts gave the same figures within 0.001 ns. Before the
+The figures are from the flat check of run r13 (``make signoff`` on a
+clean checkout of ``b5586dd``), ``func`` and ``mbist`` alike (shift mode
+in the last two rows, and the other pins in shift equal to func). They lie
+within 0.002 ns of run r12's: the tile is the same, and what moved is the
+top's cells and wires at the tile pins, the case that the 0.002 ns in
+each margin stands for. Run r12's least margin was +0.003 ns, 0.001 ns
+more than here. Before the
 margins and the shift view, the functional model read ``rst_core_n``
 4.40 ns optimistic in shift mode (setup, slow) and had no removal arc, and
 the flat view left 20.90 ns of setup slack on it at the 40 ns shift
 period.
 
 Flat timing now takes, for the port budgets of its flat view, the
-registers that its model view picks, as sign-off picks them. On run r12's
+registers that its model view picks, as sign-off picks them. On run r13's
 sign-off netlists and parasitics it reads the models on the safe side at
-every port, in every mode and at every corner, the least margin +0.003 ns
-(``px_data``, typ, hold). The flat view of the top passes too, with a
-setup slack of +0.162 ns at slow in func and mbist, +0.933 ns at the scan
-outputs and a hold slack of +0.089 ns at fast.
+every port, in every mode and at every corner, the least margin +0.002 ns
+(``px_*`` and ``scan_in`` at slow, setup; ``scan_out`` at typ, hold). The
+flat view of the top passes too, with a setup slack of +0.367 ns at slow
+in func and mbist, +0.980 ns at the scan outputs and a hold slack of
++0.082 ns at fast in func and mbist and +0.050 ns in shift.
 
 The top's sign-off reads one Liberty model of the tile per corner in every
 mode: its configuration gives ``[[macro]]`` a library for each corner only,
@@ -457,8 +471,8 @@ at the reference registers and prints at the head of each file, in ns:
 =====  ============  ==========================================  =======  =======
 level  clock         reference register                          early    late
 =====  ============  ==========================================  =======  =======
-top    ``clk_core``  ``u_expander/u_root/slot_pitch_x[0][2]``    2.012    2.223
-top    ``clk_cfg``   ``u_regs/r_data[2]``                        2.029    2.242
+top    ``clk_core``  ``u_expander/u_root/list_length[6][9]``     2.090    2.310
+top    ``clk_cfg``   ``u_regs/stripe_frames[5]``                 2.165    2.393
 tile   ``clk_core``  ``u_decode/slot_weight[141]``               1.130    1.249
 =====  ============  ==========================================  =======  =======
 
@@ -466,15 +480,15 @@ Every file read back alone in a fresh session with the same worst setup
 and hold slack as the original. Port paths may show less slack in them,
 because a number earns no common-path credit, but never more than the
 spread between the early and late arrival at the reference register,
-0.214 ns at the top and 0.119 ns in the tile. The largest loss seen was
-0.112 ns at the top (hold at the outputs) and 0.056 ns in the tile (setup
+0.228 ns at the top and 0.119 ns in the tile. The largest loss seen was
+0.203 ns at the top (hold at the outputs) and 0.056 ns in the tile (setup
 at the outputs). The arrivals were read from the comment lines of the
-SDC files of run r12's hand-off set and the slack figures from the
+SDC files of run r13's hand-off set and the slack figures from the
 read-back results that its ``MANIFEST.txt`` copies.
 
 The files hold the slow-corner arrivals only. At the fast corner the
-clock reaches the registers about 0.70 ns earlier in the tile and 1.24 to
-1.29 ns earlier at the top (flow's final clock reports, run r12), so
+clock reaches the registers about 0.70 ns earlier in the tile and 1.28 to
+1.37 ns earlier at the top (flow's final clock reports, run r13), so
 fast-corner hold on port paths must be judged with propagated clocks
 through the block's netlist, not with these numbers.
 
@@ -482,33 +496,36 @@ Open items
 ----------
 
 ``signoff/pending`` lists what still fails, each with its figure. In run
-r12 these remain:
+r13 these remain:
 
-- The conforming bench run reads a frame rate of 86.11 (stripe 10; 13 of
-  16 stripes at 100), where the workload run reads 100. In stripe 10
-  frame 17 the walker opens 56 instances where the model's walk expands
-  37, 19 of them array elements outside the frame that its late cull opens
-  for a header cycle each (walker record of release 1.2).
+- The conforming bench run reads a frame rate of 91.30 (stripe 3; the
+  other 15 stripes at 100), where the workload run reads 100. Stripe 3 is
+  late in frame 8: the walker spends 142 cycles against the clipper's 98
+  with 7 of lead, 59 of them waits on first reads at every level from 1
+  to 8, capacity misses of the record cache's 14 ways (window accounting
+  of release 1.3). A stripe of deep hierarchy can therefore run below
+  full rate, with gaps in ``pix_valid`` inside the stripe: the probe of
+  seed 9100 has 18 of 600 stripes below 100, the worst at 76.55.
 - Coverage, the mutant check and the gate-level runs need every bench run
   to pass, so the top's are open while the conforming run fails. The other
   runs pass on the RTL and on both netlists.
 - Dynamic drop is not analysed.
 
-Sign-off of run r12 leaves the top open, not signed off: 25 checks pass,
+Sign-off of run r13 leaves the top open, not signed off: 25 checks pass,
 and bench, coverage, mutants and gatesim are open on the conforming run
 alone. Five checks do not apply to that run and were not judged (lock,
 frozen, rebuilt, faults and record). The tile passes sign-off.
 
-Every own check of run r12 passes. The tile GDS check first ran before
-the top's sign-off had written its report and failed on the item that
-reads the top's LVS result from it; run again once the report was there,
-it passed whole (one tile structure, placed four times in the floorplan's
-orientations, with the tile's own shapes, and sign-off's LVS of the top
-with the tile as a black box).
+Every own check of run r13 passes, and every planted fault fails its
+check. The ECO now gives an input port whose net reaches logic beside its
+buffer a buffer of its own, and stops if any is left: on the layout of
+run r13c sign-off's electrical check had failed at ``pix_ready``, where
+the route stage's repair had hung a cell of the pixel gather on the
+port's net.
 
 Release 1.2 closed the other items of release 1.1: the setup miss of
 0.322 ns at the slow corner and of 0.157 ns at a tile's scan output, the
 0.732 ns of slew at an SRAM data input of the output buffers, flat
 timing's misses and the SRAM clock balance. Sign-off's slack, electrical
-and clocks checks pass in run r12, and so do flat timing and the
+and clocks checks pass in run r13, and so do flat timing and the
 insertion check (see Clocks and Tile timing models).
