@@ -950,17 +950,22 @@ def case_pinned(width):
     return case
 
 
+REUSE_SEEDS = (20545, 20879, 21872)
+
+
 def case_reuse(width):
     frame_qp = 4 * width
     frames = 16
     stripe_qp = frames * frame_qp
-    case = Case("reuse", "Three conforming stripes of {} frames that the expander must walk at the full rate "
-                "from its record cache. In the first, four cells a frame each hold a 3 x 2 array of a cell "
+    case = Case("reuse", "Six conforming stripes that the expander must walk at the full rate from its record "
+                "cache. In the first, of {} frames, four cells a frame each hold a 3 x 2 array of a cell "
                 "whose body ends with a REF to a leaf two groups before it, so every next element reopens "
                 "a cached group. The second is a random stripe of wide arrays and composite cells (seed "
                 "1007). In the third, each frame holds one cell at level 7 with 28 REFs to four "
-                "single-rectangle leaves, which only the leaf table places within the frame's time."
-                .format(frames))
+                "single-rectangle leaves, which only the leaf table places within the frame's time. The "
+                "last three are random conforming stripes of single-rectangle leaves (seeds {}), each "
+                "close enough to the walker's limit that a lost cache hit or a misread prefetch probe slows it."
+                .format(frames, ", ".join(str(seed) for seed in REUSE_SEEDS)))
 
     # Array elements reopened from the cache
     rng = random.Random(7992)
@@ -1018,6 +1023,15 @@ def case_reuse(width):
     # Leaves under level-7 REFs
     records, frames = full_rate_leaves(random.Random(7993), width)
     case.add(records, frames)
+
+    # Conforming stripes that hold the walker near its limit, each drawn from its own seed. With the
+    # clipper's queue the walker builds a lead that hides a few lost cycles, so these were picked from
+    # 2,000 seeds (20000 to 21999) as full-rate stripes that fall below it when the record cache drops
+    # a next-window hit in way 1 (20545) or a current-window hit in way 2 (21872), or when its prefetch
+    # probe reads a miss as a hit and a hit as a miss (20879).
+    for seed in REUSE_SEEDS:
+        layout, frames, _, _ = seeded_stripe(seed, width)
+        case.add(layout.records(), frames)
     return case
 
 
@@ -1703,6 +1717,14 @@ def leafy_stripe(rng, frames, width, depth):
                                                      rng.randint(0, model.FRAME_HEIGHT - height_placed)))
     assert layout.record_count() <= model.LIB_RECORDS
     return layout, len(leaves), len(cells)
+
+
+def seeded_stripe(seed, width):
+    """Conforming stripe of 16, 20 or 24 frames and depth 2 + seed % 7, drawn from its own seed."""
+    rng = random.Random(seed)
+    frames = 4 * rng.randint(4, 6)
+    layout, leaves, cells = leafy_stripe(rng, frames, width, 2 + seed % 7)
+    return layout, frames, leaves, cells
 
 
 def case_conforming(width):

@@ -33,8 +33,15 @@ def bench_limits(width):
     return sizes["MAX_BEATS"] - 2, sizes["MAX_STRIPES"], sizes["MAX_PIXEL_BEATS"] // (2 * width)
 
 
-def draw(count, seed, width):
-    """Stripes as the conforming case draws them: every depth from 2 to 8 in turn, shuffled."""
+def draw(count, seed, width, seeded=False):
+    """Stripes as the conforming case draws them: every depth from 2 to 8 in turn, shuffled; or, seeded,
+    each from its own seed (seed, seed + 1, ...), as the reuse case draws its last stripes."""
+    if seeded:
+        for number in range(count):
+            layout, frames, leaves, cells = gen_cases.seeded_stripe(seed + number, width)
+            yield layout.records(), frames, ((seed + number) % 7 + 2, leaves, cells, len(layout.root.uses()),
+                                             layout.record_count())
+        return
     rng = random.Random(seed)
     depths = [2 + number % 7 for number in range(count)]
     rng.shuffle(depths)
@@ -51,6 +58,8 @@ def main():
     parser.add_argument("--stripes", type=int, default=600, help="stripes to draw (default 600)")
     parser.add_argument("--seed", type=int, default=9100, help="seed (default 9100)")
     parser.add_argument("--width", type=int, default=model.frame_cols(), help="W (default FRAME_COLS)")
+    parser.add_argument("--seeded", action="store_true",
+                        help="draw stripe N from seed SEED + N alone, as the reuse case's last stripes are drawn")
     args = parser.parse_args()
     width = args.width
 
@@ -65,7 +74,7 @@ def main():
     # BATCHES
     batches = [[]]
     beats = frames = 0
-    for stripe in draw(args.stripes, args.seed, width):
+    for stripe in draw(args.stripes, args.seed, width, args.seeded):
         records, stripe_frames, _ = stripe
         if len(batches[-1]) == max_stripes or beats + len(records) > max_beats \
                 or frames + stripe_frames > max_frames:
@@ -103,8 +112,8 @@ def main():
 
     lines = ["\t".join(COLUMNS)] + ["\t".join(str(value) for value in row) for row in rows]
     (out / "stripes.tsv").write_text("\n".join(lines) + "\n")
-    (out / "probe.txt").write_text(f"stripes {args.stripes}\nseed {args.seed}\nwidth {width}\n"
-                                   f"batches {len(batches)}\n")
+    (out / "probe.txt").write_text(f"stripes {args.stripes}\nseed {args.seed}\nseeded {int(args.seeded)}\n"
+                                   f"width {width}\nbatches {len(batches)}\n")
     print(f"{len(rows)} stripes from seed {args.seed} in {len(batches)} batches under {out}")
     return 0
 
