@@ -134,3 +134,52 @@ change in cycles or results. None is proved.
   check it there.
 
 The goal stays pending at 25 of 30.
+
+Top, release 1.3
+----------------
+
+Sign-off does not judge the top's mutants while the conforming run fails
+(``signoff/pending``). To see where the tests stand, we ran
+``signoff run signoff/teruel_ras.toml --only coverage,mutants`` on a scratch
+copy of ``701fb65`` (the release 1.3 RTL) whose design list leaves the
+conforming run out. This is a probe, not a sign-off: the conforming run is
+locked and stays in the design list, and the probe's verdicts are ours.
+
+Coverage passed every item on that copy; its only failure was the pending
+row, which had nothing left to hold. The draw, which follows the RTL,
+left six survivors over all modules, 24 of 30 caught where 26 are needed,
+and three in control logic, 17 of 20 (14 needed):
+
+- ``u_root.step`` updated in every phase, entry 3 of the expander's
+  instance queue written on every push, ``list_col`` never reset and
+  ``win_flying`` ignoring the kind of read (survivors 0, 16, 32 and 30),
+  each as stated for the second pass above.
+- A next-window hit dropped in cache way 1 and a current-window hit dropped
+  in way 2 (survivors 2 and 31), the two mutants that the reuse stripes of
+  the second pass were built to catch. On the release 1.3 RTL those
+  stripes still read 100 with either mutant on: the clipper's queue gives
+  the walker a lead that hides the reads lost on them.
+- In control logic, the walker's stall constant inverted (104), the
+  clipper's empty-rectangle test stuck at 0 (107) and the cache's prefetch
+  probe inverted (111). 104 and 107 were read from the report only, as in
+  the second pass, and not analysed further; none is proved.
+
+For survivors 2, 31 and 111 we searched for stripes near the walker's
+limit. ``tests/probe/gen_probe.py --seeded`` drew 2,000 conforming stripes,
+each from its own seed (20000 to 21999), and we ran the conforming run of
+each batch on the netlist that the check had built, with no mutant and with
+each of the three (``+signoff_mutant=N``). 1,915 stripes read 100 with no
+mutant; 35 of them fell below 100 with survivor 2 on, 2 with survivor 31
+and 9 with survivor 111. The reuse case took the one that fell furthest
+for each: seed 20545 (survivor 2, 88.50), 21872 (survivor 31, 88.53) and
+20879 (survivor 111, 96.78), the figures of the throttled run on the new
+reuse case, in which all six stripes read 100 with no mutant
+(``556510b``). Two probes of the same kind over the stripes of seeds 9100
+and 9300, drawn as the conforming case draws, had found candidates too.
+
+The same probe on the new tests caught both cache-way mutants and the
+prefetch probe: 26 of 30 over all modules and 18 of 20 in control logic,
+each at its bar. The four survivors over all modules and survivors 104 and
+107 in control logic remain. Whether sign-off's own run passes can be
+known only once the conforming run passes, since that run joins the
+bench and may catch more.
