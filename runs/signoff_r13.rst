@@ -176,3 +176,14 @@ with slack, LVS, power and IR passing, and the run was cut off by a
 shutdown of its machine during the top's DRC. ``b5586dd`` added the ECO's
 port buffers and their planted fault; this run is the only whole one of
 release 1.3.
+
+After the run
+-------------
+
+``556510b`` adds three stripes to the reuse case (``runs/mutants.rst``).
+On a clean checkout of it, ``signoff run signoff/teruel_ras.toml --only
+bench,coverage,gatesim -D build=BUILD`` on this run's build folder gave the
+release run's verdicts: bench 15 of 16 items, the throttled run and its six
+reuse stripes among those passing, coverage open on the conforming run
+alone, and gate-level runs 22 of 24, the two open ones the conforming run
+on the synthesized and the final netlist.
