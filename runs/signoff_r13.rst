@@ -159,9 +159,9 @@ its message and wrote no layout:
 
 ::
 
-   Error: eco.tcl, 366 eco: recovery slack -1.289 ns at the slow corner, at u_expander/u_walk/u_cache/g_way[0].data_q[216]$_DFF_PP0_/RESET_B
-   Error: eco.tcl, 358 eco: 2 limits still missed on the repaired nets: pix_data[0] slew 0.156 at slow, pix_data[0] slew 0.064 at fast
-   Error: eco.tcl, 375 eco: input ports still meet logic with no buffer: pix_ready
+   eco: recovery slack -1.289 ns at the slow corner, at u_expander/u_walk/u_cache/g_way[0].data_q[216]$_DFF_PP0_/RESET_B
+   eco: 2 limits still missed on the repaired nets: pix_data[0] slew 0.156 at slow, pix_data[0] slew 0.064 at fast
+   eco: input ports still meet logic with no buffer: pix_ready
 
 The bench faults (``make bench-faults``) ended with ``BENCH FAULTS PASS:
 every planted fault was caught``.
