@@ -560,3 +560,117 @@ pixel or flag error and no overflow.
      - The negative steps are given by orientation code, and the Stripe
        section refers to the visible range.
      - Random case 1's orientation stripes (row 39).
+
+Release 1.4: starved-broadcast status as an ECO
+-----------------------------------------------
+
+The plan for the ECO was read against the clipper, status and register
+RTL, the top's design list and the release 1.3 ECO stage, which gave cases
+48 to 55. Once the rule was in the specification and the patch was
+written, a reader who had not seen either read the revised sections
+(Transformer and clipper, Registers, Throughput, Starved-broadcast status),
+the interface's registers and the patch, ran a bench of the clipper with
+the new counter against a model of its own for about 60,000 frames, and
+ran the release 1.3 bench with a monitor on the patched RTL. That gave
+cases 56 to 59; it found no count that differs from the rule in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 48
+     - Leaving held cycles out of a frame hides the walker's lost cycles in
+       a frame bound by rectangles: R = 30, hold in cycles 5 to 24, 12
+       empty cycles, boundary at 72; 72 - 20 = 52 is under the floor of
+       60, so nothing is counted against 12 with ``pix_ready`` high.
+     - high
+     - Every cycle counts, against ``max(2 R_f, 2W + H_f)``, with ``H_f``
+       the held cycles that stopped a read still due.
+     - Monitor run chain_hold; planted fault hold_taken.
+   * - 49
+     - A stripe's first frame counted from its first entry's arrival
+       charges back-to-back stripes at full rate (86 cycles for a stripe
+       that waited on 12 queued entries of the one before).
+     - high
+     - The first frame starts at the later of the previous stripe's last
+       boundary and the first cycle in which one of its entries stands in
+       the broadcast stage; ``bc_last`` and the stage's valid are copied.
+     - Monitor run b2b; planted fault first_frame.
+   * - 50
+     - Counting valid beats misses rectangles on the bottom edge: 24
+       rectangles, 12 clipped at y = 128, give 36 valid beats and an
+       excess of 12 at full rate.
+     - high
+     - ``R_f`` counts first beats (``bc_valid[0]`` with a positive sign).
+     - Monitor run bottom; planted fault valid_beats.
+   * - 51
+     - A clock gate on a tree leaf puts 32 counter flops 0.35 to 0.8 ns
+       from the tiles' mean, outside the insertion check's balance.
+     - high
+     - Plain enabled registers as STRIPES and FRAMES; the ECO gives each
+       new flop the clock net of the nearest ungated start flop of its
+       domain, at most four a net.
+     - Flat insertion check and sign-off's hold on the ECO layout.
+   * - 52
+     - ERROR[4] breaks the exact flag checks of the throttled, random and
+       errors runs, and a bit set in real time would flag frames that end
+       in time.
+     - high
+     - ERROR[4] is set on the edge on which LATE counts a frame; the
+       patched bench compares ERROR[3:0] with the model and bit 4 with
+       whether LATE rose since its last clear.
+     - Patched sign-off bench; planted faults flag_early and clear_wins.
+   * - 53
+     - An ``except`` entry for added clock sinks matches nothing and fails
+       the frozen check.
+     - low
+     - Only removed cells are listed under ``except``.
+     - Sign-off's frozen check on the ECO.
+   * - 54
+     - The stripe-3 check sits in the conforming run, which fails on its
+       rate, so a wrong count there changes no verdict.
+     - low
+     - The whole conforming case also runs in the monitor run, where
+       every stripe must match the monitor and stripe 3 must read nonzero.
+     - Monitor run conforming.
+   * - 55
+     - A new clk_cfg flop (bit 4 of the clear mask) can land on a
+       clk_core chain.
+     - low
+     - New flops join the nearest chain of their own clock.
+     - The floorplan check's chains and the scan shift on the ECO layout.
+   * - 56
+     - A full-rate frame bound by rectangles is charged one or two cycles
+       when ``px_hold`` rises with two or three reads of a drain left:
+       R = 18 and a hold in cycle b+35 give T = 37 against 36. The gather
+       raises the hold only at a pair release, 0, 28 or 33 reads before a
+       drain's end in every top run, so the case can't occur today.
+     - low
+     - The specification states the assumption, and an assertion in the
+       clipper fails a hold that rises with one to four reads left.
+     - Every bench and monitor run (assertion).
+   * - 57
+     - The text counted holds "while reads of the previous frame's drain
+       are still due"; in cycles b+1 and b+2 that drain has not started,
+       and a hold there delays nothing. The RTL counts the drain that the
+       boundary ended.
+     - low
+     - The specification names the drain counted in each cycle.
+     - Reader's model against the RTL (60,000 frames).
+   * - 58
+     - "After the previous stripe's last boundary" leaves out the boundary
+       cycle, which the RTL counts as a possible start.
+     - low
+     - "From the previous stripe's last boundary cycle on".
+     - Monitor run b2b.
+   * - 59
+     - An empty first frame whose entry stands in the stage at the last
+       boundary takes exactly ``2W + H_f``, not less than ``2W``.
+     - low
+     - The edge case says "at most ``2W + H_f``".
+     - Monitor run b2b.
