@@ -1746,6 +1746,159 @@ def case_conforming(width):
     return case
 
 
+# STARVED-BROADCAST CASES
+# Directed stripes for the starved-broadcast status. The status bench sends the stripes of each case
+# back to back and knows what it must read from the case's name.
+
+def fill_frame(layout_root, cells, frame, width, target, rng, y_range=None):
+    """Cells placed inside one frame, left to right, until it holds about target rectangles."""
+    frame_qp = 4 * width
+    count = 0
+    x = frame * frame_qp + 1
+    while count < target:
+        cell = rng.choice([cell for cell in cells if cell.flat_count() <= max(target - count, 1)] or cells)
+        width_placed, height_placed = oriented_size(cell, 0)
+        if x + width_placed > (frame + 1) * frame_qp:
+            x = frame * frame_qp + 1
+        low, high = y_range if y_range else (0, model.FRAME_HEIGHT - height_placed)
+        put(layout_root, cell, 0, x, rng.randint(low, high))
+        x += rng.randint(1, max(1, frame_qp // 4))
+        count += cell.flat_count()
+    return count
+
+
+def case_starve_full(width):
+    rng = random.Random(8400)
+    frame_qp = 4 * width
+    case = Case("starve_full", "Three stripes of flat cells, sent back to back, that the walker serves at full "
+                "rate: 8 frames of 0 to about 2W rectangles with an empty frame among them, a stripe of one frame "
+                "bound by its columns, and 5 frames under a root array, two of them topped up past W rectangles. "
+                "STARVED and LATE must stay 0.")
+    layout = Layout()
+    cells = [layout.leaf(rng, 6, frame_qp // 3, 48) for _ in range(3)]
+    targets = [width + 6, width // 3, 2 * width, 0, width + 10, width // 2, 3 * width // 2, width + 2]
+    for frame, target in enumerate(targets):
+        fill_frame(layout.root, cells, frame, width, target, rng)
+    case.add(layout.records(), len(targets))
+
+    layout = Layout()
+    cells = [layout.leaf(rng, 6, frame_qp // 3, 48) for _ in range(2)]
+    fill_frame(layout.root, cells, 0, width, 12, rng)
+    case.add(layout.records(), 1)
+
+    layout = Layout()
+    tick = layout.leaf(rng, 4, frame_qp // 4, 30)
+    cells = [layout.leaf(rng, 6, frame_qp // 3, 48) for _ in range(2)]
+    put(layout.root, tick, 0, 2, 40, cols=10, pitch_x=frame_qp // 2)
+    for frame in (1, 3):
+        fill_frame(layout.root, cells, frame, width, width + 4, rng)
+    case.add(layout.records(), 5)
+    return case
+
+
+def case_starve_bottom(width):
+    rng = random.Random(8410)
+    frame_qp = 4 * width
+    layout = Layout()
+
+    # Rectangles of the bottom cells all reach the cell's lower side, which lies below row 32
+    bottoms = []
+    for _ in range(3):
+        cell = layout.cell()
+        for _ in range(6):
+            x0 = rng.randrange(0, frame_qp // 3 - 2)
+            cell.rect(x0, rng.randint(0, 10), rng.randint(x0 + 1, frame_qp // 3), 24)
+        bottoms.append(cell)
+    inside = [layout.leaf(rng, 6, frame_qp // 3, 48) for _ in range(2)]
+    targets = [width + 4, 2 * width, 3 * width // 2, width + 8, 2 * width - 2, width + 6]
+    for frame, target in enumerate(targets):
+        count = fill_frame(layout.root, bottoms, frame, width, target // 2, rng,
+                           y_range=(model.FRAME_HEIGHT - 12, model.FRAME_HEIGHT - 12))
+        fill_frame(layout.root, inside, frame, width, target - count, rng)
+
+    # A bottom cell across the right edge of frames 1 and 3
+    for frame in (1, 3):
+        width_placed, _ = oriented_size(bottoms[0], 0)
+        put(layout.root, bottoms[0], 0, (frame + 1) * frame_qp - width_placed // 2, model.FRAME_HEIGHT - 12)
+    counts = [frame.rects for frame in model.run_stripe(layout.records(), len(targets), width).frames]
+    case = Case("starve_bottom", "One stripe of 6 frames of {} to {} rectangles, about half of them clipped at the "
+                "frame's bottom edge (their second beat carries no valid corner) and some at its right edge, at "
+                "full rate. STARVED and LATE must stay 0.".format(min(counts), max(counts)))
+    case.add(layout.records(), len(targets))
+    return case
+
+
+def case_starve_b2b(width):
+    rng = random.Random(8420)
+    frame_qp = 4 * width
+    case = Case("starve_b2b", "Four stripes back to back. The first has 12 frames of one small rectangle, so the "
+                "walker finishes it long before the broadcast and the next stripe waits in the clipper's queue. "
+                "The second and fourth open with an empty frame, and the third with a frame of W + 8 "
+                "rectangles. STARVED and LATE must stay 0.")
+    layout = Layout()
+    dot = layout.cell().rect(0, 0, 6, 5)
+    for frame in range(12):
+        put(layout.root, dot, 0, frame * frame_qp + 10 + 3 * frame, 20 + 7 * frame)
+    case.add(layout.records(), 12)
+
+    layout = Layout()
+    cells = [layout.leaf(rng, 3, frame_qp // 3, 40) for _ in range(2)]
+    for frame in (1, 2, 3):
+        fill_frame(layout.root, cells, frame, width, 6, rng)
+    case.add(layout.records(), 4)
+
+    layout = Layout()
+    cells = [layout.leaf(rng, 6, frame_qp // 3, 48) for _ in range(2)]
+    fill_frame(layout.root, cells, 0, width, width + 8, rng)
+    for frame in (1, 2):
+        fill_frame(layout.root, cells, frame, width, 6, rng)
+    case.add(layout.records(), 3)
+
+    layout = Layout()
+    put(layout.root, layout.leaf(rng, 2, frame_qp // 3, 40), 0, frame_qp + 5, 30)
+    case.add(layout.records(), 2)
+    return case
+
+
+def chain_stripe(rng, width, frames, chains_per_frame=1):
+    """Frames each of a flat lead cell and chains of eight single REFs of their own. The chains' cells
+    are interleaved in the library, so that every level of a chain lies three groups or more from
+    the next and its first read misses."""
+    frame_qp = 4 * width
+    count = frames * chains_per_frame
+    layout = Layout()
+    lead = layout.leaf(rng, 4, frame_qp // 4, 40)
+    levels = [[layout.cell() for _ in range(count)] for _ in range(7)]
+    leaves = [layout.leaf(rng, 20, frame_qp // 3, 60) for _ in range(count)]
+    tops = []
+    for chain in range(count):
+        below = leaves[chain]
+        for level in range(6, -1, -1):
+            put(levels[level][chain], below, 0, 1, 1)
+            below = levels[level][chain]
+        tops.append(below)
+    assert tops[0].depth() == 8
+
+    for frame in range(frames):
+        put(layout.root, lead, 0, frame * frame_qp + 1, rng.randint(0, 80))
+        for index in range(chains_per_frame):
+            put(layout.root, tops[frame * chains_per_frame + index], 0, frame * frame_qp + frame_qp // 4 + 4,
+                rng.randint(0, 60))
+    return layout
+
+
+def case_starve_chain(width):
+    rng = random.Random(8430)
+    case = Case("starve_chain", "Two stripes of 6 frames. Each frame holds a flat cell of 4 rectangles and then a "
+                "chain of eight single REFs of its own down to a leaf of 20 rectangles, two such chains a frame in "
+                "the second stripe. The chains' cells lie three groups or more apart in the library, so the "
+                "walker's first read at every level misses and the broadcast waits on it in a frame bound by its "
+                "rectangles.")
+    for chains in (1, 2):
+        case.add(chain_stripe(rng, width, 6, chains).records(), 6)
+    return case
+
+
 def all_cases(width):
     cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
              case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
@@ -1753,6 +1906,8 @@ def all_cases(width):
              case_pinned(width), case_reuse(width)]
     cases += [case_random(width, number) for number in range(4)]
     cases.append(case_conforming(width))
+    cases += [case_starve_full(width), case_starve_bottom(width), case_starve_b2b(width),
+              case_starve_chain(width)]
     return cases
 
 
