@@ -507,3 +507,78 @@ define insertion_fault_session
 	$(call flat_fault_session,scripts/check_insertion.tcl,$(FLAT_FAULTS)/$(1)/insertion.log,FLAT_CORNER=slow FLAT_TOP_NETLIST=$(FLAT_FAULTS)/$(1)/teruel_ras.v FLAT_TOP_SPEF=$(FLAT_FAULTS)/$(1)/teruel_ras_slow.spef FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,slow) FLAT_REFERENCE=none FLAT_OUT=$(FLAT_FAULTS)/$(1),,$(2): ); \
 	[ $$passed -eq 1 ] || failed=$$((failed + 1));
 endef
+
+# RELEASE 1.4 BENCH CHECKS
+# The starved-broadcast status on the sources that make eco-source patches
+# together: the top with a monitor bound into its clipper, which works the
+# status out from the broadcast register, and a status bench that compares
+# the core's counters and flag with it after every edge and reads them over
+# the register interface after every stripe. One run for each directed case.
+ECO_BENCH := $(CHECKS)/eco_bench
+STARVE_RTL = $(call design_files,designs/teruel_ras_eco.json)
+STARVE_TB := $(ECO_SRC)/tb/starve_monitor.sv $(ECO_SRC)/tb/starve_monitor_bind.sv $(ECO_SRC)/tb/starve_tb.sv
+starve_files = $(CELL_MODELS) $(SRAM_MODELS) $(1) $(STARVE_TB)
+
+.PHONY: starve-bench starve-bench-fault
+
+starve-bench: $(ECO_SRC)/applied
+	$(call check_run,STARVE,full,$(ECO_BENCH)/full,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=full)
+	$(call check_run,STARVE,bottom,$(ECO_BENCH)/bottom,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=bottom)
+	$(call check_run,STARVE,b2b,$(ECO_BENCH)/b2b,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=b2b)
+	$(call check_run,STARVE,chain,$(ECO_BENCH)/chain,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=chain)
+	$(call check_run,STARVE,chain_hold,$(ECO_BENCH)/chain_hold,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=chain_hold)
+	$(call check_run,STARVE,reset,$(ECO_BENCH)/reset,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=reset)
+	$(call check_run,STARVE,conforming,$(ECO_BENCH)/conforming,$(call starve_files,$(STARVE_RTL)),starve_tb,+test=conforming)
+
+# Planted faults, each a copy of one status file with the run that must fail
+# on it and the text of that run's FAIL line:
+# - hold_taken: the hold cycles added to the larger of 2R and 2W, so that a
+#   frame of more than W rectangles loses them;
+# - first_frame: a stripe's first frame opened a cycle after the previous
+#   stripe's last boundary, also when the stage holds its entry in that cycle;
+# - valid_beats: beats with a valid corner counted, one cycle each, in place
+#   of first beats two cycles each;
+# - flag_early: ERROR[4] set in every cycle in which the open frame is over
+#   its floor so far, while LATE still counts at the boundary;
+# - clear_wins: a clear of ERROR[4] wins over its set in the same cycle.
+# A copy must differ from its file in exactly the lines given, or the fault
+# no longer applies.
+STARVE_FAULT_DIR := $(ECO_BENCH)/faults
+STARVE_FAULTS := hold_taken first_frame valid_beats flag_early clear_wins
+STARVE_FAULT_FILE_hold_taken := ras_starve.sv
+STARVE_FAULT_SED_hold_taken := -e 's/^  assign drain_floor = DRAIN_CYCLES + (COUNT_BITS + 1).(frame_held);$$/  assign drain_floor = DRAIN_CYCLES;/' \
+	-e 's/^  assign frame_floor = rect_floor > drain_floor ? rect_floor : drain_floor;$$/  assign frame_floor = (rect_floor > drain_floor ? rect_floor : drain_floor) + (COUNT_BITS + 1)'\''(frame_held);/'
+STARVE_FAULT_LINES_hold_taken := 2
+STARVE_FAULT_FILE_first_frame := ras_starve.sv
+STARVE_FAULT_SED_first_frame := -e 's/^        frame_open <= !last_seen || stage_seen;$$/        frame_open <= !last_seen;/'
+STARVE_FAULT_LINES_first_frame := 1
+STARVE_FAULT_FILE_valid_beats := ras_starve.sv
+STARVE_FAULT_SED_valid_beats := -e 's/^      first_seen <= bc_valid\[0\] && !bc_sign\[0\];$$/      first_seen <= bc_valid != 2'\''b00;/' \
+	-e 's/^  assign rect_floor = {frame_rects, 1.b0};$$/  assign rect_floor = {1'\''b0, frame_rects};/'
+STARVE_FAULT_LINES_valid_beats := 2
+STARVE_FAULT_FILE_flag_early := ras_starve.sv
+STARVE_FAULT_SED_flag_early := -e 's/^  assign event_late = excess_valid && excess != .0;$$/  assign event_late = frame_open \&\& frame_over;/' \
+	-e 's/^    end else if (event_late) begin$$/    end else if (excess_valid \&\& excess != '\''0) begin/'
+STARVE_FAULT_LINES_flag_early := 2
+STARVE_FAULT_FILE_clear_wins := ras_status.sv
+STARVE_FAULT_SED_clear_wins := -e 's/^      error_flags <= (error_flags & ~clear_bits) | events;$$/      error_flags <= (error_flags \& ~clear_bits) | (events \& ~(clear_bits \& (ERR_FLAGS'\''(1) << ERR_LATE)));/'
+STARVE_FAULT_LINES_clear_wins := 1
+starve_fault_rtl = $(patsubst $(ECO_SRC)/rtl/$(STARVE_FAULT_FILE_$(1)),$(STARVE_FAULT_DIR)/$(1).sv,$(STARVE_RTL))
+
+$(STARVE_FAULT_DIR)/%.sv: $(ECO_SRC)/applied tools/checks.mk
+	@mkdir -p $(@D)
+	sed $(STARVE_FAULT_SED_$*) $(ECO_SRC)/rtl/$(STARVE_FAULT_FILE_$*) > $@
+	test $$( { diff $(ECO_SRC)/rtl/$(STARVE_FAULT_FILE_$*) $@ || true; } | grep -c '^<') -eq $(STARVE_FAULT_LINES_$*)
+	test $$( { diff $(ECO_SRC)/rtl/$(STARVE_FAULT_FILE_$*) $@ || true; } | grep -c '^>') -eq $(STARVE_FAULT_LINES_$*)
+
+# $(1) fault, $(2) run, $(3) text of its FAIL line
+define starve_fault_run
+	$(call fault_run,STARVE,$(2),$(STARVE_FAULT_DIR)/$(1),$(call starve_files,$(call starve_fault_rtl,$(1))),starve_tb,+test=$(2),$(3))
+endef
+
+starve-bench-fault: $(foreach fault,$(STARVE_FAULTS),$(STARVE_FAULT_DIR)/$(fault).sv)
+	$(call starve_fault_run,hold_taken,chain_hold,STARVED is [0-9]* in the core and [0-9]* in the monitor)
+	$(call starve_fault_run,first_frame,b2b,STARVED is [1-9][0-9]* in the core and 0 in the monitor)
+	$(call starve_fault_run,valid_beats,bottom,STARVED is [1-9][0-9]* in the core and 0 in the monitor)
+	$(call starve_fault_run,flag_early,chain,ERROR\[4\] is 1 in the core and 0 in the monitor)
+	$(call starve_fault_run,clear_wins,chain,ERROR\[4\] is 0 in the core and 1 in the monitor)
