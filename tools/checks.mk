@@ -92,6 +92,15 @@ $(CHECKS)/scan/%/placed.v: $(BUILD)/%/placed.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
+# The top's chains come from its placed database and the stitch lines of its
+# placement log; the ECO's check names its finished database and its own log.
+SCAN_TOP_DB ?= $(BUILD)/teruel_ras/placed.odb
+SCAN_TOP_LOG ?= $(BUILD)/teruel_ras/logs/place.log
+
+$(CHECKS)/scan/teruel_ras/placed.v: $(SCAN_TOP_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
 $(CHECKS)/scan/ras_tile/chains.txt: $(CHECKS)/scan/ras_tile/placed.v tests/scan/scan_chains.py
 	python3 tests/scan/scan_chains.py --netlist $< --top ras_tile --chains 8 \
 	  --flow-log $(BUILD)/ras_tile/logs/place.log --out $@ | tee $(@D)/chains.log
@@ -99,7 +108,7 @@ $(CHECKS)/scan/ras_tile/chains.txt: $(CHECKS)/scan/ras_tile/placed.v tests/scan/
 $(CHECKS)/scan/teruel_ras/chains.txt: $(CHECKS)/scan/teruel_ras/placed.v $(CHECKS)/scan/ras_tile/chains.txt tests/scan/scan_chains.py
 	python3 tests/scan/scan_chains.py --netlist $< --top teruel_ras --chains 40 \
 	  --block ras_tile=$(CHECKS)/scan/ras_tile/chains.txt \
-	  --flow-log $(BUILD)/teruel_ras/logs/place.log --out $@ | tee $(@D)/chains.log
+	  --flow-log $(SCAN_TOP_LOG) --out $@ | tee $(@D)/chains.log
 
 SCAN_BENCH = tests/scan/scan_shift_check.sv tests/scan/$(1)_scan_tb.sv
 SCAN_FILES_ras_tile = $(CELL_MODELS) $(CHECKS)/scan/ras_tile/placed.v $(call SCAN_BENCH,ras_tile)
