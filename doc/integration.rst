@@ -12,6 +12,31 @@ on a clean checkout of ``b5586dd``, release 1.3) unless another source is
 named. The block is not signed off yet, and the items still open are listed
 at the end.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's finished top with one functional ECO, the
+starved-broadcast status (interface specification, Registers; the
+specification's section of that name). What software sees changes, and
+nothing else at the ports does:
+
+==========  ====================================================================
+register    release 1.4
+==========  ====================================================================
+ID          reads ``0x54455202`` (``0x54455201`` in release 1.3)
+ERROR       bit 4 LATE, sticky, cleared by writing 1 like bits 0 to 3
+STARVED     0x020, broadcast cycles lost to the walker, modulo 2^32
+LATE        0x024, frames with at least one such cycle, modulo 2^32
+==========  ====================================================================
+
+A read of 0x020 or 0x024 was SLVERR before and is OKAY now; both answer
+SLVERR with data 0 while CORE_RESET is 1, and a write to them is SLVERR.
+The ports, pins and their places, the outline, the supplies and their feed
+points, the clocks, modes and constraints are release 1.3's, and so is the
+tile. The ECO's new cells stand in free sites of release 1.3's placement,
+whose cells keep their places (sign-off's frozen check). Figures that the
+ECO moved are given below with the run that gave them.
+
 Instantiation
 -------------
 
