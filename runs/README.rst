@@ -18,61 +18,73 @@ fast, the LEF's via resistance in extraction), as sign-off does. Overflow is
 in tracks over the adjusted capacity of global routing, and DRC is the
 router's count.
 
-=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
-run    level       stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area               cells
-=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
-r01    ras_tile    placed        +0.85     0.00      -          -         -     1101.60 x 884.52   37,186 synthesized
-r02    teruel_ras  floorplan     -         -         -          -         -     2503.20 x 2506.14  75,530 synthesized
-r03    teruel_ras  placed        -0.48     -304.21   -0.63      -         -     2676.00 x 2672.46  75,530 synthesized
-r04    teruel_ras  placed        -0.19     -0.70     -          -         -     2572.32 x 2559.06  74,903 synthesized
-r05    ras_tile    placed        +0.71     0.00      +0.27      -         -     1131.36 x 744.66   27,632 / 31,623 placed
-r05    teruel_ras  placed        -0.04     -0.38     -0.61      -         -     2572.32 x 2487.24  68,561 / 83,687 placed
-r06    ras_tile    placed        +0.97     0.00      +0.27      -         -     961.44 x 514.08    16,238 / 18,466 placed
-r06    teruel_ras  placed        -0.07     -0.19     -0.60      -         -     2232.48 x 2207.52  66,543 / 82,469 placed
-r07    ras_tile    clock tree    +1.51     0.00      +0.05      -         -     961.44 x 514.08    19,104 placed
-r07    ras_tile    final         +1.51     0.00      +0.07      0         0     961.44 x 514.08    19,400 and 12,383 fill
-r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -     2232.48 x 2222.64  85,045 placed
-r07    teruel_ras  glob. route   -         -         -          41,422    -     2232.48 x 2222.64  85,045 and 1,264 diodes
-r09    ras_tile    clock tree    +1.37     0.00      +0.05      -         -     961.44 x 514.08    16,187 synthesized
-r09    ras_tile    final         +1.31     0.00      +0.07      0         0     961.44 x 514.08    19,276 and 14,672 fill
-r09    teruel_ras  clock tree    +0.14     0.00      +0.09      -         -     2232.48 x 2203.74  66,488 synthesized
-r09    teruel_ras  glob. route   -0.32     -0.63     +0.07      0         -     2232.48 x 2203.74  after two repair rounds
-r09    teruel_ras  ECO, routed   -0.11     -0.11     -          -         0     2232.48 x 2203.74  before the ECO
-r09    teruel_ras  final         +0.19     0.00      +0.09      0         0     2232.48 x 2203.74  87,422 and 55,429 fill
-r10    ras_tile    clock tree    +1.13     0.00      +0.05      -         -     961.44 x 514.08    16,190 synthesized
-r10    ras_tile    final         +1.05     0.00      +0.07      0         0     961.44 x 514.08    18,248 placed
-r10    teruel_ras  clock tree    +0.17     0.00      +0.09      -         -     2232.48 x 2211.30  67,628 synthesized
-r10    teruel_ras  glob. route   -0.05     -0.46     +0.03      0         -     2232.48 x 2211.30  after two repair rounds
-r10    teruel_ras  ECO, routed   -0.14     -0.89     +0.09      -         0     2232.48 x 2211.30  before the ECO
-r10    teruel_ras  final         0.00      0.00      +0.09      0         0     2232.48 x 2211.30  82,754 placed
-r11    ras_tile    final         +1.05     0.00      +0.07      0         0     961.44 x 514.08    views with margins only
-r11    teruel_ras  clock tree    +0.32     0.00      +0.10      -         -     2232.48 x 2445.66  83,165 synthesized
-r11    teruel_ras  glob. route   -0.46     -55.43    +0.10      0         -     2232.48 x 2445.66  after three repair rounds
-r11    teruel_ras  ECO, routed   -0.50     -71.67    -0.02      -         0     2232.48 x 2445.66  before the ECO
-r11    teruel_ras  final         -0.40     -72.30    +0.05      0         0     2232.48 x 2445.66  after the ECO
-r12a   teruel_ras  glob. route   -0.04     -0.13     -0.00      0         -     2351.04 x 2351.16  83,165 synthesized
-r12b   teruel_ras  glob. route   +0.12     0.00      -0.02      0         -     2335.68 x 2336.04  83,165 synthesized
-r12b   teruel_ras  final         +0.05     0.00      +0.10      0         0     2335.68 x 2336.04  after the ECO
-r12    teruel_ras  clock tree    +0.05     0.00      +0.09      -         -     2343.36 x 2343.60  83,810 synthesized
-r12    teruel_ras  ECO, routed   -0.45     -9.14     -0.05      -         0     2343.36 x 2343.60  aim 0.35 ns on routes
-r12    teruel_ras  final         -0.13     -2.49     +0.07      0         0     2343.36 x 2343.60  router's own repair
-r12c   teruel_ras  clock tree    +0.30     0.00      +0.09      -         -     2343.36 x 2343.60  walker cells padded
-r12c   teruel_ras  ECO, routed   -0.09     -0.16     -          -         0     2343.36 x 2343.60  before the ECO
-r12c   teruel_ras  final         +0.11     0.00      +0.09      0         0     2343.36 x 2343.60  after the ECO
-r12    teruel_ras  sign-off      +0.163    0.00      +0.089     0         0     2343.36 x 2343.60  release run at 1c4e7f1
-r13A   teruel_ras  glob. route   -0.13     -1.43     -          -         -     2343.36 x 2343.60  1.2 netlist, clipper fenced
-r13a   teruel_ras  clock tree    +0.19     0.00      +0.10      -         -     2365.92 x 2366.28  87,664 synthesized
-r13a   teruel_ras  final         -0.11     -1.54     +0.09      -         0     2365.92 x 2366.28  die sized at 56%
-r13b   teruel_ras  clock tree    +0.11     0.00      +0.09      -         -     2343.36 x 2343.60  83,317 synthesized
-r13b   teruel_ras  final         -0.04     -0.28     +0.07      -         0     2343.36 x 2343.60  queue of 48, gated
-r13c   teruel_ras  placed        -0.05     -0.08     -          -         -     2343.36 x 2343.60  84,212 synthesized
-r13c   teruel_ras  clock tree    +0.36     0.00      +0.10      -         -     2343.36 x 2343.60  queue of 64, gated
-r13c   teruel_ras  glob. route   -0.05     -0.19     +0.01      0         -     2343.36 x 2343.60  first routes
-r13c   teruel_ras  final         +0.31     0.00      +0.08      0         0     2343.36 x 2343.60  no ECO repair needed
-r13    teruel_ras  final         +0.31     0.00      +0.08      0         0     2343.36 x 2343.60  r13c and a port buffer
-r13    teruel_ras  sign-off      +0.364    0.00      +0.050     0         0     2343.36 x 2343.60  release run at b5586dd
-=====  ==========  ============  ========  ========  =========  ========  ====  =================  =========================
+=====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
+run    level       stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area               cells
+=====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
+r01    ras_tile    placed        +0.85     0.00      -          -         -      1101.60 x 884.52   37,186 synthesized
+r02    teruel_ras  floorplan     -         -         -          -         -      2503.20 x 2506.14  75,530 synthesized
+r03    teruel_ras  placed        -0.48     -304.21   -0.63      -         -      2676.00 x 2672.46  75,530 synthesized
+r04    teruel_ras  placed        -0.19     -0.70     -          -         -      2572.32 x 2559.06  74,903 synthesized
+r05    ras_tile    placed        +0.71     0.00      +0.27      -         -      1131.36 x 744.66   27,632 / 31,623 placed
+r05    teruel_ras  placed        -0.04     -0.38     -0.61      -         -      2572.32 x 2487.24  68,561 / 83,687 placed
+r06    ras_tile    placed        +0.97     0.00      +0.27      -         -      961.44 x 514.08    16,238 / 18,466 placed
+r06    teruel_ras  placed        -0.07     -0.19     -0.60      -         -      2232.48 x 2207.52  66,543 / 82,469 placed
+r07    ras_tile    clock tree    +1.51     0.00      +0.05      -         -      961.44 x 514.08    19,104 placed
+r07    ras_tile    final         +1.51     0.00      +0.07      0         0      961.44 x 514.08    19,400 and 12,383 fill
+r07    teruel_ras  clock tree    +0.39     0.00      +0.10      -         -      2232.48 x 2222.64  85,045 placed
+r07    teruel_ras  glob. route   -         -         -          41,422    -      2232.48 x 2222.64  85,045 and 1,264 diodes
+r09    ras_tile    clock tree    +1.37     0.00      +0.05      -         -      961.44 x 514.08    16,187 synthesized
+r09    ras_tile    final         +1.31     0.00      +0.07      0         0      961.44 x 514.08    19,276 and 14,672 fill
+r09    teruel_ras  clock tree    +0.14     0.00      +0.09      -         -      2232.48 x 2203.74  66,488 synthesized
+r09    teruel_ras  glob. route   -0.32     -0.63     +0.07      0         -      2232.48 x 2203.74  after two repair rounds
+r09    teruel_ras  ECO, routed   -0.11     -0.11     -          -         0      2232.48 x 2203.74  before the ECO
+r09    teruel_ras  final         +0.19     0.00      +0.09      0         0      2232.48 x 2203.74  87,422 and 55,429 fill
+r10    ras_tile    clock tree    +1.13     0.00      +0.05      -         -      961.44 x 514.08    16,190 synthesized
+r10    ras_tile    final         +1.05     0.00      +0.07      0         0      961.44 x 514.08    18,248 placed
+r10    teruel_ras  clock tree    +0.17     0.00      +0.09      -         -      2232.48 x 2211.30  67,628 synthesized
+r10    teruel_ras  glob. route   -0.05     -0.46     +0.03      0         -      2232.48 x 2211.30  after two repair rounds
+r10    teruel_ras  ECO, routed   -0.14     -0.89     +0.09      -         0      2232.48 x 2211.30  before the ECO
+r10    teruel_ras  final         0.00      0.00      +0.09      0         0      2232.48 x 2211.30  82,754 placed
+r11    ras_tile    final         +1.05     0.00      +0.07      0         0      961.44 x 514.08    views with margins only
+r11    teruel_ras  clock tree    +0.32     0.00      +0.10      -         -      2232.48 x 2445.66  83,165 synthesized
+r11    teruel_ras  glob. route   -0.46     -55.43    +0.10      0         -      2232.48 x 2445.66  after three repair rounds
+r11    teruel_ras  ECO, routed   -0.50     -71.67    -0.02      -         0      2232.48 x 2445.66  before the ECO
+r11    teruel_ras  final         -0.40     -72.30    +0.05      0         0      2232.48 x 2445.66  after the ECO
+r12a   teruel_ras  glob. route   -0.04     -0.13     -0.00      0         -      2351.04 x 2351.16  83,165 synthesized
+r12b   teruel_ras  glob. route   +0.12     0.00      -0.02      0         -      2335.68 x 2336.04  83,165 synthesized
+r12b   teruel_ras  final         +0.05     0.00      +0.10      0         0      2335.68 x 2336.04  after the ECO
+r12    teruel_ras  clock tree    +0.05     0.00      +0.09      -         -      2343.36 x 2343.60  83,810 synthesized
+r12    teruel_ras  ECO, routed   -0.45     -9.14     -0.05      -         0      2343.36 x 2343.60  aim 0.35 ns on routes
+r12    teruel_ras  final         -0.13     -2.49     +0.07      0         0      2343.36 x 2343.60  router's own repair
+r12c   teruel_ras  clock tree    +0.30     0.00      +0.09      -         -      2343.36 x 2343.60  walker cells padded
+r12c   teruel_ras  ECO, routed   -0.09     -0.16     -          -         0      2343.36 x 2343.60  before the ECO
+r12c   teruel_ras  final         +0.11     0.00      +0.09      0         0      2343.36 x 2343.60  after the ECO
+r12    teruel_ras  sign-off      +0.163    0.00      +0.089     0         0      2343.36 x 2343.60  release run at 1c4e7f1
+r13A   teruel_ras  glob. route   -0.13     -1.43     -          -         -      2343.36 x 2343.60  1.2 netlist, clipper fenced
+r13a   teruel_ras  clock tree    +0.19     0.00      +0.10      -         -      2365.92 x 2366.28  87,664 synthesized
+r13a   teruel_ras  final         -0.11     -1.54     +0.09      -         0      2365.92 x 2366.28  die sized at 56%
+r13b   teruel_ras  clock tree    +0.11     0.00      +0.09      -         -      2343.36 x 2343.60  83,317 synthesized
+r13b   teruel_ras  final         -0.04     -0.28     +0.07      -         0      2343.36 x 2343.60  queue of 48, gated
+r13c   teruel_ras  placed        -0.05     -0.08     -          -         -      2343.36 x 2343.60  84,212 synthesized
+r13c   teruel_ras  clock tree    +0.36     0.00      +0.10      -         -      2343.36 x 2343.60  queue of 64, gated
+r13c   teruel_ras  glob. route   -0.05     -0.19     +0.01      0         -      2343.36 x 2343.60  first routes
+r13c   teruel_ras  final         +0.31     0.00      +0.08      0         0      2343.36 x 2343.60  no ECO repair needed
+r13    teruel_ras  final         +0.31     0.00      +0.08      0         0      2343.36 x 2343.60  r13c and a port buffer
+r13    teruel_ras  sign-off      +0.364    0.00      +0.050     0         0      2343.36 x 2343.60  release run at b5586dd
+e01    eco         ECO route     -         -         -          -         47     2343.36 x 2343.60  counter at the centre
+e02    eco         ECO route     -         -         -          -         8227   2343.36 x 2343.60  legalizer moved it 1.35 mm
+e03    eco         ECO route     -         -         -          -         12425  2343.36 x 2343.60  two library-arm channels
+e04    eco         ECO route     -         -         -          -         138    2343.36 x 2343.60  one library-arm channel
+e05    eco         ECO route     -         -         -          -         107    2343.36 x 2343.60  as e04, every net again
+e06    eco         ECO final     -41.68    -3528.02  +0.084     -         0      2343.36 x 2343.60  buffer-arm channel, stopped
+e07    eco         ECO route     -         -         -          -         1      2343.36 x 2343.60  nearest run, stopped
+e08    eco         ECO route     -         -         -          -         215    2343.36 x 2343.60  calls of 48 and 24 rounds
+=====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
+- ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off
+  bench, the status monitor's runs and the planted faults they catch.
+- ``eco_closure.rst``: the ECO tries e01 on on release 1.3's finished top,
+  where the new cells stood and what the router left.
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
   unit, from which ``FRAME_COLS`` is set.
 - ``r02_first_top.rst``: the first complete synthesis, which needed 7.15 mm2

@@ -55,23 +55,20 @@ puts $out [join $removed "\n"]
 close $out
 
 # PLACEMENT
-# Each new cell starts at the mean of the pins that it connects to and is
-# then legalized into free sites, with every start cell locked. The first
-# try put the counters at the centre of the cross, between the clipper and
-# the registers, and the router left 47 violations there after 26 minutes
-# (run e01). They now sit in the free sites nearest to the registers at
-# the west edge, four times their area, where the routes are free (the
-# registers' own corner is full); the copies of the clipper's outputs
-# stay beside the broadcast register, so that no broadcast net gains a
-# long branch, and the long wires are the counters' own.
+# The new registers' cones that feed the read data registers stay by their
+# pins; the starved-broadcast counter stands in the free runs of the rows
+# (where the start had fill) of the output-buffer arm's middle channel,
+# between its SRAM columns at x = 1,700 to 1,900 um, where routes are
+# thinnest (Metal2 to Metal5 at 1,000 to 5,000 um of wire a 100 um square
+# in run r13, against 10,000 to 15,000 at the centre). Its five copies of
+# the clipper's outputs, with the gates that feed them, stay beside the
+# broadcast register, so that no broadcast net gains a long branch. Tries
+# e01 to e05 put the counter at the centre and then in the cell library
+# arm's channels, whose routes it filled (runs/eco_closure.rst).
+set eco_home {1800.0 1150.0}
 set new_insts [lmap inst $new_insts {expr {[$block findInst $inst] ne "NULL" ? $inst : [continue]}}]
-set new_area 0.0
-foreach name $new_insts {
-    set master [[$block findInst $name] getMaster]
-    set new_area [expr {$new_area + [$master getWidth] * [$master getHeight] / double([ord::microns_to_dbu 1.0]) ** 2}]
-}
-set packed [place_at_pins $block $new_insts 40 * u_regs/* [expr {2 * $new_area}] $fills {u_starve/*_seen$*}]
-record_line $record "new cells packed into free runs: [llength $packed], placed by their sources: [expr {[llength $new_insts] - [llength $packed]}]"
+set packed [place_at_pins $block $new_insts 40 u_starve/* $eco_home $fills {u_starve/*_seen$*}]
+record_line $record "new cells packed into free runs: [llength $packed], placed by their pins: [expr {[llength $new_insts] - [llength $packed]}]"
 # The packed cells stand on legal sites and stay there: the legalizer keeps
 # clear of the start's wires on a routed layout and took them over 1 mm away
 # to find such sites (run e02).

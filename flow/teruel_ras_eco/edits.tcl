@@ -249,76 +249,20 @@ proc term_center {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The mean of the 100 um squares nearest to the start cells that match
-# home, taken in order of distance until the fill that was taken out of
-# them (exactly the free sites) reaches need um2.
-proc free_home {block home need fills} {
-    set db [ord::get_db]
-    set bin [ord::microns_to_dbu 100.0]
-    set free [dict create]
-    foreach fill $fills {
-        lassign $fill name master x y
-        set master [$db findMaster $master]
-        dict incr free "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$master getWidth] * [$master getHeight]}]
-    }
-    set home_x 0.0
-    set home_y 0.0
-    set home_count 0
-    foreach inst [$block getInsts] {
-        if {[string match $home [$inst getName]]} {
-            lassign [inst_center $inst] x y
-            set home_x [expr {$home_x + $x}]
-            set home_y [expr {$home_y + $y}]
-            incr home_count
-        }
-    }
-    if {$home_count == 0} {
-        error "eco: no start cell matches $home"
-    }
-    set home_x [expr {$home_x / $home_count}]
-    set home_y [expr {$home_y / $home_count}]
-    set bins {}
-    dict for {key area} $free {
-        lassign $key column row
-        set x [expr {($column + 0.5) * $bin}]
-        set y [expr {($row + 0.5) * $bin}]
-        lappend bins [list [expr {hypot($x - $home_x, $y - $home_y)}] $x $y $area]
-    }
-    set need [expr {$need * [ord::microns_to_dbu 1.0] ** 2}]
-    set sum 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item [lsort -real -index 0 $bins] {
-        lassign $item gap x y area
-        if {$area <= 0} {
-            continue
-        }
-        set sum [expr {$sum + $area}]
-        set sum_x [expr {$sum_x + $area * $x}]
-        set sum_y [expr {$sum_y + $area * $y}]
-        if {$sum >= $need} {
-            break
-        }
-    }
-    set point [list [expr {$sum_x / $sum}] [expr {$sum_y / $sum}]]
-    puts [format "eco: home of the new cells at %.0f %.0f um, %.0f um2 free around it" \
-        [expr {[lindex $point 0] / [ord::microns_to_dbu 1.0]}] [expr {[lindex $point 1] / [ord::microns_to_dbu 1.0]}] [expr {$sum / [ord::microns_to_dbu 1.0] ** 2}]]
-    return $point
-}
-
 # Rounds of moving each new cell to the mean of its nets' other pins; nets
 # of more than 24 pins (ties, resets) pull nothing. New cells that match
-# group are held three to one to a home point with free sites (free_home),
-# and the cells that match follow, with the gates that feed only them from
-# start nets, pull nothing on them and stay by their sources.
-proc place_at_pins {block names rounds group home need fills follow} {
+# group are held three to one to a home point (in um) and then packed
+# into the free runs nearest to where the rounds left them, and the cells
+# that match follow, with the gates that feed only them from start nets,
+# pull nothing on them and stay by their sources.
+proc place_at_pins {block names rounds group home_point fills follow} {
     set new [dict create]
     foreach name $names {
         dict set new $name 1
     }
     set core [$block getCoreArea]
     set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-    set home_point [free_home $block $home $need $fills]
+    set home_point [lmap value $home_point {ord::microns_to_dbu $value}]
 
     # Cells by their sources: the followers and the new gates that feed
     # only followers and read only start nets.
@@ -417,6 +361,12 @@ proc place_at_pins {block names rounds group home need fills follow} {
                 set sum_y [expr {$sum_y + $net_y / [llength $points]}]
                 incr count
             }
+            if {[string match $group $name] && ![dict exists $sourced $name]} {
+                set weight [expr {3 * max($count, 1)}]
+                set sum_x [expr {$sum_x + $weight * [lindex $home_point 0]}]
+                set sum_y [expr {$sum_y + $weight * [lindex $home_point 1]}]
+                incr count $weight
+            }
             if {$count > 0} {
                 dict set where $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
             }
@@ -434,7 +384,7 @@ proc place_at_pins {block names rounds group home need fills follow} {
         $inst setPlacementStatus PLACED
     }
     set packed [lmap item [lsort -real -index 0 $packed] {lindex $item 1}]
-    pack_into_gaps $block $packed $fills $home_point
+    pack_into_gaps $block $packed $fills $where
     return $packed
 }
 
@@ -469,50 +419,58 @@ proc fill_runs {fills} {
     return $runs
 }
 
-# The cells, in order, side by side into the free runs of the rows that
-# were fill, nearest to the point first, runs shorter than a scan flop
-# left out so that no cell is split from its neighbours by a long way. A
-# step across counts four times a step along the rows' columns, so that the
-# cells fill one channel between the SRAM columns before the next: spread
-# over two channels, their nets crossed the SRAM between them and the
-# router left 11,115 shorts there (run e03).
-proc pack_into_gaps {block names fills point} {
-    set shortest [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]
+# Each cell, in order, into the free run of the rows (where the start had
+# fill) nearest to its point in where that has room for it, so that cells
+# that the rounds put together stay together: taken first-fit along one
+# list of runs, the counter's nets reached 1 mm and its paths 49 ns (run
+# e06). A step across counts four times a step along the rows' columns,
+# so that cells stay in one channel between SRAM columns: spread over two,
+# their nets crossed the SRAM between them and the router left 11,115
+# shorts there (run e03). Runs more than 600 um from the first cell's
+# point are not looked at.
+proc pack_into_gaps {block names fills where} {
+    set reach [ord::microns_to_dbu 600.0]
+    lassign [dict get $where [lindex $names 0]] center_x center_y
     set runs {}
     foreach run [fill_runs $fills] {
         lassign $run left right y orient
-        if {$right - $left >= $shortest} {
-            set across [expr {abs(($left + $right) / 2 - [lindex $point 0])}]
-            set along [expr {abs($y - [lindex $point 1])}]
-            lappend runs [list [expr {4 * $across + $along}] $left $right $y $orient]
+        if {abs(($left + $right) / 2 - $center_x) + abs($y - $center_y) < $reach} {
+            lappend runs [list $left $right $y $orient]
         }
     }
-    set runs [lsort -real -index 0 $runs]
-    set index 0
-    set cursor ""
+    set cursors [lmap run $runs {lindex $run 0}]
+    set farthest 0
     foreach name $names {
         set inst [$block findInst $name]
         set width [[$inst getMaster] getWidth]
-        while {1} {
-            if {$index >= [llength $runs]} {
-                error "eco: the free runs of the rows hold no more cells, [llength $names] to place"
-            }
-            lassign [lindex $runs $index] gap left right y orient
-            if {$cursor eq ""} {
-                set cursor $left
-            }
+        lassign [dict get $where $name] x y
+        set best -1
+        set best_cost 0
+        set index 0
+        foreach run $runs cursor $cursors {
+            lassign $run left right row orient
             if {$cursor + $width <= $right} {
-                break
+                set cost [expr {4 * abs($cursor + $width / 2 - $x) + abs($row - $y)}]
+                if {$best < 0 || $cost < $best_cost} {
+                    set best $index
+                    set best_cost $cost
+                }
             }
             incr index
-            set cursor ""
         }
+        if {$best < 0} {
+            error "eco: no free run of the rows within reach holds $name"
+        }
+        lassign [lindex $runs $best] left right row orient
+        set cursor [lindex $cursors $best]
         $inst setOrient $orient
-        $inst setLocation $cursor $y
+        $inst setLocation $cursor $row
         $inst setPlacementStatus PLACED
-        set cursor [expr {$cursor + $width}]
+        lset cursors $best [expr {$cursor + $width}]
+        set farthest [expr {max($farthest, $best_cost)}]
     }
-    puts "eco: [llength $names] cells packed into [expr {$index + 1}] free runs"
+    puts [format "eco: %d cells packed into free runs, the farthest %.0f um (weighted) from its point" \
+        [llength $names] [expr {$farthest / double([ord::microns_to_dbu 1.0])}]]
 }
 
 # Detailed placement of the named cells alone: every other cell is locked
@@ -879,11 +837,14 @@ proc check_eco {record touched} {
     }
 }
 
-# DETAILED ROUTE of the changed nets. Where violations are left, the next
-# call first takes out the wires of every net that passes within 40 um of
-# one, and a last call, if any are still left, those of every signal net,
-# keeping the global routes; the router then routes them in one go, as the
-# route stage did. Returns the violations left.
+# DETAILED ROUTE of the changed nets. Where violations are left, each
+# further call first takes out the wires of every net that passes within
+# 40 um of one, up to three calls; the router then routes them again with
+# room around them. Each call runs the router's full count of rounds: cut
+# to 48 and 24 rounds, the calls after the first diverged from 6 to 215
+# violations (run e08), and a limit in seconds would not repeat. A last call over every signal net on new global routes
+# left 107 and 109 violations (runs e05 and e06), so there is none.
+# Returns the violations left.
 proc violation_count {report} {
     set in [open $report]
     set count [regexp -all {violation type:} [read $in]]
@@ -893,59 +854,39 @@ proc violation_count {report} {
 
 proc route_changed {block report record touched_name} {
     upvar $touched_name touched
-    detailed_route -output_drc $report -droute_time_limit 900 -verbose 1
-    set count [violation_count $report]
-    record_line $record "route of the changed nets: $count violations"
-    if {$count == 0} {
-        return 0
-    }
-
-    # Nets near the violations
-    set in [open $report]
-    set text [read $in]
-    close $in
-    set reach [ord::microns_to_dbu 40.0]
-    set boxes {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-        lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
-                           [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} {
-            continue
-        }
-        set box [$wire getBBox]
-        foreach near $boxes {
-            lassign $near x0 y0 x1 y1
-            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-                odb::dbWire_destroy $wire
-                dict set touched [$net getName] 1
-                incr cleared
-                break
-            }
-        }
-    }
-    detailed_route -output_drc $report -droute_time_limit 900 -verbose 1
-    set count [violation_count $report]
-    record_line $record "route of $cleared more nets within 40 um of the violations: $count violations"
-    if {$count == 0} {
-        return 0
-    }
-
-    # Every signal net
-    set cleared 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            dict set touched [$net getName] 1
-            incr cleared
-        }
-    }
     detailed_route -output_drc $report -verbose 1
     set count [violation_count $report]
-    record_line $record "route of all $cleared signal nets on their global routes: $count violations"
+    record_line $record "route of the changed nets: $count violations"
+    set reach [ord::microns_to_dbu 40.0]
+    for {set round 1} {$round <= 3 && $count > 0} {incr round} {
+        set in [open $report]
+        set text [read $in]
+        close $in
+        set boxes {}
+        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+            lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+                               [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+        }
+        set cleared 0
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {[$net isSpecial] || $wire eq "NULL"} {
+                continue
+            }
+            set box [$wire getBBox]
+            foreach near $boxes {
+                lassign $near x0 y0 x1 y1
+                if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                    odb::dbWire_destroy $wire
+                    dict set touched [$net getName] 1
+                    incr cleared
+                    break
+                }
+            }
+        }
+        detailed_route -output_drc $report -verbose 1
+        set count [violation_count $report]
+        record_line $record "route call [expr {$round + 1}], $cleared more nets within 40 um of the violations: $count violations"
+    }
     return $count
 }
