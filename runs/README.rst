@@ -79,6 +79,9 @@ e05    eco         ECO route     -         -         -          -         107   
 e06    eco         ECO final     -41.68    -3528.02  +0.084     -         0      2343.36 x 2343.60  buffer-arm channel, stopped
 e07    eco         ECO route     -         -         -          -         1      2343.36 x 2343.60  nearest run, stopped
 e08    eco         ECO route     -         -         -          -         215    2343.36 x 2343.60  calls of 48 and 24 rounds
+e09    eco         placed        -         -         -          -         -      2343.36 x 2343.60  setup repair, stopped
+e10    eco         placed        -15.17    -         -          -         -      2343.36 x 2343.60  estimate, stopped
+e11    eco         placed        -18.60    -         -          -         -      2343.36 x 2343.60  cone order, stopped
 =====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
 - ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off

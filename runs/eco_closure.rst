@@ -46,10 +46,13 @@ e09     as e07, with a setup repair of the new      stopped before routing      
                                                                                    cones and left 1,755 cells for the
                                                                                    legalizer, which moved them up to
                                                                                    716 um
-e10     as e07                                      64 rounds, then up to three    see below
-                                                    calls of 64 rounds after
-                                                    taking out the nets within
-                                                    40 um
+e10     as e07                                      stopped before routing         on the placement estimates the
+                                                                                   counter misses by up to 15.17 ns
+                                                                                   (78 ends), its 24-bit compare and
+                                                                                   subtract through nets of 0.04 to
+                                                                                   0.13 pF
+e11     as e10, the cells packed in the order of    stopped before routing         up to 18.60 ns on the estimates
+        their registers' cones
 ======  ==========================================  =============================  ====================================
 
 - e01 placed the counters between the clipper and the registers, at the
@@ -87,4 +90,33 @@ e10     as e07                                      64 rounds, then up to three 
 - Limits of the router's rounds or time change what the last calls can
   mend: e07's calls stopped at 900 s each and reached 1 violation; e08's
   stopped at 48 and 24 rounds and diverged. A limit in seconds does not
-  repeat, so e10 runs the full count.
+  repeat, so the committed stage runs the full count.
+
+Where it stands
+---------------
+
+No try gave a layout that the stage's stops pass, so the ECO has no
+finished database and has not been signed off. The counter that the
+synthesis estimate timed with 1.71 ns to spare (its deepest path, to the
+excess register, is the 24-bit compare and subtract, about 25 gates of the
+smallest sizes) misses by 13 to 19 ns once its 1,300 cells stand in the
+free runs of an existing layout: those runs are gaps of a few sites
+between release 1.3's cells, so even packed in the order of their cones
+the counter spreads over 200 to 300 um of the channel and each net carries
+0.04 to 0.13 pF. The timing repair on the estimates (e09) rebuilt cones
+and left 1,755 cells that the legalizer moved up to 716 um, since it keeps
+clear of the start's wires.
+
+What we would try next, in this order:
+
+- Legalize with room: pack the counter with a site of space beside each
+  cell, and let the timing repair size and buffer the new cells on the
+  estimates before the route, with every start cell held.
+- Take the compare and subtract over two cycles in the patch, so that the
+  counters change a cycle later after the boundary; the specification's
+  timing of that change and the bench would follow, and the revision would
+  be reviewed again.
+- Place the new cells with the layout tool's global placer in a region of
+  the output-buffer arm's channel, every start cell fixed, and then the
+  legalizer.
+
