@@ -82,6 +82,7 @@ e08    eco         ECO route     -         -         -          -         215   
 e09    eco         placed        -         -         -          -         -      2343.36 x 2343.60  setup repair, stopped
 e10    eco         placed        -15.17    -         -          -         -      2343.36 x 2343.60  estimate, stopped
 e11    eco         placed        -18.60    -         -          -         -      2343.36 x 2343.60  cone order, stopped
+e12    eco         placed        -36.66    -         -          -         -      2343.36 x 2343.60  repair and legalizer, stopped
 =====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
 - ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off

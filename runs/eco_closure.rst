@@ -53,6 +53,11 @@ e10     as e07                                      stopped before routing      
                                                                                    0.13 pF
 e11     as e10, the cells packed in the order of    stopped before routing         up to 18.60 ns on the estimates
         their registers' cones
+e12     as e10 with a site beside each cell, then   stopped before routing         the repair resized 166 cells and
+        the timing repair of the new cells and the                                 left 65 ends missing; the
+        legalizer on all of them                                                   legalizer moved 2,647 cells up to
+                                                                                   1.34 mm, and the counter missed
+                                                                                   by up to 36.66 ns
 ======  ==========================================  =============================  ====================================
 
 - e01 placed the counters between the clipper and the registers, at the
@@ -109,9 +114,10 @@ clear of the start's wires.
 
 What we would try next, in this order:
 
-- Legalize with room: pack the counter with a site of space beside each
-  cell, and let the timing repair size and buffer the new cells on the
-  estimates before the route, with every start cell held.
+- Size the counter's gates before they are packed, on a copy of the
+  patched netlist timed with the wire lengths that the free runs give,
+  since the legalizer on this routed layout moves every cell that it may
+  touch far from its run (e02, e09, e12).
 - Take the compare and subtract over two cycles in the patch, so that the
   counters change a cycle later after the boundary; the specification's
   timing of that change and the bench would follow, and the revision would
