@@ -10,7 +10,7 @@ from collections import defaultdict
 
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 TIE = {"sg13g2_tiehi": "hi", "sg13g2_tielo": "lo"}
-# Gatesyn marks a register's kind after its name; the pair is made on the name.
+# Synthesis marks a register's kind after its name; the pair is made on the name.
 SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
 
 
