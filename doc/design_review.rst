@@ -615,7 +615,9 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
      - Plain enabled registers as STRIPES and FRAMES; the ECO gives each
        new flop the clock net of the nearest ungated start flop of its
        domain, at most four a net.
-     - Flat insertion check and sign-off's hold on the ECO layout.
+     - Flat insertion check and sign-off's hold on the ECO layout; not
+       run yet, since the ECO's layout is not closed
+       (``runs/eco_closure.rst``).
    * - 52
      - ERROR[4] breaks the exact flag checks of the throttled, random and
        errors runs, and a bit set in real time would flag frames that end
@@ -630,7 +632,8 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
        the frozen check.
      - low
      - Only removed cells are listed under ``except``.
-     - Sign-off's frozen check on the ECO.
+     - Sign-off's frozen check on the ECO; not run yet, since the ECO's
+       layout is not closed (``runs/eco_closure.rst``).
    * - 54
      - The stripe-3 check sits in the conforming run, which fails on its
        rate, so a wrong count there changes no verdict.
@@ -643,7 +646,9 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
        clk_core chain.
      - low
      - New flops join the nearest chain of their own clock.
-     - The floorplan check's chains and the scan shift on the ECO layout.
+     - The floorplan check's chains and the scan shift on the ECO layout;
+       not run yet, since the ECO's layout is not closed
+       (``runs/eco_closure.rst``).
    * - 56
      - A full-rate frame bound by rectangles is charged one or two cycles
        when ``px_hold`` rises with two or three reads of a drain left:
