@@ -32,17 +32,17 @@ LATE        0x024, frames with at least one such cycle, modulo 2^32
 A read of 0x020 or 0x024 was SLVERR before and is OKAY now; both answer
 SLVERR with data 0 while CORE_RESET is 1, and a write to them is SLVERR.
 The ports, pins and their places, the outline, the supplies and their feed
-points, the clocks, modes and constraints are release 1.3's, and so is the
-tile. The ECO's new cells stand in free sites of release 1.3's placement,
-whose cells keep their places (sign-off's frozen check). Figures that the
-ECO moved are given below with the run that gave them.
+points, the clocks, modes and constraints stay release 1.3's, and so does
+the tile. The ECO's layout is not closed yet (``runs/eco_closure.rst``),
+so there is no release 1.4 hand-off: every figure below is release 1.3's,
+and the set that ``make handoff-1.3`` gathers is the one to integrate.
 
 Instantiation
 -------------
 
 The chip instantiates the module ``teruel_ras`` with the ports of the
 interface specification, Top ports, and its two supplies ``VDD`` and
-``VSS``. ``make handoff`` gathers the finished levels into
+``VSS``. ``make handoff-1.3`` gathers release 1.3's finished levels into
 ``build/handoff`` with a ``MANIFEST.txt`` that names the commit and the
 sign-off run of each level, and fails on a missing file, on constraints that
 do not read back alone and on two corners whose parasitics are one
@@ -77,7 +77,7 @@ file                                         contents
                                              checks
 ===========================================  ==========================================
 
-The block's own abstract and timing models are written by ``make handoff``
+The block's own abstract and timing models are written by ``make handoff-1.3``
 from the finished database, one session a corner and mode, with the
 constraints of ``func`` or ``shift`` less their driving cells and the
 tiles' models of that corner and mode inside. The shift models hold
