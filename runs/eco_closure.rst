@@ -1,4 +1,4 @@
-e01 to e10: the starved-broadcast ECO on release 1.3's finished top
+e01 to e13: the starved-broadcast ECO on release 1.3's finished top
 ===================================================================
 
 The ECO stage (``flow/teruel_ras_eco/eco.tcl``) starts from release 1.3's
@@ -58,6 +58,10 @@ e12     as e10 with a site beside each cell, then   stopped before routing      
         legalizer on all of them                                                   legalizer moved 2,647 cells up to
                                                                                    1.34 mm, and the counter missed
                                                                                    by up to 36.66 ns
+e13     as e11, each cell next to the mean of the   stopped before routing         up to 4.95 ns on the estimates,
+        cells already packed that it connects to                                   the counters' 24-bit increment
+                                                                                   rippling through 23 gates on nets
+                                                                                   of 20 to 60 fF
 ======  ==========================================  =============================  ====================================
 
 - e01 placed the counters between the clipper and the registers, at the
@@ -102,22 +106,24 @@ Where it stands
 
 No try gave a layout that the stage's stops pass, so the ECO has no
 finished database and has not been signed off. The counter that the
-synthesis estimate timed with 1.71 ns to spare (its deepest path, to the
-excess register, is the 24-bit compare and subtract, about 25 gates of the
-smallest sizes) misses by 13 to 19 ns once its 1,300 cells stand in the
-free runs of an existing layout: those runs are gaps of a few sites
-between release 1.3's cells, so even packed in the order of their cones
-the counter spreads over 200 to 300 um of the channel and each net carries
-0.04 to 0.13 pF. The timing repair on the estimates (e09) rebuilt cones
-and left 1,755 cells that the legalizer moved up to 716 um, since it keeps
-clear of the start's wires.
+synthesis estimate timed with 1.71 ns to spare misses once its 1,300
+cells stand in the free runs of an existing layout: those runs are gaps of
+a few sites between release 1.3's cells, so the counter spreads over 200
+to 300 um of the channel. Packed in the order of their points it missed by
+13 to 19 ns on the estimates (nets of 0.04 to 0.13 pF); packed cone by
+cone, each cell beside the cells it connects to, by 4.95 ns (e13, nets of
+20 to 60 fF), which the committed stage does. The timing repair on the
+estimates (e09, e12) resized and added cells that the legalizer then moved
+up to 1.34 mm, since it keeps clear of the start's wires.
 
 What we would try next, in this order:
 
-- Size the counter's gates before they are packed, on a copy of the
-  patched netlist timed with the wire lengths that the free runs give,
-  since the legalizer on this routed layout moves every cell that it may
-  touch far from its run (e02, e09, e12).
+- Size and buffer the counter's gates after they are packed (e13's
+  placement), and put the cells that the repair grows or adds into free
+  runs by the same packing, not by the legalizer, which on this routed
+  layout moves every cell that it may touch far from its run (e02, e09,
+  e12). e13's worst path is the increment of ``frame_rects``, a ripple of
+  23 two-input gates that synthesis built for area.
 - Take the compare and subtract over two cycles in the patch, so that the
   counters change a cycle later after the boundary; the specification's
   timing of that change and the bench would follow, and the revision would

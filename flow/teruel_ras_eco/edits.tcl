@@ -251,10 +251,10 @@ proc term_center {term} {
 
 # Rounds of moving each new cell to the mean of its nets' other pins; nets
 # of more than 24 pins (ties, resets) pull nothing. New cells that match
-# group are held three to one to a home point (in um) and then packed
-# into the free runs nearest to where the rounds left them, and the cells
-# that match follow, with the gates that feed only them from start nets,
-# pull nothing on them and stay by their sources.
+# group are packed into the free runs around a home point (in um) in the
+# order of their registers' cones, and the cells that match follow, with
+# the gates that feed only them from start nets, pull nothing on them and
+# stay by their sources.
 proc place_at_pins {block names rounds group home_point fills follow} {
     set new [dict create]
     foreach name $names {
@@ -383,9 +383,65 @@ proc place_at_pins {block names rounds group home_point fills follow} {
         $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y) - [[$inst getMaster] getHeight] / 2}]
         $inst setPlacementStatus PLACED
     }
-    set packed [lmap item [lsort -real -index 0 $packed] {lindex $item 1}]
-    pack_into_gaps $block $packed $fills $where
+    set packed [cone_order $block [lmap item [lsort -real -index 0 $packed] {lindex $item 1}]]
+    pack_into_gaps $block $packed $fills $home_point
     return $packed
+}
+
+# The cells in the order of their registers' cones: each register of the
+# list after the gates of its data cone that are in the list and not yet
+# taken, inputs first, then the cells left over. Packed in this order, each
+# next to the cells that it connects to, the counter missed by 4.95 ns on
+# the placement estimates (run e13), against 15.17 ns packed in order of
+# the rounds' points (run e10).
+proc cone_order {block names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set order {}
+    set taken [dict create]
+    foreach name [lsort $names] {
+        set inst [$block findInst $name]
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set stack [list [list $name 0]]
+        while {[llength $stack]} {
+            lassign [lindex $stack end] current expanded
+            set stack [lrange $stack 0 end-1]
+            if {[dict exists $taken $current]} {
+                continue
+            }
+            if {$expanded} {
+                dict set taken $current 1
+                lappend order $current
+                continue
+            }
+            lappend stack [list $current 1]
+            foreach term [[$block findInst $current] getITerms] {
+                set net [$term getNet]
+                if {![$term isInputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [[$driver getInst] getName]
+                if {[dict exists $wanted $source] && ![dict exists $taken $source]
+                    && ![[[$driver getInst] getMaster] isSequential]} {
+                    lappend stack [list $source 0]
+                }
+            }
+        }
+    }
+    foreach name $names {
+        if {![dict exists $taken $name]} {
+            lappend order $name
+        }
+    }
+    return $order
 }
 
 # Runs of fill of a row, as {x_start x_end y orient}, in database units.
@@ -420,17 +476,17 @@ proc fill_runs {fills} {
 }
 
 # Each cell, in order, into the free run of the rows (where the start had
-# fill) nearest to its point in where that has room for it, so that cells
-# that the rounds put together stay together: taken first-fit along one
-# list of runs, the counter's nets reached 1 mm and its paths 49 ns (run
-# e06). A step across counts four times a step along the rows' columns,
-# so that cells stay in one channel between SRAM columns: spread over two,
-# their nets crossed the SRAM between them and the router left 11,115
-# shorts there (run e03). Runs more than 600 um from the first cell's
-# point are not looked at.
-proc pack_into_gaps {block names fills where} {
+# fill) that has room for it nearest to the mean of the cells already
+# packed that it connects to, or to the home point: taken first-fit along
+# one list of runs, the counter's nets reached 1 mm and its paths 49 ns
+# (run e06). A step across counts four times a step along the rows'
+# columns, so that cells stay in one channel between SRAM columns: spread
+# over two, their nets crossed the SRAM between them and the router left
+# 11,115 shorts there (run e03). Runs more than 600 um from the home point
+# are not looked at.
+proc pack_into_gaps {block names fills home} {
     set reach [ord::microns_to_dbu 600.0]
-    lassign [dict get $where [lindex $names 0]] center_x center_y
+    lassign $home center_x center_y
     set runs {}
     foreach run [fill_runs $fills] {
         lassign $run left right y orient
@@ -439,11 +495,35 @@ proc pack_into_gaps {block names fills where} {
         }
     }
     set cursors [lmap run $runs {lindex $run 0}]
+    set packed [dict create]
     set farthest 0
     foreach name $names {
         set inst [$block findInst $name]
         set width [[$inst getMaster] getWidth]
-        lassign [dict get $where $name] x y
+        # Target: the mean of the cells already packed that it connects to.
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[dict exists $packed [[$other getInst] getName]]} {
+                    lassign [inst_center [$other getInst]] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+        } else {
+            lassign $home x y
+        }
         set best -1
         set best_cost 0
         set index 0
@@ -467,9 +547,10 @@ proc pack_into_gaps {block names fills where} {
         $inst setLocation $cursor $row
         $inst setPlacementStatus PLACED
         lset cursors $best [expr {$cursor + $width}]
+        dict set packed $name 1
         set farthest [expr {max($farthest, $best_cost)}]
     }
-    puts [format "eco: %d cells packed into free runs, the farthest %.0f um (weighted) from its point" \
+    puts [format "eco: %d cells packed into free runs, the farthest %.0f um (weighted) from its target" \
         [llength $names] [expr {$farthest / double([ord::microns_to_dbu 1.0])}]]
 }
 
