@@ -84,6 +84,7 @@ e10    eco         placed        -15.17    -         -          -         -     
 e11    eco         placed        -18.60    -         -          -         -      2343.36 x 2343.60  cone order, stopped
 e12    eco         placed        -36.66    -         -          -         -      2343.36 x 2343.60  repair and legalizer, stopped
 e13    eco         placed        -4.95     -         -          -         -      2343.36 x 2343.60  packed by neighbours, stopped
+e14    eco         placed        -         -         -          -         -      2343.36 x 2343.60  repairs, 3 ends left, stopped
 =====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
 - ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off

@@ -1,4 +1,4 @@
-e01 to e13: the starved-broadcast ECO on release 1.3's finished top
+e01 to e14: the starved-broadcast ECO on release 1.3's finished top
 ===================================================================
 
 The ECO stage (``flow/teruel_ras_eco/eco.tcl``) starts from release 1.3's
@@ -62,6 +62,12 @@ e13     as e11, each cell next to the mean of the   stopped before routing      
         cells already packed that it connects to                                   the counters' 24-bit increment
                                                                                    rippling through 23 gates on nets
                                                                                    of 20 to 60 fF
+e14     as e13, then the repairs of the new cells   stopped before routing         the electrical repair sized 1,534
+        with every start cell held, and the cells                                  new cells and added 672 buffers,
+        they sized or added packed again                                           after which the timing repair saw
+                                                                                   3 ends missing on the estimates;
+                                                                                   72 cells packed again stood off
+                                                                                   the site grid (not traced)
 ======  ==========================================  =============================  ====================================
 
 - e01 placed the counters between the clipper and the registers, at the
@@ -123,7 +129,9 @@ What we would try next, in this order:
   runs by the same packing, not by the legalizer, which on this routed
   layout moves every cell that it may touch far from its run (e02, e09,
   e12). e13's worst path is the increment of ``frame_rects``, a ripple of
-  23 two-input gates that synthesis built for area.
+  23 two-input gates that synthesis built for area. e14 showed the repair
+  closing all but 3 ends on the estimates; the packing of its cells must
+  first keep them on the site grid.
 - Take the compare and subtract over two cycles in the patch, so that the
   counters change a cycle later after the boundary; the specification's
   timing of that change and the bench would follow, and the revision would
