@@ -2,8 +2,10 @@ e01 to e14: the starved-broadcast ECO on release 1.3's finished top
 ===================================================================
 
 The ECO stage (``flow/teruel_ras_eco/eco.tcl``) starts from release 1.3's
-finished top as ``make`` rebuilds it (``build/teruel_ras/final.odb``, run
-r13's database to the byte), takes the edits that the cone script writes
+finished top as ``make`` rebuilds it (``build/teruel_ras/final.odb``): a
+clean checkout of ``5a1b704`` built by ``.ci/run`` gave both levels'
+``synth.v`` and ``final.def`` equal to run r13's to the byte. It takes the
+edits that the cone script writes
 from the patched synthesis, and finishes in ``build/eco/teruel_ras``. Every
 try below ran at eight threads on the same edits: 172 new registers, 34
 changed (the read data and response registers), 1,420 gates of their
