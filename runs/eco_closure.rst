@@ -69,7 +69,7 @@ e14     as e13, then the repairs of the new cells   stopped before routing      
         they sized or added packed again                                           after which the timing repair saw
                                                                                    3 ends missing on the estimates;
                                                                                    72 cells packed again stood off
-                                                                                   the site grid (not traced)
+                                                                                   the site grid (moved by the repair)
 ======  ==========================================  =============================  ====================================
 
 - e01 placed the counters between the clipper and the registers, at the
@@ -132,8 +132,10 @@ What we would try next, in this order:
   layout moves every cell that it may touch far from its run (e02, e09,
   e12). e13's worst path is the increment of ``frame_rects``, a ripple of
   23 two-input gates that synthesis built for area. e14 showed the repair
-  closing all but 3 ends on the estimates; the packing of its cells must
-  first keep them on the site grid.
+  closing all but 3 ends on the estimates, but the repair also moved
+  packed cells off the site grid; locked during the repair they stay on
+  it, and the repair then sized only 62 cells and left 133 ends missing
+  (a scratch run after e14). The repair must size packed cells in place.
 - Take the compare and subtract over two cycles in the patch, so that the
   counters change a cycle later after the boundary; the specification's
   timing of that change and the bench would follow, and the revision would
