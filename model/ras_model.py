@@ -433,6 +433,9 @@ class Stripe:
                         result["rects"].append(map_box(transform, entry.box))
                 elif isinstance(entry, Skipped):
                     result["flags"] |= FORMAT
+                    if level == MAX_LEVEL and entry.reason == "REF without its ARRAY":
+                        # Still a REF at level 9
+                        result["flags"] |= DEPTH
                 elif level == MAX_LEVEL:
                     # DEPTH wins over a bad CHILD, which is never read
                     result["flags"] |= DEPTH
