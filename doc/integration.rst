@@ -239,7 +239,11 @@ reset alone     effect
                 ``STRIPE`` zero) and its AXI4-Lite outputs are idle. The
                 core ignores commands while it sees ``clk_cfg`` in reset. A
                 stripe in progress runs to its end, and the next one waits
-                for ``CTRL.ENABLE``.
+                for ``CTRL.ENABLE``. CORE_RESET then reads 1, and core
+                registers answer SLVERR, until the configuration side has
+                seen the core again, two ``clk_cfg`` cycles after
+                ``ras_regs`` leaves reset (the third and fourth ``clk_cfg``
+                edges after ``rst_cfg_n`` rises).
 ==============  ===========================================================
 
 ``test_mode`` bypasses both synchronizers, so in scan the tester drives

@@ -183,7 +183,8 @@ address   name       access  dom.  fields
 0x00C     STATUS     RO      cfg   ``[0]`` CORE_RESET, ``[1]`` BUSY, ``[2]`` MBIST
 0x010     ERROR      RO/W1C  core  ``[0]`` OVERFLOW, ``[1]`` DEPTH, ``[2]`` FORMAT,
                                    ``[3]`` SLOW; sticky
-0x014     STRIPES    RO      core  stripes finished (all frames left the pixel port)
+0x014     STRIPES    RO      core  stripes finished (all frames left the pixel
+                                   port). A dropped stripe is not counted.
 0x018     FRAMES     RO      core  frames that left the pixel port
 0x01C     BIST       RO      core  ``[0]`` DONE, ``[1]`` FAIL
 ========  =========  ======  ====  ==================================================
@@ -195,6 +196,7 @@ address   name       access  dom.  fields
   in the same cycle as its clear stays set.
 - STRIPES and FRAMES count modulo 2^32 and clear with a core reset.
 - Writes honour ``cfg_wstrb`` byte by byte.
+- Bits outside the fields read 0, and writes to them are ignored.
 
 Responses
 ~~~~~~~~~

@@ -125,7 +125,8 @@ The following make a stripe malformed. The stripe is dropped (no frame is
 rasterized) and ``FORMAT`` is flagged: ``F = 0``, no HEADER in the packet, a
 root LENGTH that runs past the packet's end. A packet of more than 1,024
 records is dropped and flags ``OVERFLOW``; its remaining records are taken
-from the stream and discarded until ``layout_tlast``. Inside a stripe that is
+from the stream and discarded until ``layout_tlast``. An overflowing packet
+flags ``OVERFLOW`` alone. Inside a stripe that is
 otherwise well formed, a RECT or HEADER in the root's body, an ARRAY record
 that doesn't follow a REF with ARRAY set, and a REF whose CHILD is not a
 HEADER are skipped and flag ``FORMAT``.
@@ -138,7 +139,8 @@ These flags are raised when a frame's walk meets the record. The walk visits
 every root placement and every array element whose placed box meets the
 frame in x (all rows or all columns of such an array, as the Hierarchy
 expander section defines its visible range), and every single REF inside a visited
-cell. A record that only invisible instances hold raises nothing.
+cell. A record that only invisible instances hold raises nothing. The root's
+own records are checked when the stripe starts, whatever the frames reach.
 
 A cell's bounding box must hold all of its rectangles and the placed boxes of
 its children. This is not checked: a stripe with a wrong box is malformed,
@@ -203,7 +205,7 @@ Hierarchy expander (``ras_expander``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each frame the expander visits every root placement whose placed box
-meets the frame, expands it down to level 8, and writes each placed
+meets the frame in x, expands it down to level 8, and writes each placed
 rectangle into an 8-entry FIFO toward the clipper, at most one a cycle. It
 ends each frame with a frame-end entry, which carries a last-frame bit on the
 stripe's last frame.
@@ -482,7 +484,11 @@ synchronizer.
   its AXI4-Lite outputs are idle: no ready and no valid. The core ignores
   commands while it sees ``clk_cfg`` in reset. A stripe in progress runs to
   its end with the parameters it copied; the next one waits for
-  ``CTRL.ENABLE``.
+  ``CTRL.ENABLE``. CORE_RESET then reads 1, and core registers answer
+  SLVERR, until the configuration side has seen the core again. That takes
+  two ``clk_cfg`` cycles after ``ras_regs`` leaves reset, so accesses taken
+  at the third and fourth ``clk_cfg`` edges after ``rst_cfg_n`` rises are
+  answered SLVERR.
 
 ``ras_regs`` is reset synchronously from its own synchronizer, as are the
 ``clk_core`` registers that feed ``ras_regs``, so no asynchronous change

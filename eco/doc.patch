@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -177,15 +177,17 @@
+@@ -177,16 +177,18 @@
  ========  =========  ======  ====  ==================================================
  address   name       access  dom.  fields
  ========  =========  ======  ====  ==================================================
@@ -13,7 +13,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x010     ERROR      RO/W1C  core  ``[0]`` OVERFLOW, ``[1]`` DEPTH, ``[2]`` FORMAT,
 -                                   ``[3]`` SLOW; sticky
 +                                   ``[3]`` SLOW, ``[4]`` LATE; sticky
- 0x014     STRIPES    RO      core  stripes finished (all frames left the pixel port)
+ 0x014     STRIPES    RO      core  stripes finished (all frames left the pixel
+                                    port). A dropped stripe is not counted.
  0x018     FRAMES     RO      core  frames that left the pixel port
  0x01C     BIST       RO      core  ``[0]`` DONE, ``[1]`` FAIL
 +0x020     STARVED    RO      core  broadcast cycles lost to the walker
@@ -21,7 +22,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ========  =========  ======  ====  ==================================================
  
  - CORE_RESET is 1 while ``clk_cfg`` sees the core in reset (through its
-@@ -193,7 +195,14 @@
+@@ -194,7 +196,14 @@
    leaves the pixel port. MBIST is the synchronized ``mbist_en``.
  - Writing 1 to an ERROR bit clears it in the core, exactly once. A flag set
    in the same cycle as its clear stays set.
@@ -35,9 +36,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  third cycle after the boundary cycle. ERROR[4] (LATE) is set on the same
 +  edge on which LATE counts a frame.
  - Writes honour ``cfg_wstrb`` byte by byte.
+ - Bits outside the fields read 0, and writes to them are ignored.
  
- Responses
-@@ -205,8 +214,8 @@
+@@ -207,8 +216,8 @@
  read or write of a mapped register                         OKAY
  access to a core register while CORE_RESET is 1            SLVERR, no
                                                             effect, data 0
@@ -51,7 +52,19 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -438,6 +438,74 @@
+@@ -114,8 +114,9 @@
+ last HEADER of the packet is the root cell, whose coordinates are the
+ stripe's (x from the stripe's left edge, y from the top of row 0). The root's
+ body holds REF and ARRAY records only. The frame count ``F`` comes from the
+-``STRIPE`` register, copied by the core when the first record of the stripe
+-is accepted.
++``STRIPE`` register as it stood in the cycle that set ``layout_tready`` for
++the stripe's first record, so that ``F`` and ``CTRL.ENABLE`` are always taken
++from the same ``clk_core`` edge.
+ 
+ Levels are counted from the root's placements, which are level 1. A REF met
+ inside a level-8 instance would make level 9: it is skipped and ``DEPTH`` is
+@@ -440,6 +441,74 @@
  ``R_f`` comes with the expected pixels from the reference model. The goal is
  ``P >= 100``, so frames follow each other with no bubble.
  
