@@ -1746,6 +1746,57 @@ def case_conforming(width):
     return case
 
 
+# SHALLOW STRIPES BELOW FULL RATE
+# Kept as its records. Its heaviest frames walk cells that hold arrays of one cell, which holds a 4 x 4
+# array of a leaf whose one RECT is empty. Depth 3, root last.
+SHALLOW_RECORDS = (
+    0x0010000000000000, 0x4000000995ca5176, 0x004000029280a6ab, 0x400000029298a6a8, 0x4000000292a8a6ab,
+    0x400000029280a6a5, 0x400000029a88a2a9, 0x00400005aef181c4, 0x40000005d6f17fc3, 0x40000005bf0581c3,
+    0x40000005af0581c3, 0x40000005d70d7bc4, 0x0050000058a42e3a, 0x4000000098e02c39, 0x4000000060b81c38,
+    0xa000000016000067, 0xc00c00c000800080, 0x900000002800006e, 0x00400004a8f1666c, 0x40000004a9094c4e,
+    0x98000001440000a8, 0x4000000518f16653, 0x400000053931506c, 0x0010000b81cee475, 0x4000000b81cee475,
+    0x0020000556296da8, 0x400000057e316ba5, 0x40000005966d6da4, 0x0020000290d0e048, 0x90180000d20000e1,
+    0xc008000002400000, 0x0060000ca9fb6894, 0xa8180002e80000e7, 0xc00c008000400140, 0x4000000cca174091,
+    0xa02e00005a000205, 0xc000004000000040, 0x901800037c000174, 0x01e0000000000000, 0xb03800005fffff9e,
+    0x903e00031e00018d, 0xc018008000000000, 0xb03e000379ffff44, 0x90240001ea000196, 0xa8380000c3fffff8,
+    0xa00e00001c00041e, 0xb83e0002b6000398, 0xa00000027c00002c, 0xb8320005d80001cc, 0xa0320002ae00036d,
+    0xc014000008c00580, 0x903e0007c4000152, 0x88380004f3ffffa2, 0xb00e000627fffcca, 0x983800046a000116,
+    0xa838000491ffff9d, 0xc00800c004000000, 0x88380005d9ffff5e, 0x8032000417fffd11, 0xc004008005400000,
+    0x882e0006e1fffda2, 0xb80e00099c0001ee, 0xa832000351ffff2e, 0x9038000774000155, 0xc00000000b400900,
+    0xa838000651ffffd6, 0x980e0003600001f0, 0x90380008b0000143, 0xc0080140158000c0,
+)
+
+
+def below_frame_stripe(width, frames):
+    """Depth 1: each frame places a leaf of 8 rectangles 13 times, 12 of them below the frame in y."""
+    frame_qp = 4 * width
+    layout = Layout()
+    leaf = layout.cell()
+    for k in range(8):
+        leaf.rect(4 * k, 2 * k, 4 * k + 20, 2 * k + 40)
+    for frame in range(frames):
+        for i in range(12):
+            put(layout.root, leaf, 0, frame * frame_qp + 2 + i, 200 + 4 * i)
+        put(layout.root, leaf, 0, frame * frame_qp + 14, 30)
+    return layout
+
+
+def case_shallow(width):
+    frames = 16
+    case = Case("shallow", "Two conforming stripes of {} frames, of depth 3 and 1, whose frames meet far more "
+                "records in their walk than they have cycles. The first is a fixed list of 69 records whose "
+                "heaviest frames walk cells that hold arrays of one cell, which holds a 4 x 4 array of a leaf "
+                "whose one RECT is empty. In the second, each frame places a leaf of 8 rectangles 13 times in "
+                "order of the left edge, 12 of them inside the frame in x and below it in y, so that the walk "
+                "meets 117 records for R_f = 8.".format(frames))
+    for records in (list(SHALLOW_RECORDS), below_frame_stripe(width, frames).records()):
+        broken = model.broken_rules(records, frames, width)
+        if broken:
+            raise AssertionError("shallow stripe breaks rules {}".format(broken))
+        case.add(records, frames)
+    return case
+
+
 # STARVED-BROADCAST CASES
 # Directed stripes for the starved-broadcast status. The status bench sends the stripes of each case
 # back to back and knows what it must read from the case's name.
@@ -1906,6 +1957,7 @@ def all_cases(width):
              case_pinned(width), case_reuse(width)]
     cases += [case_random(width, number) for number in range(4)]
     cases.append(case_conforming(width))
+    cases.append(case_shallow(width))
     cases += [case_starve_full(width), case_starve_bottom(width), case_starve_b2b(width),
               case_starve_chain(width)]
     return cases
