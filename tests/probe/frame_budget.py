@@ -44,6 +44,29 @@ def root_visits(records, frames, width):
     return visited, elements
 
 
+class MeetingStripe(model.Stripe):
+    """The model's stripe, counting each opened cell's HEADER and body records as its walk meets them."""
+
+    met = 0
+
+    def body(self, address):
+        self.met += 1 + self.library[address].length
+        return super().body(address)
+
+
+def records_met(records, frames, width):
+    """Records that the model's walk of each frame meets: a HEADER for every instance it expands and the
+    records of that instance's body, ARRAY records included. The root's own records are not counted."""
+    stripe = MeetingStripe(records, width)
+    placements, _ = stripe.root_placements()
+    met = []
+    for frame in range(frames):
+        stripe.met = 0
+        stripe.walk(frame, placements)
+        met.append(stripe.met)
+    return met
+
+
 def stripe_figures(records, frames, width, result=None):
     """R_f, I_f and the root visits of every frame, from the model."""
     result = result or model.run_stripe(records, frames, width)
@@ -112,6 +135,7 @@ def main():
     over_all = []
     for number, (records, frames, value) in enumerate(zip(packets, frame_counts, frames_values)):
         figures = stripe_figures(records, value, width)
+        met = records_met(records, value, width)
         if [item["rects"] for item in figures] != rects[first:first + frames]:
             print(f"stripe {number}: the model's R_f differ from rects.hex")
             return 1
@@ -121,11 +145,11 @@ def main():
         print(f"stripe {number}: {frames} frames, measured {measured[0]['frame']} to {measured[-1]['frame']}, "
               f"tightest frame {tightest['frame']} ({tightest['instances']} instances against "
               f"{tightest['budget']}), {len(over)} over budget, {len(uncovered)} not covered by the lead")
-        print("  frame  R_f  I_f  root placements  root elements  budget  margin  lead in  covered")
+        print("  frame  R_f  I_f  records met  root placements  root elements  budget  margin  lead in  covered")
         for row in measured:
-            print(f"  {row['frame']:5}  {row['rects']:3}  {row['instances']:3}  {row['placements']:15}  "
-                  f"{row['elements']:13}  {row['budget']:6}  {row['margin']:6}  {row['lead']:7}  "
-                  f"{'yes' if row['covered'] else 'NO'}")
+            print(f"  {row['frame']:5}  {row['rects']:3}  {row['instances']:3}  {met[row['frame']]:11}  "
+                  f"{row['placements']:15}  {row['elements']:13}  {row['budget']:6}  {row['margin']:6}  "
+                  f"{row['lead']:7}  {'yes' if row['covered'] else 'NO'}")
         over_all += [(number, row) for row in over]
 
     print()

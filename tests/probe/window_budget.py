@@ -9,12 +9,14 @@ HERE = Path(__file__).resolve().parent
 REPO = HERE.parent.parent
 sys.path.insert(0, str(HERE))
 
-from frame_budget import measured_frames, read_case  # noqa: E402
-from run_probe import CATEGORIES, EVENTS, MONITOR_LINE, ProbeError, design_files, make_value, parse_counts  # noqa: E402
+from frame_budget import measured_frames, read_case, records_met  # noqa: E402
+from run_probe import CATEGORIES, EVENTS, LOW_LINE, MONITOR_LINE, ProbeError, design_files, make_value, \
+    parse_counts  # noqa: E402
 
 DESIGN = REPO / "designs" / "teruel_ras.json"
-BENCH_FILES = ["tb/teruel_ras_tb.sv", "tb/expander_monitor.sv", "tb/expander_monitor_bind.sv",
-               "tb/window_monitor.sv", "tb/window_monitor_bind.sv"]
+BENCH = REPO / "tb" / "teruel_ras_tb.sv"
+MONITOR_FILES = ["tb/expander_monitor.sv", "tb/expander_monitor_bind.sv", "tb/window_monitor.sv",
+                 "tb/window_monitor_bind.sv"]
 WIDTH = 17
 LEVELS = 9
 WORK = ("push", "header", "rect", "leaf", "take_end")
@@ -23,14 +25,19 @@ WALKER_LINE = re.compile(r"^WINDOW walker stripe (\d+) frame (\d+) end (\d+\.\d+
                          r"body_waits((?: \d+){9}) head_waits((?: \d+){9})$")
 CLIPPER_LINE = re.compile(r"^WINDOW clipper boundary (\d+\.\d+) last ([01]) starved (\d+)$")
 RATE_LINE = re.compile(r"^rate: case (\w+) stripe (\d+) reads (\d+\.\d\d)%$")
+WORK_LINE = re.compile(r"^rate: frames \d+ to \d+ need (\d+) cycles, first beats of frames \d+ and \d+ lie (\d+) "
+                       r"cycles apart$")
+STARVE_LINE = re.compile(r"^starve: case \w+ stripe (\d+) STARVED \+(\d+) LATE \+(\d+)$")
 
 
-def run_bench(case, rtl, defines, out, period):
+def run_bench(case, rtl, defines, out, period, design=DESIGN, bench=BENCH):
     """The conforming run on a case folder, with both monitors; the log's text."""
     command = make_value("CHECK_SIM")
     models = make_value("CELL_MODELS") + make_value("SRAM_MODELS")
+    if not bench.is_file():
+        raise ProbeError(f"{bench} is missing")
     files = models + ["+define+MONITOR_LEAF"] + [f"+define+{name}" for name in defines] + \
-        design_files(rtl, DESIGN) + [str(REPO / name) for name in BENCH_FILES]
+        design_files(rtl, design) + [str(bench)] + [str(REPO / name) for name in MONITOR_FILES]
     out.mkdir(parents=True, exist_ok=True)
     (out / "files.f").write_text("\n".join(files) + "\n")
     link = out / "tests" / "cases" / "conforming"
@@ -50,7 +57,12 @@ def parse_log(text, frame_counts, period):
     walker = {}
     boundaries = []
     rates = {}
+    work = []
+    starve = {}
+    verdicts = []
     for line in text.splitlines():
+        if line.startswith("BENCH "):
+            verdicts.append(line)
         if line.startswith("MONITOR stripe"):
             match = MONITOR_LINE.match(line)
             if match is None:
@@ -73,10 +85,24 @@ def parse_log(text, frame_counts, period):
             if match is None:
                 raise ProbeError(f"unparsed clipper line: {line}")
             boundaries.append((float(match.group(1)) / period, int(match.group(2)), int(match.group(3))))
+        elif line.startswith("starve:"):
+            match = STARVE_LINE.match(line)
+            if match is None:
+                raise ProbeError(f"unparsed starve line: {line}")
+            starve[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        elif WORK_LINE.match(line):
+            match = WORK_LINE.match(line)
+            work.append((int(match.group(1)), int(match.group(2))))
         else:
             match = RATE_LINE.match(line)
             if match:
-                rates[int(match.group(2))] = float(match.group(3))
+                if len(work) != len(rates) + 1:
+                    raise ProbeError(f"rate line without its cycle counts: {line}")
+                rates[int(match.group(2))] = (float(match.group(3)),) + work[-1]
+
+    # The bench passes with every stripe at 100 and fails on its lowest stripe otherwise; any other end fails
+    if len(verdicts) != 1 or not (verdicts[0] == "BENCH PASS" or LOW_LINE.match(verdicts[0])):
+        raise ProbeError(f"bench verdict {verdicts or 'missing'}")
 
     # Boundaries come in frame order; the last frame of each stripe carries the last flag
     if len(boundaries) != sum(frame_counts):
@@ -94,9 +120,9 @@ def parse_log(text, frame_counts, period):
                 raise ProbeError(f"stripe {number} frame {frame} has no monitor line")
             rows.append(dict(counts[(number, frame)], **walker[(number, frame)], boundary=cycle, starved=starved))
         stripes.append(rows)
-    if sorted(rates) != list(range(len(frame_counts))):
+    if sorted(rates) != list(range(len(frame_counts))) or len(work) != len(rates):
         raise ProbeError(f"rate lines for {len(rates)} of {len(frame_counts)} stripes")
-    return stripes, rates
+    return stripes, rates, starve, verdicts[0]
 
 
 def windows(rows, frames, rects, late):
@@ -132,7 +158,7 @@ def candidates(window):
     }
 
 
-def report(stripes, rates, frame_counts, rects, late, only):
+def report(stripes, rates, starve, frame_counts, rects, met, late, only):
     lines = []
     first = 0
     for number, rows in enumerate(stripes):
@@ -142,14 +168,18 @@ def report(stripes, rates, frame_counts, rects, late, only):
         if only is not None and number not in only:
             continue
         found = windows(rows, frames, stripe_rects, late)
-        lines.append(f"stripe {number}: reads {rates[number]:.2f}, {frames} frames, measured "
-                     f"{measured_frames(frames)[0]} to {measured_frames(frames)[-1]}, {len(found)} late windows")
-        lines.append("  frame  R_f  budget  walker  " + " ".join(f"{name[:5]:>5}" for name in CATEGORIES) +
+        reads, work, taken = rates[number]
+        lines.append(f"stripe {number}: reads {reads:.2f} (P = 100 * {work} / {taken} = {100 * work / taken:.2f}), "
+                     f"{frames} frames, measured {measured_frames(frames)[0]} to {measured_frames(frames)[-1]}, "
+                     f"{len(found)} late windows" +
+                     (f", STARVED +{starve[number][0]} LATE +{starve[number][1]}" if number in starve else ""))
+        lines.append("  frame  R_f  budget   met  walker  " + " ".join(f"{name[:5]:>5}" for name in CATEGORIES) +
                      "  outside  first  starved  waits by level 1..8")
         for frame, row in enumerate(rows):
             walker_cycles = sum(row[name] for name in CATEGORIES)
             lines.append(f"  {frame:5}  {stripe_rects[frame]:3}  {max(2 * stripe_rects[frame], 2 * WIDTH):6}  "
-                         f"{walker_cycles:6}  " + " ".join(f"{row[name]:5}" for name in CATEGORIES) +
+                         f"{met[number][frame]:4}  {walker_cycles:6}  " +
+                         " ".join(f"{row[name]:5}" for name in CATEGORIES) +
                          f"  {row['outside']:7}  {row['outside_first']:5}  {row['starved']:7}  " +
                          " ".join(str(value) for value in row["waits"][1:]))
         for window in found:
@@ -175,6 +205,9 @@ def main():
     parser.add_argument("out", type=Path, help="run folder")
     parser.add_argument("--case", type=Path, default=REPO / "tests" / "cases" / "conforming")
     parser.add_argument("--rtl", type=Path, default=REPO / "rtl", help="RTL folder (default rtl/)")
+    parser.add_argument("--design", type=Path, default=DESIGN,
+                        help="design list whose files under rtl/ are taken from --rtl (default designs/teruel_ras.json)")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="top bench (default tb/teruel_ras_tb.sv)")
     parser.add_argument("--define", action="append", default=[], help="macro for the build")
     parser.add_argument("--stripe", type=int, action="append", help="report only these stripes")
     parser.add_argument("--late", type=int, default=1,
@@ -183,13 +216,17 @@ def main():
     args = parser.parse_args()
 
     try:
-        _, frame_counts, _, rects = read_case(args.case)
-        text = run_bench(args.case, args.rtl.resolve(), args.define, args.out.resolve(), args.period)
-        stripes, rates = parse_log(text, frame_counts, args.period)
+        packets, frame_counts, frames_values, rects = read_case(args.case)
+        met = [records_met(records, value, WIDTH) for records, value in zip(packets, frames_values)]
+        text = run_bench(args.case, args.rtl.resolve(), args.define, args.out.resolve(), args.period,
+                         args.design.resolve(), args.bench.resolve())
+        stripes, rates, starve, verdict = parse_log(text, frame_counts, args.period)
     except (ProbeError, OSError, ValueError) as error:
         print(f"WINDOWS FAIL: {error}")
         return 1
-    print("\n".join(report(stripes, rates, frame_counts, rects, args.late, set(args.stripe) if args.stripe else None)))
+    print("\n".join(report(stripes, rates, starve, frame_counts, rects, met, args.late,
+                           set(args.stripe) if args.stripe else None)))
+    print(verdict)
     return 0
 
 
