@@ -185,5 +185,8 @@ Bench records
 - ``window_accounting.rst``: release 1.3's late windows of the conforming
   stripes in walker cycles, the candidates costed on them and on the probe,
   the clipper's queue that was chosen, and the look-ahead trials.
+- ``shallow_rate.rst``: two conforming stripes of depth 3 and 1 whose walks
+  meet far more records than their frames' ``max(2 R_f, 2W)`` cycles, at
+  21.69 and 32.08 on releases 1.3 and 1.4.
 - ``r07_routing.rst``: the clock trees, the tile routed to GDS with its views,
   and the top stopped at global routing by the congestion across the centre.
