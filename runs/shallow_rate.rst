@@ -27,7 +27,7 @@ generator checks.
 Run
 ---
 
-Measured on a clean tree at ``224de74``, with the cycle and window monitors
+Measured on a clean tree at ``dca44f5``, with the cycle and window monitors
 of the walker and the clipper bound into the top bench's conforming run
 (``pix_ready`` held at 1). Release 1.4 runs the patched top bench, which
 also reads STARVED and LATE after every stripe. The figures repeat with::
