@@ -527,14 +527,19 @@ Open items
 ``signoff/pending`` lists what still fails, each with its figure. In run
 r13 these remain:
 
-- The conforming bench run reads a frame rate of 91.30 (stripe 3; the
-  other 15 stripes at 100), where the workload run reads 100. Stripe 3 is
-  late in frame 8: the walker spends 142 cycles against the clipper's 98
-  with 7 of lead, 59 of them waits on first reads at every level from 1
-  to 8, capacity misses of the record cache's 14 ways (window accounting
-  of release 1.3). A stripe of deep hierarchy can therefore run below
-  full rate, with gaps in ``pix_valid`` inside the stripe: the probe of
-  seed 9100 has 18 of 600 stripes below 100, the worst at 76.55.
+- A conforming stripe runs below full rate, with gaps in ``pix_valid``
+  inside the stripe, when its frames' walks meet more records than the
+  frames' ``max(2 R_f, 2W)`` cycles, or more groups than the record cache
+  keeps. The walk selects by x alone and meets every record of each body
+  that it opens, also where the rectangles lie above or below the frame or
+  are empty, at about a cycle each, at any depth. The worst measured reads
+  21.69: stripe 0 of the shallow case, of depth 3, whose frame 9 walk
+  meets 1,632 records in 860 walker cycles against 164 (run record of the
+  shallow case). In the conforming bench run stripe 3 reads 91.30 (the
+  other 15 at 100): it is late in frame 8 on 59 cycles of waits on first
+  reads at every level from 1 to 8, capacity misses of the record cache's
+  14 ways (window accounting of release 1.3). The probe of seed 9100 has
+  18 of 600 stripes below 100, the worst at 76.55.
 - Coverage, the mutant check and the gate-level runs need every bench run
   to pass, so the top's are open while the conforming run fails. The other
   runs pass on the RTL and on both netlists.

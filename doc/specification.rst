@@ -152,9 +152,19 @@ Stripe rules
 ~~~~~~~~~~~~
 
 The expander walks the hierarchy once a frame, so its work must follow what
-the frame can reach. A stripe that keeps these rules is rasterized at full
-rate (see Throughput). A stripe that breaks one is still rasterized exactly,
-at a lower rate, and sets ``SLOW``.
+the frame can reach. A stripe that breaks one of these rules is still
+rasterized exactly, at a lower rate, and sets ``SLOW``. A stripe that keeps
+them is rasterized at full rate (see Throughput) when each frame's walk fits
+in the frame's ``max(2 R_f, 2W)`` cycles, give or take the lead carried in
+from the frames before. The walk selects root placements and array elements
+by x alone and meets every record of each body that it opens, also where
+the rectangles lie above or below the frame or are empty, at about a cycle
+each, and it waits for groups that miss in the record cache. A conforming
+stripe whose frames' walks meet more records than their cycles, or more
+groups than the cache keeps, therefore runs below full rate, and ``SLOW``
+stays clear. The worst such stripe measured reads 21.69: a stripe of depth 3
+whose frame 9 walk meets 1,632 records, in 860 walker cycles against 164
+(run record of the shallow case).
 
 1. Every HEADER of the packet other than the root's has a bounding box no
    wider and no taller than ``4W`` qp, so a placed instance spans at most two
@@ -287,11 +297,8 @@ frame bound by rectangles needs them within ``2 R_f``, give or take the lead
 carried in from the frames before. Up to 76 entries can stand between the
 walker and the broadcast: 8 in the expander's FIFO, 2 in the clipper's
 input buffer, 1 in its clamp, 64 in its queue and 1 in its broadcast
-stage. A
-conforming stripe that walks many bodies whose rectangles lie outside the
-frame, or more groups than the cache keeps, can stay below full rate. The
-conforming run of the top testbench measures it, and the run records give
-the figure of each release.
+stage. The Stripe rules say which conforming stripes this keeps below full
+rate.
 
 Transformer and clipper (``ras_clipper``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,7 +64,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Levels are counted from the root's placements, which are level 1. A REF met
  inside a level-8 instance would make level 9: it is skipped and ``DEPTH`` is
-@@ -440,6 +441,74 @@
+@@ -447,6 +448,74 @@
  ``R_f`` comes with the expected pixels from the reference model. The goal is
  ``P >= 100``, so frames follow each other with no bubble.
  
