@@ -103,7 +103,7 @@ diff -ruN a/rtl/ras_regs.sv b/rtl/ras_regs.sv
 diff -ruN a/rtl/ras_starve.sv b/rtl/ras_starve.sv
 --- a/rtl/ras_starve.sv
 +++ b/rtl/ras_starve.sv
-@@ -0,0 +1,140 @@
+@@ -0,0 +1,153 @@
 +// Broadcast cycles lost to the walker, counted frame by frame at each boundary.
 +module ras_starve
 +  import ras_pkg::*;
@@ -166,6 +166,7 @@ diff -ruN a/rtl/ras_starve.sv b/rtl/ras_starve.sv
 +  logic [COUNT_BITS-1:0] frame_cycles;
 +  logic [COUNT_BITS-1:0] frame_rects;
 +  logic [COUNT_BITS-1:0] frame_held;
++  logic [COUNT_BITS:0]   drain_floor;   // 2W + frame_held, kept beside it
 +
 +  function automatic logic [COUNT_BITS-1:0] count_up(input logic [COUNT_BITS-1:0] count, input logic step);
 +    return (step && count != '1) ? count + 1'b1 : count;
@@ -178,6 +179,7 @@ diff -ruN a/rtl/ras_starve.sv b/rtl/ras_starve.sv
 +      frame_cycles <= '0;
 +      frame_rects <= '0;
 +      frame_held <= '0;
++      drain_floor <= DRAIN_CYCLES;
 +    end else begin
 +      frame_done <= frame_open && boundary_seen;
 +      if (frame_open && boundary_seen) begin
@@ -189,33 +191,44 @@ diff -ruN a/rtl/ras_starve.sv b/rtl/ras_starve.sv
 +        frame_cycles <= '0;
 +        frame_rects <= '0;
 +        frame_held <= '0;
++        drain_floor <= DRAIN_CYCLES;
 +      end else if (frame_done) begin
 +        frame_cycles <= COUNT_BITS'(1);
 +        frame_rects <= COUNT_BITS'(first_seen);
 +        frame_held <= COUNT_BITS'(held_seen);
++        drain_floor <= DRAIN_CYCLES + (COUNT_BITS + 1)'(held_seen);
 +      end else begin
 +        frame_cycles <= count_up(frame_cycles, 1'b1);
 +        frame_rects <= count_up(frame_rects, first_seen);
 +        frame_held <= count_up(frame_held, held_seen);
++        drain_floor <= drain_floor + (COUNT_BITS + 1)'(held_seen && frame_held != '1);
 +      end
 +    end
 +  end
 +
 +  // EXCESS
 +  // T against max(2R, 2W + H), on the cycle after the boundary's counts.
++  // Both floors are compared and subtracted side by side and the larger
++  // one's result is taken, so the path is one carry chain deep.
 +  logic [COUNT_BITS:0]   rect_floor;
-+  logic [COUNT_BITS:0]   drain_floor;
-+  logic [COUNT_BITS:0]   frame_floor;
++  logic                  rect_wins;
++  logic                  rect_over;
++  logic                  drain_over;
++  logic [COUNT_BITS-1:0] rect_gap;
++  logic [COUNT_BITS-1:0] drain_gap;
 +  logic                  frame_over;
 +  logic [COUNT_BITS-1:0] frame_excess;
 +  logic [COUNT_BITS-1:0] excess;
 +  logic                  excess_valid;
 +
 +  assign rect_floor = {frame_rects, 1'b0};
-+  assign drain_floor = DRAIN_CYCLES + (COUNT_BITS + 1)'(frame_held);
-+  assign frame_floor = rect_floor > drain_floor ? rect_floor : drain_floor;
-+  assign frame_over = {1'b0, frame_cycles} > frame_floor;
-+  assign frame_excess = COUNT_BITS'({1'b0, frame_cycles} - frame_floor);
++  assign rect_wins = rect_floor > drain_floor;
++  assign rect_over = {1'b0, frame_cycles} > rect_floor;
++  assign drain_over = {1'b0, frame_cycles} > drain_floor;
++  assign rect_gap = COUNT_BITS'({1'b0, frame_cycles} - rect_floor);
++  assign drain_gap = COUNT_BITS'({1'b0, frame_cycles} - drain_floor);
++  assign frame_over = rect_wins ? rect_over : drain_over;
++  assign frame_excess = rect_wins ? rect_gap : drain_gap;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
