@@ -555,9 +555,8 @@ starve-bench: $(ECO_SRC)/applied
 STARVE_FAULT_DIR := $(ECO_BENCH)/faults
 STARVE_FAULTS := hold_taken first_frame valid_beats flag_early clear_wins
 STARVE_FAULT_FILE_hold_taken := ras_starve.sv
-STARVE_FAULT_SED_hold_taken := -e 's/^  assign drain_floor = DRAIN_CYCLES + (COUNT_BITS + 1).(frame_held);$$/  assign drain_floor = DRAIN_CYCLES;/' \
-	-e 's/^  assign frame_floor = rect_floor > drain_floor ? rect_floor : drain_floor;$$/  assign frame_floor = (rect_floor > drain_floor ? rect_floor : drain_floor) + (COUNT_BITS + 1)'\''(frame_held);/'
-STARVE_FAULT_LINES_hold_taken := 2
+STARVE_FAULT_SED_hold_taken := -e 's/^  assign rect_floor = {frame_rects, 1.b0};$$/  assign rect_floor = {frame_rects, 1'\''b0} + (COUNT_BITS + 1)'\''(frame_held);/'
+STARVE_FAULT_LINES_hold_taken := 1
 STARVE_FAULT_FILE_first_frame := ras_starve.sv
 STARVE_FAULT_SED_first_frame := -e 's/^        frame_open <= !last_seen || stage_seen;$$/        frame_open <= !last_seen;/'
 STARVE_FAULT_LINES_first_frame := 1
