@@ -1950,6 +1950,61 @@ def case_starve_chain(width):
     return case
 
 
+def case_reset_stripe(width):
+    frame_qp = 4 * width
+    case = Case("reset_stripe", "One stripe of 3 frames and 6 records, a leaf of one rectangle placed once in "
+                "each frame by the root, sent again after each configuration reset of a sweep. Whether it "
+                "waits for ENABLE or is taken, it must put out its 3 frames with no flag.")
+    layout = Layout()
+    leaf = layout.cell().rect(0, 0, 22, 37)
+    put(layout.root, leaf, 0, 5, 10)
+    put(layout.root, leaf, 1, frame_qp + 20, 50)
+    put(layout.root, leaf, 6, 2 * frame_qp + 30, 84)
+    records = layout.records()
+    assert len(records) == 6
+    case.add(records, 3)
+    return case
+
+
+def level9_chain(array_inside):
+    """Chain of eight cells, the last of which holds a REF with ARRAY set and no ARRAY record in its body."""
+    layout = Layout()
+    bottom = layout.cell(box=(0, 0, 3, 3))
+    assert cell_address(layout, bottom) == 0
+    bottom.rect(0, 0, 3, 3).record(model.encode_ref(0, 0, 0, 0, array=True))
+    if array_inside:
+        bottom.rect(0, 0, 1, 1)
+    else:
+        bottom.record(model.encode_array(2, 1, 4, 0))
+    chain = bottom
+    for _ in range(7):
+        wrapper = layout.cell()
+        wrapper.place(chain, 0, 0, 0)
+        chain = wrapper
+    assert chain.depth() == 8
+    layout.root.place(chain, 0, 10, 10)
+    records = layout.records()
+
+    # The body of the level-8 cell ends at the REF, and its ARRAY record lies just after it
+    if not array_inside:
+        records[0] = (records[0] & ~(0x3FF << 52)) | 2 << 52
+    return records
+
+
+def case_level9(width):
+    rng = random.Random(8500)
+    case = Case("level9", "A chain of eight cells placed once, the first seven each holding one REF to the "
+                "next. The level-8 cell holds a RECT, a REF with ARRAY set and a second RECT, so that the REF "
+                "would make level 9 and is not followed by an ARRAY record (DEPTH and FORMAT, the second RECT "
+                "drawn). Then the same chain with the level-8 cell's LENGTH cut to 2, so that its body ends at "
+                "the REF and the ARRAY record lies just after it (DEPTH and FORMAT). Each is followed by a "
+                "small good stripe, and every stripe has one frame.")
+    for array_inside in (True, False):
+        case.add(level9_chain(array_inside), 1, model.DEPTH | model.FORMAT)
+        case.add(random_stripe(rng, 1, width, depth=3, placements=3, arrays=1).records(), 1)
+    return case
+
+
 def all_cases(width):
     cases = [case_workload(width), case_stripes(width), case_wrap(width), case_stale_totals(width),
              case_cursor(width), case_nonconforming(width), case_unsorted(width), case_throttled(width),
@@ -1960,6 +2015,7 @@ def all_cases(width):
     cases.append(case_shallow(width))
     cases += [case_starve_full(width), case_starve_bottom(width), case_starve_b2b(width),
               case_starve_chain(width)]
+    cases += [case_reset_stripe(width), case_level9(width)]
     return cases
 
 

@@ -299,6 +299,26 @@ def check_errors():
               f"{levels}-level chain: flags {model.flag_names(result.flags)}, "
               f"{result.frames[0].rects} rectangles")
 
+    # A REF with ARRAY set in a level-8 body: DEPTH always, FORMAT too where its ARRAY record is missing,
+    # before a RECT or at the end of the body with the ARRAY record just after it
+    ref = model.encode_ref(0, 0, 0, 0, True)
+    array = model.encode_array(2, 1, 4, 0)
+    square, dot = model.encode_rect((0, 0, 3, 3)), model.encode_rect((0, 0, 1, 1))
+    for label, length, body, flags, rects in (
+            ("ARRAY record in the body", 3, [square, ref, array], model.DEPTH, 1),
+            ("RECT after the REF", 3, [square, ref, dot], model.DEPTH | model.FORMAT, 2),
+            ("ARRAY record after the body", 2, [square, ref, array], model.DEPTH | model.FORMAT, 1)):
+        records = [model.encode_header(length, (0, 0, 3, 3))] + body
+        child = 0
+        for _ in range(7):
+            records += [model.encode_header(1, (0, 0, 3, 3)), model.encode_ref(0, child, 0, 0)]
+            child = len(records) - 2
+        records += root([(0, child, 10, 10, None)])
+        result = model.run_stripe(records, 1, WIDTH)
+        check(result.flags == flags and result.frames[0].rects == rects,
+              f"level-8 REF with ARRAY set, {label}: flags {model.flag_names(result.flags)}, "
+              f"{result.frames[0].rects} rectangles")
+
 
 def check_beats():
     pixels = (np.arange(model.FRAME_ROWS * WIDTH).reshape(model.FRAME_ROWS, WIDTH) * 7) % 17
