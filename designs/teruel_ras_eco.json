@@ -12,8 +12,8 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {"top": "teruel_ras_tb", "files": ["build/eco/src/tb/teruel_ras_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=stripes", "+test=backpressure", "+test=reset_core", "+test=reset_cfg",
-                         "+test=errors", "+test=corners", "+test=throttled", "+test=bist_pass", "+test=bist_fail",
+            "plusargs": ["+test=workload", "+test=stripes", "+test=backpressure", "+test=reset_core", "+test=reset_cfg+reset_sweep",
+                         "+test=errors+level9", "+test=corners", "+test=throttled", "+test=bist_pass", "+test=bist_fail",
                          "+test=random +seed=1 +passes=2", "+test=conforming"]},
   "spec": "build/eco/src/doc/specification.rst",
   "model": "model/ras_model.py",
