@@ -590,3 +590,45 @@ starve-bench-fault: $(foreach fault,$(STARVE_FAULTS),$(STARVE_FAULT_DIR)/$(fault
 	$(call starve_fault_run,valid_beats,bottom,STARVED is [1-9][0-9]* in the core and 0 in the monitor)
 	$(call starve_fault_run,flag_early,chain,ERROR\[4\] is 1 in the core and 0 in the monitor)
 	$(call starve_fault_run,clear_wins,chain,ERROR\[4\] is 0 in the core and 1 in the monitor)
+
+# RELEASE 1.4 MENDS
+# The top's bench runs that answer the two mends of eco/mends.patch, on the
+# patched sources: rst_cfg_n swept around a stripe's first record, and REFs
+# with ARRAY set and no ARRAY record in a level-8 body. For the fault, the
+# same rule as eco-source builds release 1.4 without that patch in a folder
+# of its own, and each run must fail there on its own FAIL line.
+MENDS_BENCH := $(CHECKS)/mends_bench
+UNMENDED := $(MENDS_BENCH)/unmended
+UNMENDED_SRC := $(UNMENDED)/src
+UNMENDED_RTL = $(patsubst $(ECO_SRC)/%,$(UNMENDED_SRC)/%,$(STARVE_RTL))
+# $(1) RTL, $(2) patched source folder
+mends_files = $(CELL_MODELS) $(SRAM_MODELS) $(1) $(2)/tb/teruel_ras_tb.sv
+
+# The top's bench ends a passing run on a bare BENCH PASS, the line that
+# sign-off reads, so the run passes on exit 0 with that line last.
+# $(1) run folder, $(2) files, $(3) options
+define top_bench_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	@status=0; $(CHECK_SIM) -f $(1)/files.f --top teruel_ras_tb $(3) > $(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(BENCH |ERROR)' $(1)/sim.log || true; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ]; then \
+	  echo "$(1): pass"; \
+	else \
+	  echo "$(1): FAIL, exit $$status (see $(1)/sim.log)"; exit 1; \
+	fi
+endef
+
+.PHONY: mends-bench mends-bench-fault
+
+mends-bench: $(ECO_SRC)/applied
+	$(call top_bench_run,$(MENDS_BENCH)/reset_sweep,$(call mends_files,$(STARVE_RTL),$(ECO_SRC)),+test=reset_sweep)
+	$(call top_bench_run,$(MENDS_BENCH)/level9,$(call mends_files,$(STARVE_RTL),$(ECO_SRC)),+test=level9)
+
+# The unmended RTL must differ from the patched RTL in exactly the files that
+# eco/mends.patch changes, or the fault no longer stands for it.
+mends-bench-fault: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory eco-source ECO_BUILD=$(UNMENDED) ECO_PATCHES="$(filter-out eco/mends.patch,$(ECO_PATCHES))"
+	test $$(diff -rq $(ECO_SRC)/rtl $(UNMENDED_SRC)/rtl | wc -l) -eq $$(grep -c '^+++ b/rtl/' eco/mends.patch)
+	$(call fault_run,BENCH,reset_sweep,$(MENDS_BENCH)/reset_sweep_fault,$(call mends_files,$(UNMENDED_RTL),$(UNMENDED_SRC)),teruel_ras_tb,+test=reset_sweep,[1-9][0-9]* of [0-9]* stripes were taken and dropped with no frame)
+	$(call fault_run,BENCH,level9,$(MENDS_BENCH)/level9_fault,$(call mends_files,$(UNMENDED_RTL),$(UNMENDED_SRC)),teruel_ras_tb,+test=level9,ERROR is 0x00000004.*expected 0x6 in bits 3:0.*after stripe 0 of case level9)
