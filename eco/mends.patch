@@ -1,20 +1,31 @@
 diff -ruN a/rtl/ras_expander_walk.sv b/rtl/ras_expander_walk.sv
 --- a/rtl/ras_expander_walk.sv
 +++ b/rtl/ras_expander_walk.sv
-@@ -319,11 +319,13 @@
-       rec_advance1 = 1'b1;
-     end else if (ref_array && last0) begin
-       rec_format = 1'b1;
-+      rec_depth = level == 4'(STACK_LEVELS);
-       rec_advance1 = 1'b1;
-     end else if (ref_array && !rec1_ready) begin
-       rec_stall = 1'b1;
-     end else if (ref_array && rec1_type != REC_ARRAY) begin
-       rec_format = 1'b1;
-+      rec_depth = level == 4'(STACK_LEVELS);
-       rec_advance1 = 1'b1;
-     end else if (level == 4'(STACK_LEVELS)) begin
-       rec_depth = 1'b1;
+@@ -1075,8 +1075,15 @@
+ 
+   // EVENTS
+   // Held one cycle, so that a cull abort can take back what its instance raised.
++  // A REF with ARRAY set that FORMAT drops in a level-8 body would make
++  // level 9 as well, so it raises DEPTH too. It is found here from the
++  // record action's results, which stay as they are.
+   logic              pending_depth;
+   logic              pending_format;
++  logic              array_depth;
++
++  assign array_depth = flag_format && rec0_type == REC_REF && level == 4'(STACK_LEVELS)
++                       && !(mode == HEAD && (top_child_bad || !head_is_header));
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -1085,7 +1092,7 @@
+       event_depth <= 1'b0;
+       event_format <= 1'b0;
+     end else begin
+-      pending_depth <= !stall && !abort && flag_depth;
++      pending_depth <= !stall && !abort && (flag_depth || array_depth);
+       pending_format <= !stall && !abort && flag_format;
+       event_depth <= pending_depth && !(cull_pending && cull_outside);
+       event_format <= pending_format && !(cull_pending && cull_outside);
 diff -ruN a/rtl/ras_layout_in.sv b/rtl/ras_layout_in.sv
 --- a/rtl/ras_layout_in.sv
 +++ b/rtl/ras_layout_in.sv
