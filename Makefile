@@ -95,7 +95,7 @@ $(BUILD)/%/place.sum: FORCE
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/place.sum
 	@mkdir -p $(@D)/reports $(@D)/logs
-	$(LAYOUT) flow/$*/place.tcl > $(@D)/logs/place.log 2>&1
+	$(LAYOUT) $(or $($*_PLACE_SCRIPT),flow/$*/place.tcl) > $(@D)/logs/place.log 2>&1
 
 # PLACED TIMING, in a session of its own
 $(BUILD)/%/reports/placed_timing.txt: $(BUILD)/%/placed.def flow/common/report_placed.tcl
@@ -239,7 +239,7 @@ $(BUILD)/%/routed.def: $(BUILD)/%/routed.odb ;
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.odb ;
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
-# RELEASE 1.4 ECO SOURCES
+# RELEASE 1.4 SOURCES
 # The patches of eco/ applied to a copy of release 1.3's sources; the files
 # of the repository stay as they are. A patch that doesn't apply cleanly
 # stops the build.
@@ -260,128 +260,54 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find $(ECO_BASE) -type f)
 	done
 	printf '%s\n' $(ECO_PATCHES) > $@
 
-# RELEASE 1.4 ECO SYNTHESIS
-# The patched top, synthesized as release 1.3's with the same settings; the
-# ECO takes its new and changed registers' cones from this netlist, and
-# sign-off's equivalence proves the ECO's layout against it.
+# RELEASE 1.4 LAYOUT
+# The patched sources laid out by release 1.3's own top flow, with the pins
+# of release 1.3's finished top (flow/teruel_ras_eco/place.tcl), in a build
+# folder of their own, where the tile's folder is a link to the tile's
+# build. The tile's finished files are taken as they stand (-o), so the tile
+# is never built again through the link. Every stage reruns only when its
+# inputs' content changes, as in the main build.
 ECO_TOP := $(ECO_BUILD)/teruel_ras
+ECO_TILE := $(ECO_BUILD)/ras_tile
 teruel_ras_eco_RTL := $(call design_files,designs/teruel_ras_eco.json)
 $(teruel_ras_eco_RTL): $(ECO_SRC)/applied ;
+ECO_TILE_KEEP := $(addprefix $(ECO_TILE)/,synth.v floorplan.odb floorplan.def placed.odb placed.def cts.odb cts.def \
+	routed.odb routed.def final.odb final.def final.gds views.sum views/ras_tile.lef views/ras_tile.v \
+	$(foreach corner,$(CORNERS),views/ras_tile_$(corner).lib views/ras_tile_shift_$(corner).lib views/ras_tile_$(corner).spef))
+ECO_PINS := $(ECO_BUILD)/start_pins.txt
+export ECO_PINS
+eco_layout = $(MAKE) BUILD=$(ECO_BUILD) teruel_ras_RTL="$(teruel_ras_eco_RTL)" $(addprefix -o ,$(ECO_TILE_KEEP)) \
+	ECO_PINS=$(ECO_PINS) teruel_ras_PLACE_SCRIPT=flow/teruel_ras_eco/place.tcl \
+	teruel_ras_PLACE_TCL="$(teruel_ras_PLACE_TCL) flow/teruel_ras_eco/place.tcl $(ECO_PINS)"
 
-$(ECO_TOP)/synth.sum: $(teruel_ras_eco_RTL) $(teruel_ras_SDC) tools/synth.tcl tools/flow.mk flow/common/dont_use.txt $(KIT_FILES) $(TILE_VIEWS) FORCE
-	$(call stamp,$(teruel_ras_SYNTH_SETTINGS))
-
-$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
-	@mkdir -p $(@D)/reports $(@D)/logs
-	SYNTH_TOP=teruel_ras SYNTH_FILES="$(teruel_ras_eco_RTL)" SYNTH_SDC=$(teruel_ras_SDC) \
-	SYNTH_LIBS="$(teruel_ras_SYNTH_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(teruel_ras_MACRO_LEFS)" \
-	SYNTH_BLACKBOXES="$(teruel_ras_BLACKBOXES)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	$(SYNTH) > $(@D)/logs/synth.log 2>&1
-
-# RELEASE 1.4 ECO LAYOUT
-# On release 1.3's finished top: the patched netlist flattened with the
-# layout's names, the start's own netlist, the cones of the new and changed
-# registers as a list of edits, then the ECO stage to a finished layout, its
-# GDS and its views. The stage folder holds links to the tile's views, so
-# that the top's own scripts read the ECO's layout as they read the top's.
-include flow/teruel_ras_eco/config.mk
-
-$(ECO_BUILD)/ras_tile:
+$(ECO_TILE):
 	@mkdir -p $(@D)
 	ln -sfn $(abspath $(BUILD))/ras_tile $@
 
-$(ECO_TOP)/synth_flat.v: $(ECO_TOP)/synth.v flow/teruel_ras_eco/flatten.tcl | $(ECO_BUILD)/ras_tile
-	BUILD=$(ECO_BUILD) $(LAYOUT) flow/teruel_ras_eco/flatten.tcl > $(@D)/logs/flatten.log 2>&1
+.PHONY: eco eco-layout
+eco: eco-layout
 
-$(ECO_TOP)/start.v: $(ECO_START) scripts/write_netlist.tcl
+# The pins of release 1.3's finished top, which the placement keeps.
+$(ECO_BUILD)/start_pins.txt: $(BUILD)/teruel_ras/final.odb flow/teruel_ras_eco/start_pins.tcl
 	@mkdir -p $(@D)/logs
-	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/logs/start_netlist.log 2>&1
+	ECO_START=$< ECO_PINS=$@ $(LAYOUT) flow/teruel_ras_eco/start_pins.tcl > $(@D)/logs/start_pins.log 2>&1
 
-$(ECO_TOP)/edits.txt: $(ECO_TOP)/synth_flat.v $(ECO_TOP)/start.v scripts/eco_cones.py
-	@mkdir -p $(@D)/reports
-	python3 scripts/eco_cones.py --new $(ECO_TOP)/synth_flat.v --old $(ECO_TOP)/start.v \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --changed ,$(ECO_CHANGED)) \
-	  --out $@ --report $(@D)/reports/eco_cones.txt
+eco-layout: $(ECO_SRC)/applied $(ECO_PINS) $(TILE_VIEWS) | $(ECO_TILE)
+	$(eco_layout) top-finish
 
-$(ECO_TOP)/eco.sum: $(ECO_TOP)/edits.txt $(ECO_START) $(ECO_TCL) $(COMMON_TCL) $(LAYOUT_KIT_FILES) $(TILE_VIEWS) FORCE
-	$(call stamp,THREADS=$(THREADS))
+$(addprefix $(ECO_TOP)/,synth.v placed.def final.odb final.def final.gds views/teruel_ras.v reports/final_slow_timing.txt): eco-layout ;
 
-$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.sum | $(ECO_BUILD)/ras_tile
-	@mkdir -p $(@D)/reports $(@D)/logs
-	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_TOP)/edits.txt \
-	  $(LAYOUT) flow/teruel_ras_eco/eco.tcl > $(@D)/logs/eco.log 2>&1
-
-$(ECO_TOP)/final.def: $(ECO_TOP)/final.odb ;
-
-$(ECO_TOP)/gds.sum: $(ECO_TOP)/final.def scripts/def_to_gds.py $(GDS_MAP) $(teruel_ras_GDS_LEFS) $(teruel_ras_GDS_FILES) FORCE
-	$(call stamp,)
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum
-	klayout -zz -r scripts/def_to_gds.py -rd def=$(ECO_TOP)/final.def -rd out=$@ -rd map=$(GDS_MAP) \
-	  -rd lefs="$(teruel_ras_GDS_LEFS)" -rd gds="$(teruel_ras_GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  > $(ECO_TOP)/logs/gds.log 2>&1
-
-$(ECO_TOP)/views.sum: $(ECO_TOP)/final.def flow/teruel_ras/views.tcl flow/teruel_ras/setup.tcl $(COMMON_TCL) $(TILE_VIEWS) FORCE
-	$(call stamp,$(CORNERS))
-
-$(ECO_TOP)/views/teruel_ras.v: $(ECO_TOP)/views.sum
-	@mkdir -p $(@D)
-	for corner in $(CORNERS); do \
-	  BUILD=$(ECO_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/teruel_ras/views.tcl > $(ECO_TOP)/logs/views_$$corner.log 2>&1; \
-	done
-
-.PHONY: eco
-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/views/teruel_ras.v
-
-# ECO's SIGN-OFF TABLE
-# The [frozen] table of the ECO's sign-off configuration lists the start
-# cells that the ECO removed; it is generated from the stage's record, and a
-# rebuild must give the committed file again. eco-frozen-fault drops one
-# removed cell from a copy of the record, and the check must fail on it.
-ECO_FROZEN := signoff/teruel_ras_eco.frozen.toml
-eco_frozen = python3 scripts/eco_frozen.py $(1) --out $(2)
-
-.PHONY: eco-frozen eco-frozen-check eco-frozen-fault
-eco-frozen: $(ECO_TOP)/final.odb
-	$(call eco_frozen,$(ECO_TOP)/reports/eco_removed.txt,$(ECO_FROZEN))
-
-eco-frozen-check: $(ECO_TOP)/final.odb
-	@mkdir -p $(ECO_BUILD)/checks
-	$(call eco_frozen,$(ECO_TOP)/reports/eco_removed.txt,$(ECO_BUILD)/checks/frozen.toml)
-	cmp $(ECO_BUILD)/checks/frozen.toml $(ECO_FROZEN) || \
-	  { echo "FAIL eco-frozen-check: $(ECO_FROZEN) is not what the ECO removed"; exit 1; }
-
-eco-frozen-fault: $(ECO_TOP)/final.odb
-	@mkdir -p $(ECO_BUILD)/faults
-	sed 1d $(ECO_TOP)/reports/eco_removed.txt > $(ECO_BUILD)/faults/eco_removed.txt
-	$(call eco_frozen,$(ECO_BUILD)/faults/eco_removed.txt,$(ECO_BUILD)/faults/frozen.toml)
-	if cmp -s $(ECO_BUILD)/faults/frozen.toml $(ECO_FROZEN); then \
-	  echo "the frozen table of a record without one removed cell equals the committed one"; exit 1; fi
-
-# ECO's OWN CHECKS
-# The project's checks on the ECO's layout, as on release 1.3's top: the same
-# targets in a make of their own whose build folder is the ECO's, where the
-# tile's folder is a link to the tile's build. Every finished file of both
-# levels is taken as it stands (-o), so that nothing of the tile or of the
-# ECO is built again there, and the patched RTL is the top's.
+# RELEASE 1.4 OWN CHECKS
+# The project's checks on release 1.4's layout, as on release 1.3's top: the
+# same targets in a make of their own with the layout's settings and build
+# folder. Every finished file of both levels is taken as it stands (-o), so
+# that nothing is built again there, and the patched RTL is the top's.
 ECO_SIGNOFF := $(ECO_BUILD)/signoff
-ECO_TILE := $(ECO_BUILD)/ras_tile
 ECO_KEEP := $(addprefix $(ECO_TOP)/,synth.v final.odb final.def final.gds views/teruel_ras.v \
 	$(foreach corner,$(CORNERS),views/teruel_ras_$(corner).spef)) \
 	$(addprefix $(ECO_TILE)/,synth.v placed.odb placed.def final.odb final.def final.gds views/ras_tile.lef views/ras_tile.v \
 	$(foreach corner,$(CORNERS),views/ras_tile_$(corner).lib views/ras_tile_shift_$(corner).lib views/ras_tile_$(corner).spef))
-eco_make = $(MAKE) BUILD=$(ECO_BUILD) teruel_ras_RTL="$(teruel_ras_eco_RTL)" $(addprefix -o ,$(ECO_KEEP)) \
-	SCAN_TOP_DB=$(ECO_TOP)/final.odb SCAN_TOP_LOG=$(ECO_TOP)/logs/eco.log FLAT_SIGNOFF=$(ECO_SIGNOFF)
-
-$(ECO_TOP)/floorplan.vars: $(BUILD)/teruel_ras/floorplan.odb
-	cp $(BUILD)/teruel_ras/floorplan.vars $@
-
-$(ECO_TOP)/reports/final_slow_timing.txt: $(ECO_TOP)/final.def flow/common/report_stage.tcl | $(ECO_TILE)
-	for corner in slow fast; do \
-	  BUILD=$(ECO_BUILD) REPORT_LEVEL=teruel_ras REPORT_STAGE=final REPORT_CORNER=$$corner $(LAYOUT) flow/common/report_stage.tcl \
-	    > $(ECO_TOP)/logs/report_final_$$corner.log 2>&1; \
-	done
+eco_make = $(eco_layout) $(addprefix -o ,$(ECO_KEEP)) FLAT_SIGNOFF=$(ECO_SIGNOFF)
 
 $(ECO_SIGNOFF):
 	mkdir -p $@
@@ -390,7 +316,7 @@ $(ECO_SIGNOFF):
 
 .PHONY: eco-tile-gds eco-floorplan eco-route-check eco-feeds-check eco-xstate eco-scan-shift eco-equiv eco-flat-timing eco-insertion \
 	eco-own-checks signoff-level-teruel_ras_eco eco-handoff
-eco-floorplan: $(ECO_TOP)/final.def $(ECO_TOP)/floorplan.vars
+eco-floorplan: eco-layout
 	BUILD=$(ECO_BUILD) CHECK_LEVEL=teruel_ras CHECK_DEF=$(ECO_TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(ECO_TOP)/reports/check_floorplan.txt
 
@@ -401,7 +327,7 @@ eco-feeds-check: $(ECO_TOP)/final.def
 	@mkdir -p $(ECO_BUILD)/checks
 	python3 scripts/feed_points.py teruel_ras --build $(ECO_BUILD) --out $(ECO_BUILD)/checks/teruel_ras.feeds.toml
 	cmp $(ECO_BUILD)/checks/teruel_ras.feeds.toml signoff/teruel_ras.feeds.toml || \
-	  { echo "FAIL eco-feeds-check: the ECO's grid is not release 1.3's (signoff/teruel_ras.feeds.toml)"; exit 1; }
+	  { echo "FAIL eco-feeds-check: release 1.4's grid is not release 1.3's (signoff/teruel_ras.feeds.toml)"; exit 1; }
 
 eco-xstate: $(ECO_TOP)/synth.v | $(ECO_TILE)
 	$(eco_make) xstate xstate-netlist
@@ -422,7 +348,7 @@ eco-tile-gds: $(ECO_TOP)/final.gds | $(ECO_TILE)
 	$(eco_make) tile-gds-check TILE_GDS_SIGNOFF=build/signoff/teruel_ras_eco
 
 ECO_OWN_CHECK_STEPS := eco-floorplan eco-route-check eco-feeds-check eco-tile-gds eco-xstate eco-scan-shift eco-equiv \
-	eco-flat-timing eco-insertion starve-bench starve-bench-fault eco-frozen-check eco-frozen-fault
+	eco-flat-timing eco-insertion starve-bench starve-bench-fault mends-bench mends-bench-fault
 
 eco-own-checks:
 	$(call run_steps,$(ECO_OWN_CHECK_STEPS),eco-own-checks)
@@ -430,9 +356,8 @@ eco-own-checks:
 signoff-level-teruel_ras_eco: $(ECO_TOP)/final.gds $(ECO_TOP)/views/teruel_ras.v
 	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) signoff/teruel_ras_eco.toml -D build=$(BUILD)
 
-# The ECO's top as release 1.4 with the tile unchanged, gathered from the
-# ECO's build folder, whose sign-off runs are release 1.3's tile and the
-# ECO's top.
+# Release 1.4's top with the tile unchanged, gathered from its build folder,
+# whose sign-off runs are release 1.3's tile and release 1.4's top.
 eco-handoff: | $(ECO_TILE) $(ECO_SIGNOFF)
 	$(eco_make) handoff-set
 
@@ -649,9 +574,9 @@ handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) HANDOFF_WORK
 
 .PHONY: handoff handoff-set handoff-1.3 handoff-sdc-fault handoff-spef-fault handoff-model-fault
 
-# make handoff delivers release 1.4: the ECO's top with the tile unchanged,
-# gathered in the ECO's build folder (eco-handoff); handoff-1.3 gathers
-# release 1.3's levels in this build folder.
+# make handoff delivers release 1.4: its top with the tile unchanged,
+# gathered in its build folder (eco-handoff); handoff-1.3 gathers release
+# 1.3's levels in this build folder.
 handoff: eco-handoff
 
 handoff-1.3: handoff-set
@@ -765,23 +690,26 @@ slack-compare-fault: $(SLACK_FAULT)/timing/func/slow_1p08V_125C/sta.tsv $(SLACK_
 
 # CI
 # Sign-off's checks of the sources, benches, coverage and mutants, and the
-# ECO's sources and patched bench with its monitor runs and faults; the model;
-# both levels at full size to GDS with the router's results checked; the
-# early sign-off on the placed levels; and the project's own checks, each with
-# its planted fault.
+# patched sources and bench of release 1.4 with its own runs and faults; the
+# model; both levels of release 1.3 and release 1.4's top at full size to GDS
+# with the router's results checked; the early sign-off on the placed
+# levels; and the project's own checks, each with its planted fault.
 ci:
 	signoff lock
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ras_tile.bench
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/teruel_ras.bench
 	$(MAKE) eco-source
 	$(SIGNOFF_RUN) signoff/teruel_ras_eco.toml --only lock,design,bench --out $(BUILD)/signoff/teruel_ras_eco.bench
-	$(MAKE) starve-bench starve-bench-fault
+	$(MAKE) starve-bench starve-bench-fault mends-bench mends-bench-fault
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
 	$(MAKE) routed
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --early $(BUILD)/ras_tile/placed.def --out $(BUILD)/signoff/ras_tile.early
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --early $(BUILD)/teruel_ras/placed.def --out $(BUILD)/signoff/teruel_ras.early
 	$(MAKE) own-checks TILE_GDS_LVS=skip
+	$(MAKE) eco
+	$(SIGNOFF_RUN) signoff/teruel_ras_eco.toml --early $(ECO_TOP)/placed.def --out $(BUILD)/signoff/teruel_ras_eco.early
+	$(MAKE) eco-route-check eco-equiv
 	$(SIGNOFF_RUN) signoff/ras_tile.toml --only mutants --out $(BUILD)/signoff/ras_tile.mutants
 	$(SIGNOFF_RUN) signoff/teruel_ras.toml --only mutants --out $(BUILD)/signoff/teruel_ras.mutants
 	@echo "ci: all steps passed"

@@ -19,7 +19,7 @@
   "model": "model/ras_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "ras_tile"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/teruel_ras_eco/config.mk", "sdc": ["flow/teruel_ras/func.sdc"]},
+  "flow": {"config": "flow/teruel_ras/config.mk", "sdc": ["flow/teruel_ras/func.sdc"]},
   "goal": {"figure": "bench_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
