@@ -85,12 +85,25 @@ e11    eco         placed        -18.60    -         -          -         -     
 e12    eco         placed        -36.66    -         -          -         -      2343.36 x 2343.60  repair and legalizer, stopped
 e13    eco         placed        -4.95     -         -          -         -      2343.36 x 2343.60  packed by neighbours, stopped
 e14    eco         placed        -         -         -          -         -      2343.36 x 2343.60  repairs, 3 ends left, stopped
+e15a   eco         placed        -         -         -          -         -      2343.36 x 2343.60  tool's ECO, 26,066 moved, stopped
+e15b   eco         placed        -9.25     -         -          -         -      2343.36 x 2343.60  tool's ECO, start locked, stopped
+e15c   eco         placed        -11.92    -         -          -         -      2343.36 x 2343.60  one carry chain, stopped
+e15d   eco         placed        -1.37     -         -          -         -      2343.36 x 2343.60  packed, repaired, stopped
+e15e   eco         placed        -3.52     -         -          -         -      2343.36 x 2343.60  two homes, stopped
+e15f   eco         placed        -8.35     -         -          -         -      2343.36 x 2343.60  no new placing, stopped
+r14a   teruel_ras  final         -0.62     -9.75     +0.06      -         0      2343.36 x 2343.60  85,854 synthesized
+r14x   teruel_ras  clock tree    +0.35     0.00      -          -         -      2343.36 x 2343.60  r14a less the walker mend
+r14b   teruel_ras  final         -0.31     -84.31    +0.05      -         0      2343.36 x 2343.60  one carry chain
+r14b   teruel_ras  sign-off      -0.238    -37.04    -          -         -      2343.36 x 2343.60  220 pins moved
+r14y   teruel_ras  ECO, routed   +0.17     0.00      +0.09      -         0      2343.36 x 2343.60  r14b less the walker mend
+r14c   teruel_ras  glob. route   +0.05     0.00      -          0         -      2343.36 x 2343.60  85,413 synthesized
+r14c   teruel_ras  final         +0.06     0.00      +0.07      0         0      2343.36 x 2343.60  mend beside, 1.3's pins
 =====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
 - ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off
   bench, the status monitor's runs and the planted faults they catch.
-- ``eco_closure.rst``: the ECO tries e01 on on release 1.3's finished top,
-  where the new cells stood and what the router left.
+- ``eco_closure.rst``: the ECO tries e01 to e15 on release 1.3's finished
+  top, where the new cells stood and what the router left.
 - ``r01_first_synthesis.rst``: the first tile synthesis and its count by
   unit, from which ``FRAME_COLS`` is set.
 - ``r02_first_top.rst``: the first complete synthesis, which needed 7.15 mm2
@@ -154,6 +167,9 @@ e14    eco         placed        -         -         -          -         -     
   electrical check at ``pix_ready``.
 - ``handoff_r13.rst``: the manifest of ``make handoff`` on run r13's
   layouts.
+- ``r14_layout.rst``: release 1.4's patched sources through release 1.3's
+  top flow (runs r14a to r14c): the walker's mend that cost 0.3 to 0.6 ns
+  inside the record action, and the pins kept.
 
 RTL freeze
 ----------

@@ -1,4 +1,4 @@
-e01 to e14: the starved-broadcast ECO on release 1.3's finished top
+e01 to e15: the starved-broadcast ECO on release 1.3's finished top
 ===================================================================
 
 The ECO stage (``flow/teruel_ras_eco/eco.tcl``) starts from release 1.3's
@@ -109,38 +109,61 @@ e14     as e13, then the repairs of the new cells   stopped before routing      
   stopped at 48 and 24 rounds and diverged. A limit in seconds does not
   repeat, so the committed stage runs the full count.
 
+e15: the layout tool's own ECO command
+--------------------------------------
+
+The layout tool can make a routed design take on a new netlist: it keeps
+the cells and wires that still serve, places the new cells, repairs and
+routes. Given the patched synthesis with release 1.3's scan flops and
+chains stitched in the start's order (so that every start flop keeps its
+scan input), it matched every register by name and found the change
+small: 60 start cells go, 1,610 cells come (1,721 with the counter of one
+carry chain), 49 pins of kept cells change nets, and the new flops went
+onto clock tree leaves. These tries ran in
+scratch folders, with scripts kept outside the repository:
+
+======  ==================================================  =====================================
+try     setting                                             result
+======  ==================================================  =====================================
+e15a    the tool's repair, start cells free                 26,066 start cells moved, 4,305
+                                                            resized: not an ECO
+e15b    the tool's repair, start cells locked               0 moved; the counter spread over
+                                                            x 596 to 1105 um, -9.25 ns (estimate)
+e15c    as e15b, counter with one carry chain               -11.92 ns: ``late_frames``' increment
+                                                            spread from x 49 to 541 um
+e15d    counter packed cone by cone near (560, 1700) um,    -1.37 ns: ``starved_cycles`` to the
+        repair of the new cells' nets                       read data 1.5 mm away
+e15e    read counters packed near the register block        -3.52 ns: the repair placed the read
+        (150, 900) um, the rest as e15d                     multiplexer's logic anew, far off
+e15f    as e15e, repair that places nothing anew            -8.35 ns: 7,240 buffers in 2,382
+                                                            nets, scattered by the legalizer
+======  ==================================================  =====================================
+
+The counter has to reach the register block on the west edge from the
+clipper at (1719, 1812) um, and release 1.3's top has no free area near
+either where 1,500 cells fit close together: its free sites are gaps of a
+few sites between cells (13 to 16% of the area beside the register block,
+36 to 57% only in one pocket north of the cell-library banks, 1.1 mm from
+it).
+
 Where it stands
 ---------------
 
-No try gave a layout that the stage's stops pass, so the ECO has no
-finished database and has not been signed off. The counter that the
-synthesis estimate timed with 1.71 ns to spare misses once its 1,300
-cells stand in the free runs of an existing layout: those runs are gaps of
-a few sites between release 1.3's cells, so the counter spreads over 200
-to 300 um of the channel. Packed in the order of their points it missed by
-13 to 19 ns on the estimates (nets of 0.04 to 0.13 pF); packed cone by
-cone, each cell beside the cells it connects to, by 4.95 ns (e13, nets of
-20 to 60 fF), which the committed stage does. The timing repair on the
-estimates (e09, e12) resized and added cells that the legalizer then moved
-up to 1.34 mm, since it keeps clear of the start's wires.
+The ECO did not close in fifteen tries, three of them with the layout
+tool's own ECO command. Release 1.4 is instead laid out by release 1.3's
+flow as a new run of the patched sources, with release 1.3's pins (run
+r14, ``r14_layout.rst``). The ECO's scripts (``flow/teruel_ras_eco/eco.tcl``,
+``edits.tcl``, ``flatten.tcl``, ``config.mk``, ``scripts/eco_cones.py``,
+``scripts/eco_frozen.py`` and the table ``signoff/teruel_ras_eco.frozen.toml``
+that it writes) stay in the tree, outside the build and CI; ``make eco``
+runs them at commit ``53881f9``.
 
-What we would try next, in this order:
-
-- Size and buffer the counter's gates after they are packed (e13's
-  placement), and put the cells that the repair grows or adds into free
-  runs by the same packing, not by the legalizer, which on this routed
-  layout moves every cell that it may touch far from its run (e02, e09,
-  e12). e13's worst path is the increment of ``frame_rects``, a ripple of
-  23 two-input gates that synthesis built for area. e14 showed the repair
-  closing all but 3 ends on the estimates, but the repair also moved
-  packed cells off the site grid; locked during the repair they stay on
-  it, and the repair then sized only 62 cells and left 133 ends missing
-  (a scratch run after e14). The repair must size packed cells in place.
-- Take the compare and subtract over two cycles in the patch, so that the
-  counters change a cycle later after the boundary; the specification's
-  timing of that change and the bench would follow, and the revision would
-  be reviewed again.
-- Place the new cells with the layout tool's global placer in a region of
-  the output-buffer arm's channel, every start cell fixed, and then the
-  legalizer.
-
+The counter that the synthesis estimate timed with 1.71 ns to spare misses
+once its 1,300 cells stand in the free runs of an existing layout: those
+runs are gaps of a few sites between release 1.3's cells, so the counter
+spreads over 200 to 300 um of the channel, and the read counters must
+still reach the register block on the far edge. Packed cone by cone, each
+cell beside the cells it connects to, it missed by 4.95 ns on the
+estimates (e13). The timing repair on the estimates (e09, e12, e15) resized
+and added cells that the legalizer then moved up to 1.34 mm, since it
+keeps clear of the start's wires.
