@@ -317,7 +317,7 @@ $(ECO_SIGNOFF):
 .PHONY: eco-tile-gds eco-floorplan eco-route-check eco-feeds-check eco-xstate eco-scan-shift eco-equiv eco-flat-timing eco-insertion \
 	eco-own-checks signoff-level-teruel_ras_eco eco-handoff
 eco-floorplan: eco-layout
-	BUILD=$(ECO_BUILD) CHECK_LEVEL=teruel_ras CHECK_DEF=$(ECO_TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	BUILD=$(ECO_BUILD) CHECK_LEVEL=teruel_ras CHECK_DEF=$(ECO_TOP)/placed.def $(LAYOUT) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(ECO_TOP)/reports/check_floorplan.txt
 
 eco-route-check: $(ECO_TOP)/reports/final_slow_timing.txt
