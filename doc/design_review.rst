@@ -573,6 +573,12 @@ the interface's registers and the patch, ran a bench of the clipper with
 the new counter against a model of its own for about 60,000 frames, and
 ran the release 1.3 bench with a monitor on the patched RTL. That gave
 cases 56 to 59; it found no count that differs from the rule in the RTL.
+The ECO did not close, and release 1.4 was laid out anew from the patched
+sources by release 1.3's flow with release 1.3's pins, which rows 51, 53
+and 55 now follow. The counter's compare and subtract was then rebuilt
+one carry chain deep for the same counts (a random run against the
+reviewed module and the monitor runs match); that change was not reviewed
+again by a fresh reader.
 
 .. list-table::
    :header-rows: 1
@@ -612,12 +618,11 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
      - A clock gate on a tree leaf puts 32 counter flops 0.35 to 0.8 ns
        from the tiles' mean, outside the insertion check's balance.
      - high
-     - Plain enabled registers as STRIPES and FRAMES; the ECO gives each
-       new flop the clock net of the nearest ungated start flop of its
-       domain, at most four a net.
-     - Flat insertion check and sign-off's hold on the ECO layout; not
-       run yet, since the ECO's layout is not closed
-       (``runs/eco_closure.rst``).
+     - Plain enabled registers as STRIPES and FRAMES, clocked from the
+       top's tree like every other flop, since release 1.4 is laid out
+       anew by release 1.3's flow.
+     - Flat insertion check and sign-off's hold on release 1.4's layout
+       (run r14).
    * - 52
      - ERROR[4] breaks the exact flag checks of the throttled, random and
        errors runs, and a bit set in real time would flag frames that end
@@ -631,9 +636,9 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
      - An ``except`` entry for added clock sinks matches nothing and fails
        the frozen check.
      - low
-     - Only removed cells are listed under ``except``.
-     - Sign-off's frozen check on the ECO; not run yet, since the ECO's
-       layout is not closed (``runs/eco_closure.rst``).
+     - Release 1.4 is laid out anew, so its frozen table keeps ports,
+       pins, pin order and outline and lists nothing under ``except``.
+     - Sign-off's frozen check on release 1.4 (run r14).
    * - 54
      - The stripe-3 check sits in the conforming run, which fails on its
        rate, so a wrong count there changes no verdict.
@@ -645,10 +650,10 @@ cases 56 to 59; it found no count that differs from the rule in the RTL.
      - A new clk_cfg flop (bit 4 of the clear mask) can land on a
        clk_core chain.
      - low
-     - New flops join the nearest chain of their own clock.
-     - The floorplan check's chains and the scan shift on the ECO layout;
-       not run yet, since the ECO's layout is not closed
-       (``runs/eco_closure.rst``).
+     - Release 1.3's stitching puts every flop on a chain of its own
+       clock, the new ones too.
+     - The floorplan check's chains and the scan shift on release 1.4's
+       layout (run r14).
    * - 56
      - A full-rate frame bound by rectangles is charged one or two cycles
        when ``px_hold`` rises with two or three reads of a drain left:

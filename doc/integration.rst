@@ -15,35 +15,57 @@ at the end.
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3's finished top with one functional ECO, the
-starved-broadcast status (interface specification, Registers; the
-specification's section of that name). What software sees changes, and
-nothing else at the ports does:
+Release 1.4 is release 1.3 with the starved-broadcast status (interface
+specification, Registers; the specification's section of that name) and
+with two faults of release 1.3 mended. Its top is laid out anew from the
+patched sources by release 1.3's flow with release 1.3's pins, and the
+tile is release 1.3's. What software sees changes, and nothing else at the
+ports does:
 
-==========  ====================================================================
-register    release 1.4
-==========  ====================================================================
-ID          reads ``0x54455202`` (``0x54455201`` in release 1.3)
-ERROR       bit 4 LATE, sticky, cleared by writing 1 like bits 0 to 3
-STARVED     0x020, broadcast cycles lost to the walker, modulo 2^32
-LATE        0x024, frames with at least one such cycle, modulo 2^32
-==========  ====================================================================
+==========================  ================================================
+case                        release 1.4
+==========================  ================================================
+ID                          reads ``0x54455202`` (``0x54455201`` in release
+                            1.3)
+ERROR                       bit 4 LATE, sticky, cleared by writing 1 like
+                            bits 0 to 3
+STARVED                     0x020, broadcast cycles lost to the walker,
+                            modulo 2^32
+LATE                        0x024, frames with at least one such cycle,
+                            modulo 2^32
+a stripe's first record     the stripe runs with the STRIPE value that stood
+taken just after            with the ENABLE that opened the port; release
+``rst_cfg_n`` falls         1.3 takes it with F = 0 and drops it with FORMAT
+                            when the reset falls two cycles before it
+a REF with ARRAY set and    DEPTH and FORMAT; release 1.3 flags FORMAT alone
+no ARRAY record in a
+level-8 body
+==========================  ================================================
 
 A read of 0x020 or 0x024 was SLVERR before and is OKAY now; both answer
 SLVERR with data 0 while CORE_RESET is 1, and a write to them is SLVERR.
-The ports, pins and their places, the outline, the supplies and their feed
-points, the clocks, modes and constraints stay release 1.3's, and so does
-the tile. The ECO's layout is not closed yet (``runs/eco_closure.rst``),
-so there is no release 1.4 hand-off: every figure below is release 1.3's,
-and the set that ``make handoff-1.3`` gathers is the one to integrate.
+The ports, the pins and their places, the outline, the supplies and their
+feed points, the clocks, modes and constraints stay release 1.3's (sign-off
+of run r14 keeps ports, pins, pin order and outline against release 1.3's
+finished top), and so does the tile. The top's cells are placed anew, so
+its netlist, parasitics, timing models and drop are release 1.4's own:
+sign-off of run r14 reads setup +0.157 ns and hold +0.087 ns, 197.37 mW
+in the workload at the typical corner and a static drop of 0.131% on VDD
+and 0.142% on VSS, flat timing and the insertion check pass, and its
+hand-off set holds 211 files (``runs/signoff_r14.rst``). ``make handoff`` gathers release 1.4's set, which is
+the one to integrate. Release 1.3's set (``make handoff-1.3``) keeps both
+faults above. The figures in the rest of these notes are release 1.3's
+(run r13, which run r14 repeats for release 1.3's levels) unless release
+1.4 is named.
 
 Instantiation
 -------------
 
 The chip instantiates the module ``teruel_ras`` with the ports of the
 interface specification, Top ports, and its two supplies ``VDD`` and
-``VSS``. ``make handoff-1.3`` gathers release 1.3's finished levels into
-``build/handoff`` with a ``MANIFEST.txt`` that names the commit and the
+``VSS``. ``make handoff`` gathers release 1.4's finished levels into
+``build/eco/handoff`` (``make handoff-1.3`` release 1.3's into
+``build/handoff``) with a ``MANIFEST.txt`` that names the commit and the
 sign-off run of each level, and fails on a missing file, on constraints that
 do not read back alone and on two corners whose parasitics are one
 extraction.
@@ -77,14 +99,15 @@ file                                         contents
                                              checks
 ===========================================  ==========================================
 
-The block's own abstract and timing models are written by ``make handoff-1.3``
+The block's own abstract and timing models are written by ``make handoff``
 from the finished database, one session a corner and mode, with the
 constraints of ``func`` or ``shift`` less their driving cells and the
 tiles' models of that corner and mode inside. The shift models hold
 ``test_mode`` at 1, so they carry the reset bypass, and bind only at the
 40 ns of scan shift. No model of ``mbist`` is written. The manifest refuses
 a set in which any of them is missing. The SRAM views come from the kit.
-The hand-off set of run r13 holds 236 files, and its manifest passes.
+The hand-off set of run r13 holds 236 files, and its manifest passes;
+release 1.4's set of run r14 holds 211, and its manifest passes.
 
 Pins
 ----
@@ -524,8 +547,8 @@ through the block's netlist, not with these numbers.
 Open items
 ----------
 
-``signoff/pending`` lists what still fails, each with its figure. In run
-r13 these remain:
+``signoff/pending`` lists what still fails, each with its figure. In runs
+r13 and r14 these remain, for release 1.3's top and release 1.4's alike:
 
 - A conforming stripe runs below full rate, with gaps in ``pix_valid``
   inside the stripe, when its frames' walks meet more records than the
@@ -548,7 +571,9 @@ r13 these remain:
 Sign-off of run r13 leaves the top open, not signed off: 25 checks pass,
 and bench, coverage, mutants and gatesim are open on the conforming run
 alone. Five checks do not apply to that run and were not judged (lock,
-frozen, rebuilt, faults and record). The tile passes sign-off.
+frozen, rebuilt, faults and record). The tile passes sign-off. Run r14
+gives release 1.3's top the same verdict with 26 checks passing, and
+release 1.4's top the same open checks with 27 passing, frozen among them.
 
 Every own check of run r13 passes, and every planted fault fails its
 check. The ECO now gives an input port whose net reaches logic beside its

@@ -5,7 +5,8 @@ Each record below tells what a run decided, with lines from its reports. The
 pictures show each level placed (``make pictures``; the tile of run r11, the top of run r13),
 ``ras_tile.placed.png`` and ``teruel_ras.placed.png``, and finished
 (``make routed-pictures``), ``ras_tile.final.png`` and
-``teruel_ras.final.png``, reduced to 32 colours.
+``teruel_ras.final.png``, and release 1.4's finished top of run r14,
+``teruel_ras_r14.final.png``, reduced to 32 colours.
 
 Up to r06, slacks are at the slow corner with ideal clocks, on the estimate
 of the placed wires, and hold is from the same estimate before any hold
@@ -98,6 +99,7 @@ r14b   teruel_ras  sign-off      -0.238    -37.04    -          -         -     
 r14y   teruel_ras  ECO, routed   +0.17     0.00      +0.09      -         0      2343.36 x 2343.60  r14b less the walker mend
 r14c   teruel_ras  glob. route   +0.05     0.00      -          0         -      2343.36 x 2343.60  85,413 synthesized
 r14c   teruel_ras  final         +0.06     0.00      +0.07      0         0      2343.36 x 2343.60  mend beside, 1.3's pins
+r14    teruel_ras  sign-off      +0.157    0.00      +0.087     0         0      2343.36 x 2343.60  release 1.4, run at d8dd1b2
 =====  ==========  ============  ========  ========  =========  ========  =====  =================  =========================
 
 - ``eco_bench.rst``: release 1.4's patch: synthesis, the patched sign-off
@@ -167,6 +169,10 @@ r14c   teruel_ras  final         +0.06     0.00      +0.07      0         0     
   electrical check at ``pix_ready``.
 - ``handoff_r13.rst``: the manifest of ``make handoff`` on run r13's
   layouts.
+- ``signoff_r14.rst``: excerpts of ``make signoff`` on a clean checkout of
+  ``d8dd1b2``: the tile PASS, release 1.3's top OPEN as in r13, release
+  1.4's top OPEN on the conforming run alone, every own check and planted
+  fault of both tops, and both hand-off sets.
 - ``r14_layout.rst``: release 1.4's patched sources through release 1.3's
   top flow (runs r14a to r14c): the walker's mend that cost 0.3 to 0.6 ns
   inside the record action, and the pins kept.
