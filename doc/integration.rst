@@ -265,8 +265,10 @@ reset alone     effect
                 for ``CTRL.ENABLE``. CORE_RESET then reads 1, and core
                 registers answer SLVERR, until the configuration side has
                 seen the core again, two ``clk_cfg`` cycles after
-                ``ras_regs`` leaves reset (the third and fourth ``clk_cfg``
-                edges after ``rst_cfg_n`` rises).
+                ``ras_regs`` leaves reset, so a read of a core register
+                taken at the fourth ``clk_cfg`` edge after ``rst_cfg_n``
+                rises, the first edge that can take an access, is answered
+                SLVERR. A write taken there acts and is answered OKAY.
 ==============  ===========================================================
 
 ``test_mode`` bypasses both synchronizers, so in scan the tester drives

@@ -493,9 +493,10 @@ synchronizer.
   its end with the parameters it copied; the next one waits for
   ``CTRL.ENABLE``. CORE_RESET then reads 1, and core registers answer
   SLVERR, until the configuration side has seen the core again. That takes
-  two ``clk_cfg`` cycles after ``ras_regs`` leaves reset, so accesses taken
-  at the third and fourth ``clk_cfg`` edges after ``rst_cfg_n`` rises are
-  answered SLVERR.
+  two ``clk_cfg`` cycles after ``ras_regs`` leaves reset, so a read of a
+  core register taken at the fourth ``clk_cfg`` edge after ``rst_cfg_n``
+  rises, the first edge that can take an access, is answered SLVERR. A write
+  taken there acts and is answered OKAY.
 
 ``ras_regs`` is reset synchronously from its own synchronizer, as are the
 ``clk_core`` registers that feed ``ras_regs``, so no asynchronous change
